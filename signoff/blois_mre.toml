@@ -86,3 +86,82 @@ output_ns = [0.0, 5.0]
 name      = "irq"
 modes     = ["shift"]
 output_ns = [0.0, 5.0]
+
+# ----------------------------------------------------------------------------
+# Structure
+# ----------------------------------------------------------------------------
+
+[[allow]]
+what   = "constant_output"
+names  = ["pix_out_data[14]", "pix_out_data[15]", "pix_out_data[30]", "pix_out_data[31]"]
+reason = "bits 15:14 and 31:30 of an output beat are zero by the pixel format (specification, section 2)"
+
+[[allow]]
+what   = "unread_input"
+names  = ["pix_in_data[14]", "pix_in_data[15]", "pix_in_data[30]", "pix_in_data[31]"]
+reason = "bits 15:14 and 31:30 of an input beat are ignored by the pixel format (specification, section 2)"
+
+[[allow]]
+what   = "unread_input"
+names  = ["apb_paddr[0]", "apb_paddr[1]"]
+reason = "register accesses are word aligned, so the two low byte-address bits are not decoded (interface, section 2)"
+
+[[allow]]
+what   = "unread_input"
+names  = ["apb_pwdata[16]", "apb_pwdata[17]", "apb_pwdata[18]", "apb_pwdata[19]",
+          "apb_pwdata[20]", "apb_pwdata[21]", "apb_pwdata[22]", "apb_pwdata[23]",
+          "apb_pwdata[24]", "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]",
+          "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
+reason = "no writable register field lies above bit 15 (interface, section 2)"
+
+# ----------------------------------------------------------------------------
+# Clock-domain crossings and asynchronous inputs
+# ----------------------------------------------------------------------------
+
+# Resets in functional mode; test_mode bypasses the synchronizers and has
+# an entry of its own below
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n"]
+to     = ["u_rst_sync_core.first_stage"]
+modes  = ["func"]
+reason = "core reset, asynchronous pin, taken by a two-stage synchronizer on clk (specification, resets)"
+
+[[crossing]]
+scheme = "reset"
+from   = ["presetn"]
+to     = ["u_rst_sync_apb.first_stage"]
+modes  = ["func"]
+reason = "APB reset, asynchronous pin, taken by a two-stage synchronizer on pclk (specification, resets)"
+
+[[crossing]]
+scheme = "reset"
+from   = ["u_rst_sync_apb.second_stage", "u_rst_sync_core.second_stage"]
+modes  = ["func"]
+reason = "each domain's synchronized reset clears the crossing toggles of the other domain through that domain's own synchronizer (specification, resets)"
+
+# Toggle handshakes between the domains
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_apb_regs.event_toggle", "u_apb_regs.readback_acknowledge", "u_apb_regs.readback_request",
+          "u_apb_regs.update_acknowledge", "u_apb_regs.update_request"]
+reason = "one-bit toggles, each taken by a two-stage synchronizer in the receiving domain (specification, clock crossings)"
+
+# Data held stable until the synchronized toggle has been taken
+[[crossing]]
+scheme = "qualified"
+from   = ["u_apb_regs.hold_enable", "u_apb_regs.hold_phase", "u_apb_regs.hold_thr_green", "u_apb_regs.hold_thr_carrier"]
+to     = ["cfg_enable", "cfg_phase", "cfg_thr_green", "cfg_thr_carrier"]
+reason = "configuration hold registers, unchanged while an update is pending, loaded on clk when the synchronized update request toggles (specification, clock crossings)"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_apb_regs.readback_index", "u_apb_regs.readback_map", "u_apb_regs.readback_half"]
+to     = ["map_rb_addr", "u_apb_regs.readback_map_core", "u_apb_regs.readback_half_core"]
+reason = "readback address, unchanged while a readback is pending, taken on clk when the synchronized readback request toggles (specification, clock crossings)"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_apb_regs.readback_data"]
+to     = ["apb_prdata"]
+reason = "readback data, unchanged until the next request, taken on pclk when the synchronized readback acknowledge toggles (specification, clock crossings)"
