@@ -65,7 +65,7 @@ LIB_SCRIPTS := flow/lib/platform.tcl flow/lib/stage.tcl flow/lib/settings.tcl $(
 
 $(eval $(call stamp,synth,$(SYNTH_RTL) $(FLOW)/synth.tcl flow/lib/platform.tcl,$(BUILD)/lib/.done,synth))
 $(eval $(call stamp,floorplan,$(LIB_SCRIPTS) $(FLOW)/floorplan.tcl $(FLOW)/pdn.tcl $(FLOW)/scan.tcl,$(BUILD)/1_synth.v,floorplan pdn scan))
-$(eval $(call stamp,place,$(LIB_SCRIPTS) $(FLOW)/place.tcl $(FLOW)/scan.tcl $(SDC),$(BUILD)/2_floorplan.odb,place scan))
+$(eval $(call stamp,place,$(LIB_SCRIPTS) $(FLOW)/place.tcl $(FLOW)/scan.tcl $(FLOW)/spares.tcl $(SDC),$(BUILD)/2_floorplan.odb,place scan))
 $(eval $(call stamp,cts,$(LIB_SCRIPTS) $(FLOW)/cts.tcl $(SDC),$(BUILD)/3_place.odb,cts place))
 $(eval $(call stamp,route,$(LIB_SCRIPTS) $(FLOW)/route.tcl $(SDC),$(BUILD)/4_cts.odb,route cts place))
 $(eval $(call stamp,eco,$(LIB_SCRIPTS) $(FLOW)/eco.tcl $(SDC),$(BUILD)/6_final.odb,route cts place))
@@ -196,6 +196,37 @@ $(BUILD)/7_eco.odb: $(STAMPS)/eco.sha
 
 clean:
 	rm -rf $(BUILD)
+
+# ------------------------------------------------------------- sign-off ---
+
+# Rebuilds every stage that changed, the GDS and the views, then runs the
+# sign-off command and the own checks (scripts/signoff.sh)
+.PHONY: signoff figures_selftest clock_report_selftest
+signoff: all views
+	BUILD=$(BUILD) THREADS=$(THREADS) scripts/signoff.sh
+
+# The own figures must fail on a bad input: an SLVT limit below the layout's
+# share, and a skew limit of 1 ps
+figures_selftest:
+	@FIGURES_DB=$(BUILD)/6_final.odb FIGURES_SLVT_LIMIT_PCT=0 \
+	    $(OPENROAD) -no_splash -exit scripts/layout_figures.tcl > $(LOGS)/figures_broken.log 2>&1; \
+	status=$$?; tail -n 1 $(LOGS)/figures_broken.log; \
+	if [ $$status -ne 0 ] && grep -q "^FAIL slvt_share" $(LOGS)/figures_broken.log; then \
+	    echo "PASS figures_selftest an SLVT limit of 0% fails"; \
+	else \
+	    echo "FAIL figures_selftest an SLVT limit of 0% passed"; exit 1; \
+	fi
+
+clock_report_selftest:
+	@CLOCK_DB=$(BUILD)/6_final.odb CLOCK_SPEF=$(BUILD)/6_final.spef CLOCK_CORNER=TT \
+	    CLOCK_LIB_DIR=$(BUILD)/lib CLOCK_SKEW_LIMIT_PS=1 \
+	    $(OPENROAD) -no_splash -exit scripts/clock_report.tcl > $(LOGS)/clock_broken.log 2>&1; \
+	status=$$?; grep -E "^(clk|pclk) " $(LOGS)/clock_broken.log; \
+	if [ $$status -ne 0 ] && grep -qE "^clk .* FAIL$$" $(LOGS)/clock_broken.log; then \
+	    echo "PASS clock_report_selftest a skew limit of 1 ps fails"; \
+	else \
+	    echo "FAIL clock_report_selftest a skew limit of 1 ps passed"; exit 1; \
+	fi
 
 # ------------------------------------------------------------------- CI ---
 

@@ -35,7 +35,11 @@ set_timing_derate -late  1.10 -cell_delay [get_lib_cells */fakeram*]
 
 # -------------------------------------------------------- drive and load ---
 
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+# Timing views for the chip leave the driver to the chip's own analysis,
+# since a driver here would count into every arc of the view
+if {![info exists ::sdc_for_views] || !$::sdc_for_views} {
+    set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+}
 
 set_load 10 [all_outputs]
 set_load 20 [get_ports {pix_out_* apb_* irq}]

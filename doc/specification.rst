@@ -593,3 +593,20 @@ with BUFx4 to BUFx12 LVT buffers and wires estimated on M5, and routed on M4
 and above. The register-file entry gates, the row-delay gates and the map
 gates are leaves of the same tree. ``pclk`` has its own small tree from its
 south-edge pin. In shift mode both clocks run at 10 ns through the same trees.
+
+The SRAM clock pins are taken off ``clk`` before the tree is built, so that
+the builder does not give them a macro tree of their own, and each is then
+joined to the leaf net of ``clk`` that clocks only registers and whose driver
+lies nearest to the pin. The SRAMs are so clocked with the registers that
+write them and read them. Hold repair may use the delay cells HB1 to HB4,
+each of which gives the delay of several buffers.
+
+13 Spare gates
+==============
+
+Spare gates for metal-only changes stand in 48 groups on an 8 x 6 grid over
+the core, moved along their row off the SRAMs and their halos. Each group has
+a tie-low cell that holds every input of its spares, and one each of INVx2,
+BUFx4, NAND2x1, NOR2x1, AOI22x1, OAI22x1, XOR2x1 and DFFHQNx1, 384 spare
+cells in all. The spares are kept from repair by dont_touch; the spare
+flip-flop's clock is tied and is no sink of the clock tree.

@@ -97,11 +97,20 @@ set place_lvt_only       {*DFF*_ASAP7_75t_SL SDF*_ASAP7_75t_SL ICG*_ASAP7_75t_SL
 set place_setup_margin   0
 set place_slvt_limit_pct 28
 
+# Spare gates: 8 x 6 groups over the core, each a tie-low cell and one of
+# each cell below, about 0.8% of the cells
+set place_spare_columns  8
+set place_spare_rows     6
+set place_spare_tie_cell TIELOx1_ASAP7_75t_L
+set place_spare_cells    {INVx2_ASAP7_75t_L BUFx4_ASAP7_75t_L NAND2x1_ASAP7_75t_L NOR2x1_ASAP7_75t_L
+                          AOI22x1_ASAP7_75t_L OAI22x1_ASAP7_75t_L XOR2x1_ASAP7_75t_L DFFHQNx1_ASAP7_75t_L}
+
 # ---------------------------------------------------------------- clock tree ---
 
 set cts_buffers          {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set cts_root_buffer      BUFx12_ASAP7_75t_L
 set cts_hold_margin      15
+set cts_hold_cells       {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 
 # ------------------------------------------------------------------ routing ---
 

@@ -11,6 +11,7 @@ set_propagated_clock [all_clocks]
 
 set_dont_use $place_dont_use
 set_dont_use $place_lvt_only
+unset_dont_use $cts_hold_cells
 
 # Extracted parasitics for each corner, as sign-off reads them
 read_spef -corner slow $build_dir/6_final.spef
@@ -48,28 +49,27 @@ foreach inst $locked {
     $inst setPlacementStatus PLACED
 }
 
-# The router keeps old wiring, so every net on a new, resized or moved cell
-# loses its wires and is routed afresh
-set touched {}
+# Nets on new, resized or moved cells get new guides. The detailed router,
+# given only those nets, stopped on pins of untouched nets that it could no
+# longer reach, so every signal net loses its wires and is routed afresh on
+# the guides, which keeps the routing of the other nets close to the old one.
+set touched 0
 foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {[dict exists $before $name] && [dict get $before $name] eq [cell_state $inst]} {
+    if {![dict exists $before $name] || [dict get $before $name] ne [cell_state $inst]} {
+        incr touched
+    }
+}
+global_route -end_incremental
+set rerouted 0
+foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getWire] eq "NULL"} {
         continue
     }
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && ![$net isSpecial]} {
-            dict set touched [$net getName] $net
-        }
-    }
+    odb::dbWire_destroy [$net getWire]
+    incr rerouted
 }
-dict for {name net} $touched {
-    if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-    }
-}
-puts "ECO: [dict size $touched] nets rerouted"
-global_route -end_incremental
+puts "ECO: $touched cells new, resized or moved; $rerouted nets rerouted"
 
 # -------------------------------------------------------------- reroute ---
 

@@ -25,6 +25,11 @@ global_connect
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $build_dir/6_final.spef
 
+# The platform has one set of rules. Each corner reads the file, since an
+# extraction held by the session left the fast corner's hold off.
+read_spef -corner slow $build_dir/6_final.spef
+read_spef -corner fast $build_dir/6_final.spef
+
 # ---------------------------------------------------------------- reports ---
 
 stage_report final

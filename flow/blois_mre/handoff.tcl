@@ -11,6 +11,8 @@ file mkdir $view_dir
 read_db $build_dir/6_final.odb
 read_spef $build_dir/6_final.spef
 set ::clock_tree_built 1
+# No driving cell in the views: the chip's analysis gives its own
+set ::sdc_for_views 1
 stage_read_sdc
 set_propagated_clock [all_clocks]
 

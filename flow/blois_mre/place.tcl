@@ -4,6 +4,7 @@
 
 source [file join [file dirname [info script]] setup.tcl]
 source $flow_dir/scan.tcl
+source $flow_dir/spares.tcl
 
 read_db $build_dir/2_floorplan.odb
 stage_read_sdc
@@ -26,6 +27,10 @@ global_placement -timing_driven -density $place_density
 scan_stitch_chains $block \
     [dict create pclk $scan_apb_chains clk $scan_core_chains] \
     {rst_n presetn}
+
+# ------------------------------------------------------------ spare gates ---
+
+spares_insert $block
 
 # ---------------------------------------------------------------- repair ---
 

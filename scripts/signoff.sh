@@ -1,0 +1,74 @@
+#!/usr/bin/env bash
+# ============================================================================
+# signoff.sh  Sign-off run and the project's own layout checks
+# ============================================================================
+# Runs on the final database as it stands (make signoff builds it first):
+#   signoff      the sign-off command on signoff/blois_mre.toml, both modes
+#   scan_check   scan shift simulation through every chain of the final netlist
+#   x_check      four-state simulation: no control output unknown after reset
+#   figures      placed cells, Vt shares (SLVT at most 28%), utilization
+#   clock_SS/TT/FF  skew and insertion delay of each clock at each corner
+# Every step runs; the script ends with the count of passes and failures and
+# exits 1 if any step failed. Reports go to $BUILD/reports/signoff_*.txt.
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+BUILD=${BUILD:-build/blois_mre}
+THREADS=${THREADS:-8}
+SIGNOFF_OUT=${SIGNOFF_OUT:-build/signoff/blois_mre}
+reports=$BUILD/reports
+mkdir -p "$reports"
+passed=0
+failed=0
+summary=$reports/signoff_summary.txt
+: > "$summary"
+
+step() {
+  local name=$1
+  shift
+  local start=$SECONDS
+  echo "=== $name"
+  if "$@" > "$reports/signoff_$name.txt" 2>&1; then
+    passed=$((passed + 1))
+    echo "PASS $name $((SECONDS - start)) s" | tee -a "$summary"
+  else
+    failed=$((failed + 1))
+    echo "FAIL $name $((SECONDS - start)) s" | tee -a "$summary"
+  fi
+  tail -n 12 "$reports/signoff_$name.txt"
+}
+
+for file in "$BUILD/6_final.odb" "$BUILD/6_final.gds" "$BUILD/6_final.spef"; do
+  test -f "$file" || { echo "FAIL setup: $file is missing"; exit 1; }
+done
+
+# The sign-off command runs beside the own checks, on what is left of the cores
+signoff run signoff/blois_mre.toml --out "$SIGNOFF_OUT" -j "$THREADS" \
+  > "$reports/signoff_signoff.txt" 2>&1 &
+signoff_pid=$!
+signoff_start=$SECONDS
+
+step scan_check make scan_check BUILD="$BUILD" SCAN_DB="$BUILD/6_final.odb"
+step x_check make x_check BUILD="$BUILD"
+step figures env FIGURES_DB="$BUILD/6_final.odb" \
+  openroad -no_splash -exit scripts/layout_figures.tcl
+for corner in SS TT FF; do
+  step "clock_$corner" env CLOCK_DB="$BUILD/6_final.odb" CLOCK_SPEF="$BUILD/6_final.spef" \
+    CLOCK_CORNER=$corner CLOCK_LIB_DIR="$BUILD/lib" \
+    openroad -no_splash -exit scripts/clock_report.tcl
+done
+
+wait "$signoff_pid"
+signoff_status=$?
+tail -n 60 "$reports/signoff_signoff.txt"
+# SIGNOFF OPEN exits 0 with every miss on the pending list; only PASS signs off
+if [ "$signoff_status" -eq 0 ] && tail -n 1 "$reports/signoff_signoff.txt" | grep -q "^SIGNOFF PASS"; then
+  passed=$((passed + 1))
+  echo "PASS signoff $((SECONDS - signoff_start)) s" | tee -a "$summary"
+else
+  failed=$((failed + 1))
+  echo "FAIL signoff $((SECONDS - signoff_start)) s: $(tail -n 1 "$reports/signoff_signoff.txt")" | tee -a "$summary"
+fi
+
+echo "$passed passed, $failed failed" | tee -a "$summary"
+test "$failed" -eq 0
