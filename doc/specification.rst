@@ -536,12 +536,18 @@ most 28% of the cells. LVT is unrestricted.
 10.1 Outline
 ------------
 
-The outline is a rectangle 1.4 times as wide as tall. At the first full
-synthesis with scan flip-flops and tap cells the cells took 7,472 um2 and the
-eight SRAMs 3,571 um2, so 56% utilization needs 11,043 / 0.56 = 19,720 um2 of
-core, 166.2 x 118.7 um. On whole rows of 0.27 um and sites of 0.054 um the
-core is 166.32 x 118.80 um (440 rows), and the die adds 1.08 um on each side.
-This outline is the one proposed for RTL freeze and never grows after it.
+The outline is a rectangle 1.4 times as wide as tall, sized for 56%
+utilization from the cell area measured after the first full pass.
+
+The first outline came from the first full synthesis with scan flip-flops and
+tap cells: 7,472 um2 of cells and 3,571 um2 of SRAMs, 11,043 / 0.56 =
+19,720 um2, a core of 166.32 x 118.80 um (440 rows). The full pass at DEPTH 12
+(run 7) measured 7,933.4 um2 of cells after the clock tree and hold repair,
+with taps and spare gates, so 56% needs (7,933.4 + 3,571.4) / 0.56 =
+20,544 um2 of core, 169.6 x 121.1 um. On whole rows of 0.27 um and sites of
+0.054 um the core is 169.722 x 121.23 um (449 rows, 3,143 sites), W/H 1.400,
+at 55.9%, and the die adds 1.08 um on each side, 171.882 x 123.39 um. This
+outline is the one proposed for RTL freeze and never grows after it.
 
 10.2 Placement of units
 -----------------------

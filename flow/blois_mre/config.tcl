@@ -29,13 +29,14 @@ set synth_vt_tags       {L}
 
 # --------------------------------------------------------------- floorplan ---
 
-# Core sized for 56% utilization with width 1.4 times the height. The first
-# full synthesis with scan flops and taps gives 7,472 um2 of cells, and the
-# eight SRAMs 3,571 um2, so the core needs 11,043 / 0.56 = 19,720 um2, which
-# is 166.2 x 118.7 um. On whole rows (0.27 um) and sites (0.054 um) that is
-# 440 rows and 3,080 sites, 166.32 x 118.80 um, at 55.9%.
-set floorplan_core_width     166.32
-set floorplan_core_height    118.80
+# Core sized for 56% utilization with width 1.4 times the height, from the
+# cell area measured after the clock tree and hold repair of the first full
+# pass at DEPTH 12 (run 7): 7,933.4 um2 of cells with taps and spares and
+# 3,571.4 um2 of SRAMs, 11,504.8 / 0.56 = 20,544 um2, 169.6 x 121.1 um. On
+# whole rows (0.27 um) and sites (0.054 um) that is 449 rows and 3,143
+# sites, 169.722 x 121.23 um, at 55.9%. This is the outline for RTL freeze.
+set floorplan_core_width     169.722
+set floorplan_core_height    121.23
 
 # Die edge to core, a whole number of rows and sites
 set floorplan_core_margin    1.08
