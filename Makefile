@@ -180,7 +180,7 @@ $(BUILD)/reports/%.png: $(BUILD)/%.odb
 
 CELL_GDS := $(PLATFORM)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM)/gds/asap7sc7p5t_28_SL_220121a.gds
 
-$(BUILD)/6_final.gds: $(BUILD)/6_final.odb
+$(BUILD)/6_final.gds: $(BUILD)/6_final.odb flow/lib/write_gds.py
 	$(IMAGE_PYTHON) flow/lib/write_gds.py $(PLATFORM)/KLayout/asap7.lyt $(BUILD)/6_final.def $@ \
 	    $(DESIGN) $(LEFS) $(CELL_GDS) > $(LOGS)/6_gds.log 2>&1
 

@@ -43,3 +43,8 @@ repair round running beside it, it took 11 min 24 s and passed all 11 steps:
 synthesis and placement 391 s, scan shift check 84 s and its failing copy
 106 s, four-state check 7 s and its failing copy 6 s, early sign-off 64 s,
 and bench, coverage and mutants 682 s beside the rest.
+
+At commit ``101574f`` (spare gates, delay cells for hold, the new clock
+plan) the job ran on a clean clone with an empty HOME, held to 7 of the 15
+cores while the routing of run 7 used the other 8. It took 11 min 33 s and
+passed all 11 steps; bench, coverage and mutants took 691 s beside the rest.

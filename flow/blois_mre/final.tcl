@@ -18,7 +18,33 @@ set_layer_rc -layer M9 -resistance $pdn_m9_resistance -capacitance 0
 
 # Each Vt needs its own fillers, since the implant layers differ
 filler_placement {FILLER*_ASAP7_75t_L DECAP*_ASAP7_75t_L FILLER*_ASAP7_75t_SL DECAP*_ASAP7_75t_SL}
+
+# global_connect passes over dont_touch cells, the spares among them, so
+# their supply pins are joined here
+set block [ord::get_db_block]
+set supply_nets [dict create POWER [$block findNet VDD] GROUND [$block findNet VSS]]
+set joined 0
+foreach inst [$block getInsts] {
+    if {![$inst isDoNotTouch]} {
+        continue
+    }
+    foreach iterm [$inst getITerms] {
+        set type [[$iterm getMTerm] getSigType]
+        if {[dict exists $supply_nets $type] && [$iterm getNet] eq "NULL"} {
+            $inst setDoNotTouch 0
+            $iterm connect [dict get $supply_nets $type]
+            $inst setDoNotTouch 1
+            incr joined
+        }
+    }
+}
+puts "Supply pins of dont_touch cells joined: $joined"
 global_connect
+
+# The database and DEF are written before extraction, which drops the
+# router's patches
+write_db  $build_dir/6_final.odb
+write_def $build_dir/6_final.def
 
 # ------------------------------------------------------------- extraction ---
 
@@ -41,6 +67,4 @@ check_power_grid -net VSS
 
 # ------------------------------------------------------------------ save ---
 
-write_db      $build_dir/6_final.odb
-write_def     $build_dir/6_final.def
 write_verilog $build_dir/6_final.v
