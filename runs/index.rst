@@ -7,10 +7,13 @@ Blois-MRE runs
 ==============
 
 Each run that decided something has a record beside this table. The global
-router's overflow was not written to the logs of runs 1 to 3 (n/a). Figures are
-at the slow corner for setup and the fast corner for hold, with the
-functional constraints, as the flow's own reports give them. Cell counts
-include tap cells and the eight SRAMs.
+router's overflow was not written to the logs of runs 1 to 3 (n/a). From run 7
+on, global routing runs without -allow_congestion, which stops the stage with
+an error while overflow remains, so a routed run had none. Figures are at the
+slow corner for setup and the fast corner for hold, with the functional
+constraints, as the flow's own reports give them, except sign-off rows, which
+give the sign-off command's worst slack over both modes. Cell counts include
+tap cells and the eight SRAMs.
 
 === ======= ====== ============= ====== ====== ======= ======== ===== ======= ======== ==================================
 run commit  DEPTH  stage reached WNS ps TNS ps hold ps overflow DRC   cells   util %   decision
@@ -23,4 +26,6 @@ run commit  DEPTH  stage reached WNS ps TNS ps hold ps overflow DRC   cells   ut
 5   adb6c0c 12     clock tree    0.8    0.0    -1.6    n/a      n/a   57,961  58.56    hold buffers 7,329
 5   adb6c0c 12     detail route  -2.8   -2.8   15.0    n/a      0     58,165  58.64    grid had no M5 to M8 path
 6   0790537 12     final         117.9  0.0    -52.7   n/a      0     58,168  58.6     grid joined by M7 straps
+7   101574f 12     clock tree    -9.8   -15.1  10.6    n/a      n/a   58,525  58.23    SRAMs on register leaves
+7   d54fd14 12     sign-off      11.3   0.0    8.1     0        0     58,599  58.27    SIGNOFF PASS, old outline
 === ======= ====== ============= ====== ====== ======= ======== ===== ======= ======== ==================================
