@@ -37,7 +37,7 @@ OPENROAD_RUN = $(OPENROAD) -no_splash -threads $(THREADS) -exit
 .PHONY: all synth floorplan place cts route final views eco check check_selftest clean FORCE
 .PHONY: scan_check scan_check_selftest x_check x_check_selftest
 
-all: place cts route final
+all: place cts route final eco
 
 synth:     $(BUILD)/1_synth.v
 floorplan: $(BUILD)/2_floorplan.odb
@@ -46,7 +46,7 @@ cts:       $(BUILD)/4_cts.odb $(BUILD)/reports/4_cts.png
 route:     $(BUILD)/5_route.odb $(BUILD)/reports/5_route.png
 final:     $(BUILD)/6_final.odb $(BUILD)/6_final.gds $(BUILD)/reports/6_final.png
 views:     $(BUILD)/views/$(DESIGN)_ss.lib $(BUILD)/views/$(DESIGN)_ff.lib
-eco:       $(BUILD)/7_eco.odb
+eco:       $(BUILD)/7_eco.odb $(BUILD)/7_eco.gds $(BUILD)/reports/7_eco.png
 
 # ------------------------------------------------------------ hash stamps ---
 
@@ -69,7 +69,7 @@ $(eval $(call stamp,place,$(LIB_SCRIPTS) $(FLOW)/place.tcl $(FLOW)/scan.tcl $(FL
 $(eval $(call stamp,cts,$(LIB_SCRIPTS) $(FLOW)/cts.tcl $(SDC),$(BUILD)/3_place.odb,cts place))
 $(eval $(call stamp,route,$(LIB_SCRIPTS) $(FLOW)/route.tcl $(SDC),$(BUILD)/4_cts.odb,route cts place))
 $(eval $(call stamp,eco,$(LIB_SCRIPTS) $(FLOW)/eco.tcl $(SDC),$(BUILD)/6_final.odb,route cts place))
-$(eval $(call stamp,views,$(LIB_SCRIPTS) $(FLOW)/handoff.tcl $(SDC),$(BUILD)/6_final.odb $(BUILD)/6_final.gds,final))
+$(eval $(call stamp,views,$(LIB_SCRIPTS) $(FLOW)/handoff.tcl $(SDC),$(BUILD)/7_eco.odb $(BUILD)/7_eco.gds,final))
 $(eval $(call stamp,final,$(LIB_SCRIPTS) $(FLOW)/final.tcl $(SDC),$(BUILD)/5_route.odb,final pdn))
 
 # -------------------------------------------------------- Liberty copies ---
@@ -180,9 +180,9 @@ $(BUILD)/reports/%.png: $(BUILD)/%.odb
 
 CELL_GDS := $(PLATFORM)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM)/gds/asap7sc7p5t_28_SL_220121a.gds
 
-$(BUILD)/6_final.gds: $(BUILD)/6_final.odb flow/lib/write_gds.py
-	$(IMAGE_PYTHON) flow/lib/write_gds.py $(PLATFORM)/KLayout/asap7.lyt $(BUILD)/6_final.def $@ \
-	    $(DESIGN) $(LEFS) $(CELL_GDS) > $(LOGS)/6_gds.log 2>&1
+$(BUILD)/%.gds: $(BUILD)/%.odb flow/lib/write_gds.py
+	$(IMAGE_PYTHON) flow/lib/write_gds.py $(PLATFORM)/KLayout/asap7.lyt $(BUILD)/$*.def $@ \
+	    $(DESIGN) $(LEFS) $(CELL_GDS) > $(LOGS)/$*_gds.log 2>&1
 
 # One session a corner, so that each view holds its own corner's delays
 $(BUILD)/views/$(DESIGN)_ss.lib: $(STAMPS)/views.sha
@@ -191,8 +191,11 @@ $(BUILD)/views/$(DESIGN)_ss.lib: $(STAMPS)/views.sha
 $(BUILD)/views/$(DESIGN)_ff.lib: $(STAMPS)/views.sha
 	VIEW_CORNER=fast $(OPENROAD_RUN) -log $(LOGS)/7_views_ff.log $(FLOW)/handoff.tcl
 
+# The round reroutes every signal net on its guides: with only the nets near
+# the changed cells the router stopped on an untouched pin (run 8)
+ECO_REROUTE ?= all
 $(BUILD)/7_eco.odb: $(STAMPS)/eco.sha
-	$(OPENROAD_RUN) -log $(LOGS)/7_eco.log $(FLOW)/eco.tcl
+	ECO_REROUTE=$(ECO_REROUTE) $(OPENROAD_RUN) -log $(LOGS)/7_eco.log $(FLOW)/eco.tcl
 
 clean:
 	rm -rf $(BUILD)
@@ -208,7 +211,7 @@ signoff: all views
 # The own figures must fail on a bad input: an SLVT limit below the layout's
 # share, and a skew limit of 1 ps
 figures_selftest:
-	@FIGURES_DB=$(BUILD)/6_final.odb FIGURES_SLVT_LIMIT_PCT=0 \
+	@FIGURES_DB=$(BUILD)/7_eco.odb FIGURES_SLVT_LIMIT_PCT=0 \
 	    $(OPENROAD) -no_splash -exit scripts/layout_figures.tcl > $(LOGS)/figures_broken.log 2>&1; \
 	status=$$?; tail -n 1 $(LOGS)/figures_broken.log; \
 	if [ $$status -ne 0 ] && grep -q "^FAIL slvt_share" $(LOGS)/figures_broken.log; then \
@@ -218,7 +221,7 @@ figures_selftest:
 	fi
 
 clock_report_selftest:
-	@CLOCK_DB=$(BUILD)/6_final.odb CLOCK_SPEF=$(BUILD)/6_final.spef CLOCK_CORNER=TT \
+	@CLOCK_DB=$(BUILD)/7_eco.odb CLOCK_SPEF=$(BUILD)/7_eco.spef CLOCK_CORNER=TT \
 	    CLOCK_LIB_DIR=$(BUILD)/lib CLOCK_SKEW_LIMIT_PS=1 \
 	    $(OPENROAD) -no_splash -exit scripts/clock_report.tcl > $(LOGS)/clock_broken.log 2>&1; \
 	status=$$?; grep -E "^(clk|pclk) " $(LOGS)/clock_broken.log; \

@@ -2,7 +2,7 @@
 # ============================================================================
 # signoff.sh  Sign-off run and the project's own layout checks
 # ============================================================================
-# Runs on the final database as it stands (make signoff builds it first):
+# Runs on the database after the hold repair round as it stands (make signoff builds it first):
 #   signoff      the sign-off command on signoff/blois_mre.toml, both modes
 #   scan_check   scan shift simulation through every chain of the final netlist
 #   x_check      four-state simulation: no control output unknown after reset
@@ -16,6 +16,8 @@ cd "$(dirname "$0")/.."
 BUILD=${BUILD:-build/blois_mre}
 THREADS=${THREADS:-8}
 SIGNOFF_OUT=${SIGNOFF_OUT:-build/signoff/blois_mre}
+# Extra options of the sign-off command, such as --record
+SIGNOFF_ARGS=${SIGNOFF_ARGS:-}
 reports=$BUILD/reports
 mkdir -p "$reports"
 passed=0
@@ -38,22 +40,22 @@ step() {
   tail -n 12 "$reports/signoff_$name.txt"
 }
 
-for file in "$BUILD/6_final.odb" "$BUILD/6_final.gds" "$BUILD/6_final.spef"; do
+for file in "$BUILD/7_eco.odb" "$BUILD/7_eco.gds" "$BUILD/7_eco.spef"; do
   test -f "$file" || { echo "FAIL setup: $file is missing"; exit 1; }
 done
 
 # The sign-off command runs beside the own checks, on what is left of the cores
-signoff run signoff/blois_mre.toml --out "$SIGNOFF_OUT" -j "$THREADS" \
+signoff run signoff/blois_mre.toml --out "$SIGNOFF_OUT" -j "$THREADS" $SIGNOFF_ARGS \
   > "$reports/signoff_signoff.txt" 2>&1 &
 signoff_pid=$!
 signoff_start=$SECONDS
 
-step scan_check make scan_check BUILD="$BUILD" SCAN_DB="$BUILD/6_final.odb"
+step scan_check make scan_check BUILD="$BUILD" SCAN_DB="$BUILD/7_eco.odb"
 step x_check make x_check BUILD="$BUILD"
-step figures env FIGURES_DB="$BUILD/6_final.odb" \
+step figures env FIGURES_DB="$BUILD/7_eco.odb" \
   openroad -no_splash -exit scripts/layout_figures.tcl
 for corner in SS TT FF; do
-  step "clock_$corner" env CLOCK_DB="$BUILD/6_final.odb" CLOCK_SPEF="$BUILD/6_final.spef" \
+  step "clock_$corner" env CLOCK_DB="$BUILD/7_eco.odb" CLOCK_SPEF="$BUILD/7_eco.spef" \
     CLOCK_CORNER=$corner CLOCK_LIB_DIR="$BUILD/lib" \
     openroad -no_splash -exit scripts/clock_report.tcl
 done

@@ -8,8 +8,8 @@ patience = 4
 
 [files]
 synth = "build/blois_mre/1_synth.v"
-odb   = "build/blois_mre/6_final.odb"
-gds   = "build/blois_mre/6_final.gds"
+odb   = "build/blois_mre/7_eco.odb"
+gds   = "build/blois_mre/7_eco.gds"
 
 # ----------------------------------------------------------------------------
 # Modes

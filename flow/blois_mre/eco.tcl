@@ -1,5 +1,5 @@
 # =============================================================================
-# eco.tcl  Blois-MRE timing repair round on the final database
+# eco.tcl  Blois-MRE hold repair round on the final database
 # =============================================================================
 
 source [file join [file dirname [info script]] setup.tcl]
@@ -13,7 +13,7 @@ set_dont_use $place_dont_use
 set_dont_use $place_lvt_only
 unset_dont_use $cts_hold_cells
 
-# Extracted parasitics for each corner, as sign-off reads them
+# Extracted parasitics of the final stage, read for each corner
 read_spef -corner slow $build_dir/6_final.spef
 read_spef -corner fast $build_dir/6_final.spef
 
@@ -30,11 +30,15 @@ foreach inst [$block getInsts] {
 }
 
 remove_fillers
+set_routing_layers -signal $route_min_layer-$route_max_layer -clock $route_clock_min-$route_max_layer
+set_global_routing_layer_adjustment $route_min_layer-$route_max_layer $route_adjustment
 global_route -start_incremental
-repair_timing -setup -repair_tns 100
-repair_timing -hold -hold_margin $cts_hold_margin
 
-# Only new and resized cells may move, so every other cell is locked
+# The final stage's extraction read hold within 1 ps of sign-off's (run 8),
+# so 5 ps of margin covers it
+repair_timing -hold -hold_margin 5
+
+# Only new and resized cells may move
 set locked {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
@@ -48,39 +52,93 @@ detailed_placement
 foreach inst $locked {
     $inst setPlacementStatus PLACED
 }
+global_route -end_incremental
 
-# Nets on new, resized or moved cells get new guides. The detailed router,
-# given only those nets, stopped on pins of untouched nets that it could no
-# longer reach, so every signal net loses its wires and is routed afresh on
-# the guides, which keeps the routing of the other nets close to the old one.
-set touched 0
+# -------------------------------------------------------------- reroute ---
+
+# Every net on a new, resized or moved cell loses its wires, and so does
+# every net with a pin within 10 um of such a cell: with the changed nets
+# alone, the router found no access point on a neighbouring flip-flop's pin
+# (DRT-1231). With ECO_REROUTE=all every signal net is routed afresh.
+set changed {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
     if {![dict exists $before $name] || [dict get $before $name] ne [cell_state $inst]} {
-        incr touched
+        lappend changed $inst
     }
 }
-global_route -end_incremental
+set reach [ord::microns_to_dbu 10.0]
+set touched {}
+foreach inst $changed {
+    set box [$inst getBBox]
+    set x0 [expr {[$box xMin] - $reach}]
+    set y0 [expr {[$box yMin] - $reach}]
+    set x1 [expr {[$box xMax] + $reach}]
+    set y1 [expr {[$box yMax] + $reach}]
+    foreach other [$block getInsts] {
+        set other_box [$other getBBox]
+        if {[$other_box xMax] < $x0 || [$other_box xMin] > $x1 ||
+            [$other_box yMax] < $y0 || [$other_box yMin] > $y1} {
+            continue
+        }
+        foreach iterm [$other getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ![$net isSpecial]} {
+                dict set touched [$net getName] $net
+            }
+        }
+    }
+}
+set reroute_all [expr {[info exists ::env(ECO_REROUTE)] && $::env(ECO_REROUTE) eq "all"}]
 set rerouted 0
 foreach net [$block getNets] {
     if {[$net isSpecial] || [$net getWire] eq "NULL"} {
         continue
     }
-    odb::dbWire_destroy [$net getWire]
-    incr rerouted
+    if {$reroute_all || [dict exists $touched [$net getName]]} {
+        odb::dbWire_destroy [$net getWire]
+        incr rerouted
+    }
 }
-puts "ECO: $touched cells new, resized or moved; $rerouted nets rerouted"
-
-# -------------------------------------------------------------- reroute ---
+puts "ECO: [llength $changed] cells changed, [dict size $touched] nets near them, $rerouted nets rerouted"
 
 detailed_route \
     -output_drc           $report_dir/eco_drc.rpt \
     -droute_end_iter      64
 
+# ------------------------------------------------------------ fill, save ---
+
 filler_placement {FILLER*_ASAP7_75t_L DECAP*_ASAP7_75t_L FILLER*_ASAP7_75t_SL DECAP*_ASAP7_75t_SL}
+
+# global_connect passes over dont_touch cells
+set supply_nets [dict create POWER [$block findNet VDD] GROUND [$block findNet VSS]]
+foreach inst [$block getInsts] {
+    if {![$inst isDoNotTouch]} {
+        continue
+    }
+    foreach iterm [$inst getITerms] {
+        set type [[$iterm getMTerm] getSigType]
+        if {[dict exists $supply_nets $type] && [$iterm getNet] eq "NULL"} {
+            $inst setDoNotTouch 0
+            $iterm connect [dict get $supply_nets $type]
+            $inst setDoNotTouch 1
+        }
+    }
+}
 global_connect
 
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-stage_report eco
+# Saved before extraction, which drops the router's patches
 write_db  $build_dir/7_eco.odb
 write_def $build_dir/7_eco.def
+
+set_layer_rc -layer M8 -resistance $pdn_m8_resistance -capacitance 0
+set_layer_rc -layer M9 -resistance $pdn_m9_resistance -capacitance 0
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $build_dir/7_eco.spef
+read_spef -corner slow $build_dir/7_eco.spef
+read_spef -corner fast $build_dir/7_eco.spef
+
+stage_report eco
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/eco_electrical.txt
+check_placement -verbose
+write_verilog $build_dir/7_eco.v
