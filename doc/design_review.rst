@@ -42,8 +42,8 @@ R8   medium   One-cycle status events are lost at  Events cross as toggles.     
               ``pclk``.                                                                     ``marker_errors``
 R9   medium   35 gate levels per stage is too      930 ps and 26 levels, arithmetic         runs 1 and 3
               kind.                                pipelined to that depth.
-R10  medium   Hold and buffering use up the added- 8,000 added cells, reset only on         run 1
-              cell budget.                         control, rows in the SRAM channel.
+R10  medium   Hold and buffering use up the added- 8,000 added cells, reset only on         runs 1, 7 and 8 (4,926 cells
+              cell budget.                         control, rows in the SRAM channel.       added by tree and repair, run 8)
 R11  medium   0.09 um2 per cell is below what the  Core sized from the trial synthesis.     ``check_floorplan``, runs 1 and 3
               platform allows.
 R12  medium   Flow, bench and mutants in series    Bench and mutants beside an 8-thread     CI stage times, run 4

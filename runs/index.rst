@@ -28,4 +28,6 @@ run commit  DEPTH  stage reached WNS ps TNS ps hold ps overflow DRC   cells   ut
 6   0790537 12     final         117.9  0.0    -52.7   n/a      0     58,168  58.6     grid joined by M7 straps
 7   101574f 12     clock tree    -9.8   -15.1  10.6    n/a      n/a   58,525  58.23    SRAMs on register leaves
 7   d54fd14 12     sign-off      11.3   0.0    8.1     0        0     58,599  58.27    SIGNOFF PASS, old outline
+8   7ade31b 12     sign-off      19.8   0.0    -1.1    0        0     58,608  55.92    hold miss on one scan input
+8   8449e50 12     hold repair   14.8   0.0    3.9     0        0     58,609  55.92    SIGNOFF PASS, freeze outline
 === ======= ====== ============= ====== ====== ======= ======== ===== ======= ======== ==================================

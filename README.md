@@ -8,45 +8,70 @@ weighted by a per-pixel strength and by the tile strength of the previous
 frame. This repository takes it from SystemVerilog to an ASAP7 hard macro,
 `blois_mre`, at 850 MHz with eight single-port SRAMs on a fixed outline.
 
-![Final block, run 7](doc/images/blois_mre_final.png)
+![Final block, run 8](doc/images/blois_mre_final.png)
 
-The picture shows the final block of run 7 (166.32 x 118.80 um core): six
-line-buffer SRAMs along the north edge and the two tile-map SRAMs on the south
-edge in grey, logic in blue, flip-flops and clock gates in green, hold cells
-in orange, clock buffers in red and the spare-gate groups in black, with fill
-and taps left out. It was drawn by `flow/lib/layout_image.py` from
-`build/blois_mre/6_final.def`.
+The picture shows the signed-off block of run 8 (169.722 x 121.23 um core):
+six line-buffer SRAMs along the north edge and the two tile-map SRAMs on the
+south edge in grey, logic in blue, flip-flops and clock gates in green, hold
+cells in orange, clock buffers in red and the spare-gate groups in black, with
+fill and taps left out. It was drawn by `flow/lib/layout_image.py` from
+`build/blois_mre/7_eco.def`.
 
-**Status: SIGNOFF PASS on the first outline (run 7, flow of commit d54fd14).**
-The whole `signoff run signoff/blois_mre.toml` passed 28 checks in both modes
-at SS, TT and FF. The outline proposed for RTL freeze, 169.722 x 121.23 um,
-is derived in the specification (section 10.1) from the cell area that this
-run measured; its run is not yet landed. The project's own clock report fails
-the 30 ps skew of the timing budget (100.5 ps at SS).
+**Status: SIGNOFF PASS (run 8).** The whole `signoff run
+signoff/blois_mre.toml` passed 28 checks in both modes at SS, TT and FF on
+the database after the hold repair round, on the outline for RTL freeze.
+The project's own clock report misses the 30 ps skew of the timing budget
+(65.5 ps at SS); setup and hold are met with it.
+
+**Outline for RTL freeze: 169.722 x 121.23 um core (171.882 x 123.39 um
+die), W/H 1.400.** It is derived in the specification (section 10.1) from
+the cell area measured after the first full pass, and gives 55.92% routed
+utilization.
 
 ## Targets and results
 
 The table gives each target of the specification against the latest
 measurement, with the run and commit that made it (runs/index.rst). Sign-off
-figures come from `build/signoff/run7c` of run 7.
+figures come from `build/signoff/run8e` of run 8 (commit 8449e50).
 
-| target | specification | measured | run, commit |
+| target | specification | measured | run |
 |---|---|---|---|
-| core clock at SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | 1,176 ps, WNS >= 0 | +11.3 ps func, +315.2 ps shift (sign-off) | run 7, d54fd14 |
-| hold at FF, 8 ps uncertainty | >= 0 | +8.1 ps in both modes (sign-off) | run 7, d54fd14 |
-| throughput | 2,000 px per kcycle | 2,000 | bench workload, sign-off run 7 |
-| placed cells | about 51,000 | 55,743 without taps and SRAMs: 50,729 at placement with 432 spare cells, then the clock tree and 3,376 hold cells | run 7, d54fd14 |
+| core clock at SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | 1,176 ps, WNS >= 0 | +14.8 ps func, +345.3 ps shift (sign-off) | run 8 |
+| hold at FF, 8 ps uncertainty | >= 0 | +3.9 ps in both modes (sign-off; +3.9 SS, +5.2 TT) | run 8 |
+| throughput | 2,000 px per kcycle | 2,000 | bench workload, sign-off run 8 |
+| placed cells | about 51,000 | 55,628 without taps and SRAMs: 50,701 at placement with 432 spare cells, then the clock tree and 3,293 hold cells | run 8 |
 | register file depth | 12 to 24 | 12, the depth nearest 51,000 placed cells | run 1, 33a31bd |
-| utilization on the fixed outline | 56% | 58.27% routed on the first outline | run 7, d54fd14 |
-| outline width / height | 1.4 | proposed for freeze: 169.722 x 121.23 um core (W/H 1.400, 55.9%); run 7 used 166.32 x 118.80 um | specification 10.1 |
-| SLVT share | at most 28% of cells | 0.29% | run 7, d54fd14 |
-| signal layers | M1 to M7 | M7 top (sign-off routing) | run 7, d54fd14 |
-| router violations | 0 | 0 (sign-off routing) | run 7, d54fd14 |
-| DRC | no class beyond a stock block's | 0 judged; the deck ran on 45 of 221 windows | run 7, d54fd14 |
-| static IR drop per rail | at most 3% | 2.34% (16.4 mV), fed over the M9 pins; estimate, SRAM power from the specification | run 7, d54fd14 |
-| clock skew | 30 ps (timing budget) | 70 ps at SS (sign-off), 100.5 ps with the SRAMs (own report): **missed** | run 7, d54fd14 |
-| scan chains | 16, each in one domain | 16 chains, 7,104 flip-flops, each flushed on the final netlist | run 7, d54fd14 |
-| sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks | run 7, d54fd14 |
+| utilization on the fixed outline | 56% | 55.92% routed | run 8 |
+| outline width / height | 1.4 | 1.400 (169.722 x 121.23 um core) | run 8, specification 10.1 |
+| SLVT share | at most 28% of cells | 0.29% | run 8 |
+| signal layers | M1 to M7 | M7 top (sign-off routing) | run 8 |
+| router violations | 0 | 0 (sign-off routing) | run 8 |
+| DRC | no class beyond a stock block's | 0 judged; the deck ran on 47 of 234 windows | run 8 |
+| static IR drop per rail | at most 3% | 1.67% (11.7 mV), fed over the M9 pins; estimate, SRAM power from the specification | run 8 |
+| clock skew | 30 ps (timing budget) | 50 ps at SS (sign-off), 65.5 ps with the SRAMs (own report): **missed** | run 8 |
+| scan chains | 16, each in one domain | 16 chains, 7,104 flip-flops, each flushed on the final netlist | run 8 |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks | run 8 |
+
+## Open items
+
+The following were not met or not checked, and stay open.
+
+- Clock skew is 65.5 ps at SS with the SRAMs (own clock report) and 50 ps at
+  the registers (sign-off), against the 30 ps of the timing budget. The SRAM
+  clock pins hang 28 to 52 um from their leaf drivers, and the gated
+  branches are balanced only by the tree builder's level balancing.
+- The bench's tallest stripe has 130 lines. Stripes of up to 7,680 lines
+  and frames with their line and tile-row counts at the top of their range
+  are not simulated.
+- The DRC deck ran on 47 of the die's 234 windows, as the sign-off command
+  samples them. The rtl check rests 22 of 22,010 compare points on random
+  cycles instead of a proof.
+- One control mutant survives (`u_apb_regs.rst_delayed` inverted), which no
+  reset of the specified minimum length can show at the ports.
+- Power, IR drop and every path through an SRAM rest on the SRAMs'
+  typical-only views and the specification's SRAM power, so they are
+  estimates.
+- The four-state check runs on the RTL, not on the netlist.
 
 ## Layout of the repository
 
@@ -75,8 +100,9 @@ Verilator, Icarus Verilog, KLayout, gcc and make. The kit is read from
 |---|---|
 | `make ci` | the test command: model checks, cases, bench, coverage and mutants, flow through placement, floorplan, scan shift and four-state checks with their failing copies, and `signoff run --early` |
 | `make place` | synthesis, floorplan, power grid, scan swap, placement and chain stitching |
-| `make` | every stage to the final database and GDS |
-| `make views` | hand-off views: GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC |
+| `make` | every stage to the final database, the hold repair round (`7_eco`) and the GDS |
+| `make eco` | the hold repair round on the final database: repair with 5 ps of margin, reroute, fill, extract |
+| `make views` | hand-off views of the repaired database: GDS, LEF, Liberty at SS and FF (one session a corner), netlist, SPEF, SDC |
 | `make signoff` | every stage, the views, then `signoff run signoff/blois_mre.toml` beside the own checks: scan shift on the final netlist, four-state check, cell and SLVT figures, clock skew and insertion at SS, TT and FF (scripts/signoff.sh) |
 | `signoff run signoff/blois_mre.toml` | the whole sign-off on the databases as they stand |
 
