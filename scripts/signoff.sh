@@ -2,14 +2,8 @@
 # ============================================================================
 # signoff.sh  Sign-off run and the project's own layout checks
 # ============================================================================
-# Runs on the database after the hold repair round as it stands (make signoff builds it first):
-#   signoff      the sign-off command on signoff/blois_mre.toml, both modes
-#   scan_check   scan shift simulation through every chain of the final netlist
-#   x_check      four-state simulation: no control output unknown after reset
-#   figures      placed cells, Vt shares (SLVT at most 28%), utilization
-#   clock_SS/TT/FF  skew and insertion delay of each clock at each corner
-# Every step runs; the script ends with the count of passes and failures and
-# exits 1 if any step failed. Reports go to $BUILD/reports/signoff_*.txt.
+# Every step runs, on the databases as they stand, and the script exits 1 if
+# any step failed. SIGNOFF PASS is the only passing verdict of the command.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
@@ -59,6 +53,10 @@ for corner in SS TT FF; do
     CLOCK_CORNER=$corner CLOCK_LIB_DIR="$BUILD/lib" \
     openroad -no_splash -exit scripts/clock_report.tcl
 done
+
+# Each own figure check must fail on a bad limit
+step figures_fails make figures_selftest BUILD="$BUILD"
+step clock_fails make clock_report_selftest BUILD="$BUILD"
 
 wait "$signoff_pid"
 signoff_status=$?
