@@ -111,7 +111,7 @@ $(BUILD)/6_final.odb: $(STAMPS)/final.sha
 
 # ------------------------------------------------------- floorplan check ---
 
-CHECK_DBS := FLOORPLAN_DB=$(BUILD)/2_floorplan.odb PLACED_DB=$(BUILD)/3_place.odb
+CHECK_DBS := FLOORPLAN_DB=$(BUILD)/2_floorplan.odb PLACED_DB=$(BUILD)/3_place.odb REPAIRED_DB=$(BUILD)/7_eco.odb
 
 check: $(BUILD)/2_floorplan.odb $(BUILD)/3_place.odb
 	$(CHECK_DBS) $(OPENROAD) -no_splash -exit scripts/check_floorplan.tcl \

@@ -549,6 +549,11 @@ with taps and spare gates, so 56% needs (7,933.4 + 3,571.4) / 0.56 =
 at 55.9%, and the die adds 1.08 um on each side, 171.882 x 123.39 um. This
 outline is the one proposed for RTL freeze and never grows after it.
 
+On this outline run 8 placed the cells at 53.02% and ended at 55.92% after
+the clock tree, hold repair and routing repair, a growth of 2.9 points. The
+floorplan check adds that growth to the placed utilization when no repaired
+database is at hand.
+
 10.2 Placement of units
 -----------------------
 

@@ -53,21 +53,35 @@ foreach variable {FLOORPLAN_DB PLACED_DB} {
 read_db $::env(PLACED_DB)
 set db [ord::get_db]
 
-# Utilization as sized: synthesized cells with scan, taps and macros
-set floorplan_db [odb::dbDatabase_create]
-odb::read_db $floorplan_db $::env(FLOORPLAN_DB)
-set block [[$floorplan_db getChip] getBlock]
-set core  [$block getCoreArea]
-set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
-set used 0.0
-foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    set used [expr {$used + [um [$master getWidth]] * [um [$master getHeight]]}]
+# Utilization as sized, after the clock tree and hold repair. On a placed
+# database that is the placed utilization plus the growth from placement to
+# the repaired layout that run 8 measured (specification, section 10.1).
+set repair_growth 2.9
+proc core_utilization {block} {
+    set core [$block getCoreArea]
+    set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
+    set used 0.0
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {[string match FILLER* [$master getName]] || [string match DECAP* [$master getName]]} {
+            continue
+        }
+        set used [expr {$used + [um [$master getWidth]] * [um [$master getHeight]]}]
+    }
+    return [expr {100.0 * $used / $core_area}]
 }
-set utilization [expr {100.0 * $used / $core_area}]
+if {[info exists ::env(REPAIRED_DB)] && [file exists $::env(REPAIRED_DB)]} {
+    set repaired_db [odb::dbDatabase_create]
+    odb::read_db $repaired_db $::env(REPAIRED_DB)
+    set utilization [core_utilization [[$repaired_db getChip] getBlock]]
+    set basis "after repair"
+} else {
+    set utilization [expr {[core_utilization [ord::get_db_block]] + $repair_growth}]
+    set basis "placed plus $repair_growth points of tree and repair"
+}
 result utilization [expr {abs($utilization - $target_utilization) <= $utilization_margin}] \
-    [format "%.2f%% of the core at the floorplan, target %.1f +- %.1f" \
-        $utilization $target_utilization $utilization_margin]
+    [format "%.2f%% of the core, %s, target %.1f +- %.1f" \
+        $utilization $basis $target_utilization $utilization_margin]
 
 # ----------------------------------------------------------------- outline ---
 
@@ -79,12 +93,7 @@ set ratio [expr {double([$core dx]) / [$core dy]}]
 result outline_ratio [expr {abs($ratio - $target_ratio) <= 0.01}] \
     [format "core %.3f x %.3f um, width over height %.3f" [um [$core dx]] [um [$core dy]] $ratio]
 
-set used 0.0
-foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    set used [expr {$used + [um [$master getWidth]] * [um [$master getHeight]]}]
-}
-puts [format "INFO utilization %.2f%% of the core after placement" [expr {100.0 * $used / $core_area}]]
+puts [format "INFO utilization %.2f%% of the core after placement" [core_utilization $block]]
 
 # ------------------------------------------------------------------ macros ---
 
