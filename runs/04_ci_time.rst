@@ -48,3 +48,11 @@ At commit ``101574f`` (spare gates, delay cells for hold, the new clock
 plan) the job ran on a clean clone with an empty HOME, held to 7 of the 15
 cores while the routing of run 7 used the other 8. It took 11 min 33 s and
 passed all 11 steps; bench, coverage and mutants took 691 s beside the rest.
+
+At commit ``4d2b6a5`` (the outline for freeze, the hold repair round and the
+floorplan check that judges utilization after repair) the job ran on a
+clean clone with an empty HOME and the machine otherwise idle. It took
+9 min 2 s and passed all 11 steps: synthesis and placement 312 s, scan
+shift check 66 s, and bench, coverage and mutants 540 s beside the rest.
+The commit before it failed the floorplan check at 52.65% of the
+floorplan, which led to that change.
