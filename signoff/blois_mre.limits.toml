@@ -86,3 +86,9 @@ macro_mw.fakeram_256x64 = 2.0
 [[goal]]
 figure = "bench_px_per_kcycle"
 min = 2000
+
+# outline, fixed at RTL freeze: sized for 56% utilization, 1.4 times as wide
+# as tall; the block is instanced twice, so it never grows
+[[goal]]
+figure = "die_area_um2"
+max = 21208.6
