@@ -33,6 +33,9 @@ SYNTH_RTL  := $(filter-out rtl/macros/%,$(RTL_FILES))
 
 OPENROAD_RUN = $(OPENROAD) -no_splash -threads $(THREADS) -exit
 
+# Wall time of each stage, appended to one file per build
+TIMED = scripts/stage_time.sh $(BUILD)/stage_times.txt $@
+
 .DELETE_ON_ERROR:
 .PHONY: all synth floorplan place cts route final views eco check check_selftest clean FORCE
 .PHONY: scan_check scan_check_selftest x_check x_check_selftest
@@ -87,27 +90,30 @@ $(BUILD)/lib/.done:
 $(BUILD)/1_synth.v: $(STAMPS)/synth.sha
 	@mkdir -p $(LOGS) $(BUILD)/reports
 	@test -n "$(SYNTH_RTL)" || { echo "no RTL files"; exit 1; }
+	@date +%s > $(LOGS)/1_synth.start
 	RTL_FILES="$(SYNTH_RTL)" SYNTH_PASS=units $(YOSYS) -c $(FLOW)/synth.tcl \
 	    > $(LOGS)/1_synth_units.log 2>&1 & units=$$!; \
 	RTL_FILES="$(SYNTH_RTL)" SYNTH_PASS=flat $(YOSYS) -c $(FLOW)/synth.tcl \
 	    > $(LOGS)/1_synth.log 2>&1; status=$$?; \
 	wait $$units || { echo "unit report failed, see $(LOGS)/1_synth_units.log"; exit 1; }; \
 	test $$status -eq 0 || { echo "synthesis failed, see $(LOGS)/1_synth.log"; exit 1; }
+	@printf '%-28s %6d s  exit 0  %s\n' 1_synth.v $$(( $$(date +%s) - $$(cat $(LOGS)/1_synth.start) )) \
+	    "$$(date -u +%Y-%m-%dT%H:%M:%SZ)" >> $(BUILD)/stage_times.txt
 
 $(BUILD)/2_floorplan.odb: $(STAMPS)/floorplan.sha
-	$(OPENROAD_RUN) -log $(LOGS)/2_floorplan.log $(FLOW)/floorplan.tcl
+	$(TIMED) $(OPENROAD_RUN) -log $(LOGS)/2_floorplan.log $(FLOW)/floorplan.tcl
 
 $(BUILD)/3_place.odb: $(STAMPS)/place.sha
-	$(OPENROAD_RUN) -log $(LOGS)/3_place.log $(FLOW)/place.tcl
+	$(TIMED) $(OPENROAD_RUN) -log $(LOGS)/3_place.log $(FLOW)/place.tcl
 
 $(BUILD)/4_cts.odb: $(STAMPS)/cts.sha
-	$(OPENROAD_RUN) -log $(LOGS)/4_cts.log $(FLOW)/cts.tcl
+	$(TIMED) $(OPENROAD_RUN) -log $(LOGS)/4_cts.log $(FLOW)/cts.tcl
 
 $(BUILD)/5_route.odb: $(STAMPS)/route.sha
-	$(OPENROAD_RUN) -log $(LOGS)/5_route.log $(FLOW)/route.tcl
+	$(TIMED) $(OPENROAD_RUN) -log $(LOGS)/5_route.log $(FLOW)/route.tcl
 
 $(BUILD)/6_final.odb: $(STAMPS)/final.sha
-	$(OPENROAD_RUN) -log $(LOGS)/6_final.log $(FLOW)/final.tcl
+	$(TIMED) $(OPENROAD_RUN) -log $(LOGS)/6_final.log $(FLOW)/final.tcl
 
 # ------------------------------------------------------- floorplan check ---
 
@@ -117,8 +123,8 @@ check: $(BUILD)/2_floorplan.odb $(BUILD)/3_place.odb
 	$(CHECK_DBS) $(OPENROAD) -no_splash -exit scripts/check_floorplan.tcl \
 	    2>&1 | tee $(BUILD)/reports/check_floorplan.txt; exit $${PIPESTATUS[0]}
 
-# The check must fail on a copy with a turned SRAM, a moved clock pin and a
-# cut chain, and name each of the three
+# The check must fail on a copy with a turned SRAM, a moved clock pin, a cut
+# chain and a wider die, and name each of the four
 check_selftest: $(BUILD)/2_floorplan.odb $(BUILD)/3_place.odb
 	@mkdir -p $(BUILD)/broken
 	$(CHECK_DBS) BROKEN_DB=$(BUILD)/broken/3_place.odb \
@@ -129,6 +135,7 @@ check_selftest: $(BUILD)/2_floorplan.odb $(BUILD)/3_place.odb
 	grep -q "^FAIL macro_orientation" $(BUILD)/reports/check_broken.txt && \
 	grep -q "^FAIL pin_sides" $(BUILD)/reports/check_broken.txt && \
 	grep -q "^FAIL scan_chains" $(BUILD)/reports/check_broken.txt && \
+	grep -q "^FAIL outline_ratio" $(BUILD)/reports/check_broken.txt && \
 	test $$status -eq 1 && echo "check_floorplan fails on the broken copy, as it must"
 
 # ------------------------------------------------------ scan and X checks ---
@@ -181,21 +188,21 @@ $(BUILD)/reports/%.png: $(BUILD)/%.odb
 CELL_GDS := $(PLATFORM)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM)/gds/asap7sc7p5t_28_SL_220121a.gds
 
 $(BUILD)/%.gds: $(BUILD)/%.odb flow/lib/write_gds.py
-	$(IMAGE_PYTHON) flow/lib/write_gds.py $(PLATFORM)/KLayout/asap7.lyt $(BUILD)/$*.def $@ \
+	$(TIMED) $(IMAGE_PYTHON) flow/lib/write_gds.py $(PLATFORM)/KLayout/asap7.lyt $(BUILD)/$*.def $@ \
 	    $(DESIGN) $(LEFS) $(CELL_GDS) > $(LOGS)/$*_gds.log 2>&1
 
 # One session a corner, so that each view holds its own corner's delays
 $(BUILD)/views/$(DESIGN)_ss.lib: $(STAMPS)/views.sha
-	VIEW_CORNER=slow $(OPENROAD_RUN) -log $(LOGS)/7_views_ss.log $(FLOW)/handoff.tcl
+	VIEW_CORNER=slow $(TIMED) $(OPENROAD_RUN) -log $(LOGS)/7_views_ss.log $(FLOW)/handoff.tcl
 
 $(BUILD)/views/$(DESIGN)_ff.lib: $(STAMPS)/views.sha
-	VIEW_CORNER=fast $(OPENROAD_RUN) -log $(LOGS)/7_views_ff.log $(FLOW)/handoff.tcl
+	VIEW_CORNER=fast $(TIMED) $(OPENROAD_RUN) -log $(LOGS)/7_views_ff.log $(FLOW)/handoff.tcl
 
 # The round reroutes every signal net on its guides: with only the nets near
 # the changed cells the router stopped on an untouched pin (run 8)
 ECO_REROUTE ?= all
 $(BUILD)/7_eco.odb: $(STAMPS)/eco.sha
-	ECO_REROUTE=$(ECO_REROUTE) $(OPENROAD_RUN) -log $(LOGS)/7_eco.log $(FLOW)/eco.tcl
+	ECO_REROUTE=$(ECO_REROUTE) $(TIMED) $(OPENROAD_RUN) -log $(LOGS)/7_eco.log $(FLOW)/eco.tcl
 
 clean:
 	rm -rf $(BUILD)
@@ -206,7 +213,7 @@ clean:
 # sign-off command and the own checks (scripts/signoff.sh)
 .PHONY: signoff figures_selftest clock_report_selftest
 signoff: all views
-	BUILD=$(BUILD) THREADS=$(THREADS) scripts/signoff.sh
+	BUILD=$(BUILD) THREADS=$(THREADS) $(TIMED) scripts/signoff.sh
 
 # The own figures must fail on a bad input: an SLVT limit below the layout's
 # share, and a skew limit of 1 ps

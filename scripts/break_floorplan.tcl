@@ -3,7 +3,8 @@
 # =============================================================================
 
 # Turns one line-buffer SRAM upside down, moves the clock pin to the north
-# edge and cuts one scan chain, so that check_floorplan.tcl must fail.
+# edge, cuts one scan chain and widens the die by 2 um, so that
+# check_floorplan.tcl must fail.
 
 read_db $::env(PLACED_DB)
 set block [ord::get_db_block]
@@ -26,5 +27,8 @@ foreach inst [$block getInsts] {
         break
     }
 }
+
+set wider [ord::microns_to_dbu 2.0]
+$block setDieArea [odb::new_Rect [$die xMin] [$die yMin] [expr {[$die xMax] + $wider}] [$die yMax]]
 
 write_db $::env(BROKEN_DB)

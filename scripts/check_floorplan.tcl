@@ -89,9 +89,18 @@ set block [ord::get_db_block]
 set core  [$block getCoreArea]
 set die   [$block getDieArea]
 
-set ratio [expr {double([$core dx]) / [$core dy]}]
-result outline_ratio [expr {abs($ratio - $target_ratio) <= 0.01}] \
-    [format "core %.3f x %.3f um, width over height %.3f" [um [$core dx]] [um [$core dy]] $ratio]
+# The die is the outline handed on. Its width must lie within one site of
+# 1.4 times its height, or its height within one row of the width over 1.4.
+set die_width  [um [$die dx]]
+set die_height [um [$die dy]]
+set row        [lindex [$block getRows] 0]
+set site_width [um [[$row getSite] getWidth]]
+set row_height [um [[$row getSite] getHeight]]
+set width_off  [expr {abs($die_width - $target_ratio * $die_height)}]
+set height_off [expr {abs($die_height - $die_width / $target_ratio)}]
+result outline_ratio [expr {$width_off <= $site_width || $height_off <= $row_height}] \
+    [format "die %.3f x %.3f um, width over height %.4f, %.3f um from %.1f times the height" \
+        $die_width $die_height [expr {$die_width / $die_height}] $width_off $target_ratio]
 
 puts [format "INFO utilization %.2f%% of the core after placement" [core_utilization $block]]
 

@@ -29,14 +29,14 @@ set synth_vt_tags       {L}
 
 # --------------------------------------------------------------- floorplan ---
 
-# Core sized for 56% utilization with width 1.4 times the height, from the
-# cell area measured after the clock tree and hold repair of the first full
-# pass at DEPTH 12 (run 7): 7,933.4 um2 of cells with taps and spares and
-# 3,571.4 um2 of SRAMs, 11,504.8 / 0.56 = 20,544 um2, 169.6 x 121.1 um. On
-# whole rows (0.27 um) and sites (0.054 um) that is 449 rows and 3,143
-# sites, 169.722 x 121.23 um, at 55.9%. This is the outline for RTL freeze.
-set floorplan_core_width     169.722
-set floorplan_core_height    121.23
+# Die 1.4 times as wide as tall, from the cell area measured after the
+# clock tree and hold repair of the first full pass at DEPTH 12 (run 7):
+# 7,933.4 um2 of cells with taps and spares and 3,571.4 um2 of SRAMs,
+# 11,504.8 / 0.56 = 20,544 um2 of core. With 1.08 um margins, 447 rows and
+# 3,145 sites give a die of 171.99 x 122.85 um (W/H 1.4000, 21,129 um2) and
+# a core of 169.83 x 120.69 um. This is the outline for RTL freeze.
+set floorplan_core_width     169.83
+set floorplan_core_height    120.69
 
 # Die edge to core, a whole number of rows and sites
 set floorplan_core_margin    1.08
@@ -112,6 +112,30 @@ set cts_buffers          {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
 set cts_root_buffer      BUFx12_ASAP7_75t_L
 set cts_hold_margin      15
 set cts_hold_cells       {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+
+# SRAM clock drivers: a buffer beside each pin, which loads 25 fF, fed from
+# the ungated net that brings the pin nearest the balancing target, of the
+# nearest candidates whose loads lead the target by the given range
+set cts_sram_buffer      BUFx12_ASAP7_75t_L
+set cts_sram_trials      8
+set cts_sram_lead_min_ps 30
+set cts_sram_lead_max_ps 120
+
+# Balancing by measured arrival: the target is the arrival that this share
+# of register pins reaches. Delays are those measured at SS on this block,
+# and are measured again after each round.
+set cts_balance_quantile 0.95
+set cts_balance_step_ps  20
+set cts_balance_rounds   2
+set cts_balance_delays   {BUFx2_ASAP7_75t_L 25 HB1xp67_ASAP7_75t_L 30 HB2xp67_ASAP7_75t_L 46
+                          HB3xp67_ASAP7_75t_L 62 HB4xp67_ASAP7_75t_L 80}
+
+# Trimming by the size of the buffers that drive sinks, with the sink slew
+# at SS kept within the sign-off limit at TT
+set cts_trim_buffers     {BUFx4_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L
+                          BUFx10_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set cts_trim_slew_ps     65
+set cts_trim_passes      3
 
 # ------------------------------------------------------------------ routing ---
 

@@ -44,78 +44,382 @@ clock_tree_synthesis \
     -balance_levels \
     -repair_clock_nets
 
-# Each SRAM clock pin joins the register leaf of its clock whose driver lies
-# nearest to the pin, so that it is clocked with the registers around it.
-# Register leaves are the nets reached from the clock's root through tree
-# buffers and inverters, not through a clock gate, that clock registers and
-# no clock gate: leaves that feed clock gates arrive a gate's delay early.
-proc pin_xy {iterm} {
-    lassign [$iterm getAvgXY] ok x y
-    return [list $x $y]
-}
-proc register_leaves {root} {
-    set leaves {}
-    set queue [list $root]
-    while {[llength $queue] > 0} {
-        set next {}
-        foreach net $queue {
-            set registers 0
-            set gates 0
-            set driver ""
-            foreach iterm [$net getITerms] {
-                set inst [$iterm getInst]
-                set master [[$inst getMaster] getName]
-                if {[$iterm isOutputSignal]} {
-                    set driver $iterm
-                } elseif {[string match ICG* $master]} {
-                    incr gates
-                } elseif {[string match *DFF* $master] || [string match SDF* $master]} {
-                    incr registers
-                } elseif {[string match BUF* $master] || [string match INV* $master]} {
-                    foreach output [$inst getITerms] {
-                        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-                            lappend next [$output getNet]
-                        }
-                    }
-                }
-            }
-            if {$registers > 0 && $gates == 0 && $driver ne ""} {
-                lappend leaves [list $net $driver]
-            }
-        }
-        set queue $next
-    }
-    return $leaves
-}
-foreach entry $sram_clock_pins {
-    lassign $entry inst_name root_name
-    set iterm [[$block findInst $inst_name] findITerm clk]
-    lassign [pin_xy $iterm] px py
-    set best ""
-    set best_distance 0
-    foreach leaf [register_leaves [$block findNet $root_name]] {
-        lassign $leaf net driver
-        lassign [pin_xy $driver] dx dy
-        set distance [expr {abs($dx - $px) + abs($dy - $py)}]
-        if {$best eq "" || $distance < $best_distance} {
-            set best $net
-            set best_distance $distance
-        }
-    }
-    if {$best eq ""} {
-        error "no register leaf of $root_name for $inst_name"
-    }
-    $iterm connect $best
-    puts [format "clock plan: %s on %s, %.1f um from its driver" \
-        $inst_name [$best getName] [ord::dbu_to_microns $best_distance]]
-}
-repair_clock_nets
-
 # Port budgets now count from the mean arrival at the registers
 set_propagated_clock [all_clocks]
 set ::clock_tree_built 1
 stage_read_sdc
 set_wire_rc -clock -layer M5
+
+# ------------------------------------------------------------- tree walk ---
+
+# The tree of clk: every buffer, inverter, delay cell and clock gate below
+# the root as a node with its parent, input pin and output net, the nodes
+# under each node, and the register and SRAM clock pins on its output
+proc clock_tree {root_net} {
+    set nodes    {}
+    set children {}
+    set sinks    {}
+    set queue [list [list $root_net ""]]
+    while {[llength $queue] > 0} {
+        set next {}
+        foreach entry $queue {
+            lassign $entry net parent
+            foreach iterm [$net getITerms] {
+                if {[$iterm isOutputSignal]} {
+                    continue
+                }
+                set inst   [$iterm getInst]
+                set master [[$inst getMaster] getName]
+                set pin    [[$iterm getMTerm] getName]
+                if {[string match ICG* $master] && $pin eq "CLK" || [regexp {^(BUF|INV|HB)} $master]} {
+                    set output ""
+                    foreach other [$inst getITerms] {
+                        if {[$other isOutputSignal] && [$other getNet] ne "NULL"} {
+                            set output [$other getNet]
+                        }
+                    }
+                    if {$output eq ""} {
+                        continue
+                    }
+                    set name [$inst getName]
+                    dict set nodes $name [dict create inst $inst input $iterm output $output \
+                        parent $parent gated [string match ICG* $master]]
+                    dict lappend children $parent $name
+                    lappend next [list $output $name]
+                } elseif {[regexp {DFF|^SDF|^fakeram} $master]} {
+                    dict lappend sinks $parent $iterm
+                }
+            }
+        }
+        set queue $next
+    }
+    return [dict create nodes $nodes children $children sinks $sinks]
+}
+
+proc tree_children {tree name} {
+    if {[dict exists $tree children $name]} {
+        return [dict get $tree children $name]
+    }
+    return {}
+}
+
+proc tree_sinks {tree name} {
+    set found {}
+    if {[dict exists $tree sinks $name]} {
+        set found [dict get $tree sinks $name]
+    }
+    foreach child [tree_children $tree $name] {
+        lappend found {*}[tree_sinks $tree $child]
+    }
+    return $found
+}
+
+# Rising arrival at the slow corner, in ps
+proc clock_arrival {iterm} {
+    set pin [sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    return [get_property $pin arrival_max_rise]
+}
+
+# A cell of the given master between a node's clock input and its net
+proc clock_insert {tree name master_name} {
+    global clock_insert_count
+    set block [ord::get_db_block]
+    set inst  [dict get $tree nodes $name inst]
+    set input [dict get $tree nodes $name input]
+    set net   [$input getNet]
+    incr clock_insert_count
+    set cell  [odb::dbInst_create $block [[ord::get_db] findMaster $master_name] clock_balance_$clock_insert_count]
+    set wire  [odb::dbNet_create $block clock_balance_net_$clock_insert_count]
+    $wire setSigType CLOCK
+    lassign [$inst getLocation] x y
+    $cell setLocation $x $y
+    $cell setPlacementStatus PLACED
+    $input disconnect
+    $input connect $wire
+    [$cell findITerm A] connect $net
+    [$cell findITerm Y] connect $wire
+    return $cell
+}
+set clock_insert_count 0
+
+# ------------------------------------------------------------ SRAM clocks ---
+
+# The target that the balancing below aims at: the latest registers, which a
+# delay cannot move, lie above it
+estimate_parasitics -placement
+set block [ord::get_db_block]
+set root  [$block findNet clk]
+set tree  [clock_tree $root]
+set arrivals {}
+foreach iterm [tree_sinks $tree ""] {
+    lappend arrivals [clock_arrival $iterm]
+}
+set arrivals [lsort -real $arrivals]
+set balance_target [lindex $arrivals [expr {int($cts_balance_quantile * ([llength $arrivals] - 1))}]]
+puts [format "clock plan: %d register pins, %.1f to %.1f ps, target %.1f ps" \
+    [llength $arrivals] [lindex $arrivals 0] [lindex $arrivals end] $balance_target]
+
+# Each SRAM gets a buffer of its own beside its clock pin, fed from the
+# ungated tree net whose trial arrival at the pin comes nearest the target
+# from below. Hung on a leaf net, the pins came 32 to 43 ps late (run 8).
+set feeds [list $root]
+dict for {name node} [dict get $tree nodes] {
+    set gated 0
+    for {set up $name} {$up ne ""} {set up [dict get $tree nodes $up parent]} {
+        if {[dict get $tree nodes $up gated]} {
+            set gated 1
+        }
+    }
+    if {!$gated} {
+        lappend feeds [dict get $node output]
+    }
+}
+set sram_buffers {}
+foreach entry $sram_clock_pins {
+    lassign $entry inst_name root_name
+    set macro  [$block findInst $inst_name]
+    set iterm  [$macro findITerm clk]
+    lassign [$iterm getAvgXY] ok px py
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $cts_sram_buffer] ${inst_name}_clock_driver]
+    set wire   [odb::dbNet_create $block ${inst_name}_clock]
+    $wire setSigType CLOCK
+    $iterm connect $wire
+    [$buffer findITerm Y] connect $wire
+
+    # Beside the pin, just outside the halo on the pin side
+    set box [$macro getBBox]
+    set gap [ord::microns_to_dbu [expr {$floorplan_halo_pin_side + 0.5}]]
+    if {abs($px - [$box xMin]) < abs($px - [$box xMax])} {
+        set bx [expr {[$box xMin] - $gap - [[$buffer getMaster] getWidth]}]
+    } else {
+        set bx [expr {[$box xMax] + $gap}]
+    }
+    $buffer setLocation $bx $py
+    $buffer setPlacementStatus PLACED
+
+    # Candidate feeds: ungated nets whose loads lead the target by about a
+    # buffer and a short wire, nearest first
+    set candidates {}
+    foreach net $feeds {
+        foreach load [$net getITerms] {
+            if {[$load isInputSignal]} {
+                set lead [expr {$balance_target - [clock_arrival $load]}]
+                if {$lead >= $cts_sram_lead_min_ps && $lead <= $cts_sram_lead_max_ps} {
+                    lassign [$load getAvgXY] ok lx ly
+                    lappend candidates [list [expr {abs($lx - $px) + abs($ly - $py)}] $net]
+                }
+                break
+            }
+        }
+    }
+    set candidates [lrange [lsort -integer -index 0 $candidates] 0 [expr {$cts_sram_trials - 1}]]
+    if {[llength $candidates] == 0} {
+        error "no ungated clock net to feed $inst_name"
+    }
+    dict set sram_buffers $inst_name [dict create buffer $buffer pin $iterm \
+        candidates $candidates best "" best_error 1e9 best_arrival 0]
+}
+
+# Each trial round connects every SRAM buffer to its next candidate. A late
+# pin counts three times an early one, since the balancing below can still
+# delay an early pin.
+for {set trial 0} {$trial < $cts_sram_trials} {incr trial} {
+    dict for {inst_name entry} $sram_buffers {
+        set candidate [lindex [dict get $entry candidates] $trial]
+        set input [[dict get $entry buffer] findITerm A]
+        if {$candidate ne ""} {
+            if {[$input getNet] ne "NULL"} {
+                $input disconnect
+            }
+            $input connect [lindex $candidate 1]
+        }
+    }
+    estimate_parasitics -placement
+    dict for {inst_name entry} $sram_buffers {
+        set candidate [lindex [dict get $entry candidates] $trial]
+        if {$candidate eq ""} {
+            continue
+        }
+        set arrival [clock_arrival [dict get $entry pin]]
+        set miss [expr {$arrival <= $balance_target ? $balance_target - $arrival : 3 * ($arrival - $balance_target)}]
+        if {$miss < [dict get $entry best_error]} {
+            dict set sram_buffers $inst_name best [lindex $candidate 1]
+            dict set sram_buffers $inst_name best_error $miss
+            dict set sram_buffers $inst_name best_arrival $arrival
+        }
+    }
+}
+dict for {inst_name entry} $sram_buffers {
+    set input [[dict get $entry buffer] findITerm A]
+    $input disconnect
+    $input connect [dict get $entry best]
+    puts [format "clock plan: %s fed from %s, %.1f ps at its pin" \
+        $inst_name [[dict get $entry best] getName] [dict get $entry best_arrival]]
+}
+
+# -------------------------------------------------------------- balancing ---
+
+# The tree builder balances gated branches only by level, which left them
+# 30 ps apart (run 8). Each round measures every sink and puts delay cells
+# ahead of the highest node whose sinks all lie early, as much delay as the
+# least lead among them, so that no sink passes the target.
+proc balance_round {root target delays step} {
+    set tree [clock_tree $root]
+    set lead {}
+    foreach iterm [tree_sinks $tree ""] {
+        dict set lead $iterm [expr {max(0.0, $target - [clock_arrival $iterm])}]
+    }
+    set inserted {}
+    # The root buffer itself is never delayed
+    set queue {}
+    foreach top [tree_children $tree ""] {
+        lappend queue {*}[tree_children $tree $top]
+    }
+    while {[llength $queue] > 0} {
+        set next {}
+        foreach name $queue {
+            set sinks [tree_sinks $tree $name]
+            if {[llength $sinks] == 0} {
+                continue
+            }
+            set least 1e9
+            foreach iterm $sinks {
+                set least [expr {min($least, [dict get $lead $iterm])}]
+            }
+            set chosen {}
+            while {$least >= $step} {
+                set pick ""
+                dict for {master delay} $delays {
+                    if {$delay <= $least && ($pick eq "" || $delay > [dict get $delays $pick])} {
+                        set pick $master
+                    }
+                }
+                if {$pick eq ""} {
+                    break
+                }
+                lappend chosen $pick
+                set least [expr {$least - [dict get $delays $pick]}]
+            }
+            if {[llength $chosen] > 0} {
+                foreach master $chosen {
+                    lappend inserted [clock_insert $tree $name $master]
+                }
+            } else {
+                lappend next {*}[tree_children $tree $name]
+            }
+        }
+        set queue $next
+    }
+    return $inserted
+}
+
+# Mean measured delay of each master inserted so far
+proc delay_update {cells delays} {
+    set sums {}
+    foreach cell $cells {
+        set delay [expr {[clock_arrival [$cell findITerm Y]] - [clock_arrival [$cell findITerm A]]}]
+        dict lappend sums [[$cell getMaster] getName] $delay
+    }
+    dict for {master values} $sums {
+        dict set delays $master [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+    }
+    return $delays
+}
+
+set delays $cts_balance_delays
+set balance_cells {}
+for {set round 1} {$round <= $cts_balance_rounds} {incr round} {
+    estimate_parasitics -placement
+    set cells [balance_round $root $balance_target $delays $cts_balance_step_ps]
+    lappend balance_cells {*}$cells
+    puts "clock plan: round $round, [llength $cells] delay cells"
+    if {[llength $cells] == 0} {
+        break
+    }
+    estimate_parasitics -placement
+    set delays [delay_update $balance_cells $delays]
+    puts "clock plan: measured delays $delays"
+}
+# ---------------------------------------------------------------- trimming ---
+
+# Delay cells come in steps of 25 ps or more. The finer step is the size of
+# each buffer that drives sinks. One trial a size gives every such buffer
+# that size and measures the delay from its input to the mean of its sinks
+# and the slew there. Each pass then takes the arrival at every buffer's
+# input as it stands and picks the size that brings its sinks nearest the
+# target; the passes settle the loads that the new sizes put on the parents.
+proc sink_stats {iterms} {
+    set total 0.0
+    set slew  0.0
+    foreach iterm $iterms {
+        set total [expr {$total + [clock_arrival $iterm]}]
+        set pin   [sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+        set slew  [expr {max($slew, [get_property $pin slew_max_rise])}]
+    }
+    return [list [expr {$total / [llength $iterms]}] $slew]
+}
+
+set tree    [clock_tree $root]
+set drivers {}
+dict for {name node} [dict get $tree nodes] {
+    set inst [dict get $node inst]
+    if {[string match BUF* [[$inst getMaster] getName]] && [dict exists $tree sinks $name] &&
+        [llength [tree_children $tree $name]] == 0} {
+        dict set drivers $name [dict create inst $inst input [dict get $node input] \
+            sinks [dict get $tree sinks $name] original [[$inst getMaster] getName] sizes {}]
+    }
+}
+foreach master $cts_trim_buffers {
+    dict for {name entry} $drivers {
+        [dict get $entry inst] swapMaster [[ord::get_db] findMaster $master]
+    }
+    estimate_parasitics -placement
+    dict for {name entry} $drivers {
+        lassign [sink_stats [dict get $entry sinks]] mean slew
+        if {$slew <= $cts_trim_slew_ps} {
+            dict set drivers $name sizes $master [expr {$mean - [clock_arrival [dict get $entry input]]}]
+        }
+    }
+}
+dict for {name entry} $drivers {
+    [dict get $entry inst] swapMaster [[ord::get_db] findMaster [dict get $entry original]]
+}
+for {set pass 1} {$pass <= $cts_trim_passes} {incr pass} {
+    estimate_parasitics -placement
+    set resized 0
+    dict for {name entry} $drivers {
+        set inst    [dict get $entry inst]
+        set current [[$inst getMaster] getName]
+        set input   [clock_arrival [dict get $entry input]]
+        set best    $current
+        set best_miss 1e9
+        if {[dict exists $entry sizes $current]} {
+            set best_miss [expr {abs($input + [dict get $entry sizes $current] - $balance_target) - 1.0}]
+        }
+        dict for {master delay} [dict get $entry sizes] {
+            set miss [expr {abs($input + $delay - $balance_target)}]
+            if {$miss < $best_miss} {
+                set best $master
+                set best_miss $miss
+            }
+        }
+        if {$best ne $current} {
+            $inst swapMaster [[ord::get_db] findMaster $best]
+            incr resized
+        }
+    }
+    puts "clock plan: trimming pass $pass, [dict size $drivers] sink drivers, $resized resized"
+}
+
+estimate_parasitics -placement
+set arrivals {}
+foreach iterm [tree_sinks [clock_tree $root] ""] {
+    lappend arrivals [clock_arrival $iterm]
+}
+set arrivals [lsort -real $arrivals]
+puts [format "clock plan: balanced, %.1f to %.1f ps at %d pins, target %.1f ps" \
+    [lindex $arrivals 0] [lindex $arrivals end] [llength $arrivals] $balance_target]
+report_clock_skew
 
 # ---------------------------------------------------------------- repair ---
 

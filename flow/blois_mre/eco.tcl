@@ -89,43 +89,33 @@ foreach inst $changed {
         }
     }
 }
+# With no cell changed the routing stands as it is
 set reroute_all [expr {[info exists ::env(ECO_REROUTE)] && $::env(ECO_REROUTE) eq "all"}]
 set rerouted 0
-foreach net [$block getNets] {
-    if {[$net isSpecial] || [$net getWire] eq "NULL"} {
-        continue
-    }
-    if {$reroute_all || [dict exists $touched [$net getName]]} {
-        odb::dbWire_destroy [$net getWire]
-        incr rerouted
+if {[llength $changed] > 0} {
+    foreach net [$block getNets] {
+        if {[$net isSpecial] || [$net getWire] eq "NULL"} {
+            continue
+        }
+        if {$reroute_all || [dict exists $touched [$net getName]]} {
+            odb::dbWire_destroy [$net getWire]
+            incr rerouted
+        }
     }
 }
 puts "ECO: [llength $changed] cells changed, [dict size $touched] nets near them, $rerouted nets rerouted"
 
-detailed_route \
-    -output_drc           $report_dir/eco_drc.rpt \
-    -droute_end_iter      64
+if {$rerouted > 0} {
+    detailed_route \
+        -output_drc           $report_dir/eco_drc.rpt \
+        -droute_end_iter      64
+}
 
 # ------------------------------------------------------------ fill, save ---
 
 filler_placement {FILLER*_ASAP7_75t_L DECAP*_ASAP7_75t_L FILLER*_ASAP7_75t_SL DECAP*_ASAP7_75t_SL}
 
-# global_connect passes over dont_touch cells
-set supply_nets [dict create POWER [$block findNet VDD] GROUND [$block findNet VSS]]
-foreach inst [$block getInsts] {
-    if {![$inst isDoNotTouch]} {
-        continue
-    }
-    foreach iterm [$inst getITerms] {
-        set type [[$iterm getMTerm] getSigType]
-        if {[dict exists $supply_nets $type] && [$iterm getNet] eq "NULL"} {
-            $inst setDoNotTouch 0
-            $iterm connect [dict get $supply_nets $type]
-            $inst setDoNotTouch 1
-        }
-    }
-}
-global_connect
+stage_join_supplies
 
 # Saved before extraction, which drops the router's patches
 write_db  $build_dir/7_eco.odb

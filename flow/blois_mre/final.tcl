@@ -19,27 +19,8 @@ set_layer_rc -layer M9 -resistance $pdn_m9_resistance -capacitance 0
 # Each Vt needs its own fillers, since the implant layers differ
 filler_placement {FILLER*_ASAP7_75t_L DECAP*_ASAP7_75t_L FILLER*_ASAP7_75t_SL DECAP*_ASAP7_75t_SL}
 
-# global_connect passes over dont_touch cells, the spares among them, so
-# their supply pins are joined here
 set block [ord::get_db_block]
-set supply_nets [dict create POWER [$block findNet VDD] GROUND [$block findNet VSS]]
-set joined 0
-foreach inst [$block getInsts] {
-    if {![$inst isDoNotTouch]} {
-        continue
-    }
-    foreach iterm [$inst getITerms] {
-        set type [[$iterm getMTerm] getSigType]
-        if {[dict exists $supply_nets $type] && [$iterm getNet] eq "NULL"} {
-            $inst setDoNotTouch 0
-            $iterm connect [dict get $supply_nets $type]
-            $inst setDoNotTouch 1
-            incr joined
-        }
-    }
-}
-puts "Supply pins of dont_touch cells joined: $joined"
-global_connect
+stage_join_supplies
 
 # The database and DEF are written before extraction, which drops the
 # router's patches

@@ -11,6 +11,30 @@ proc stage_read_sdc {} {
     source $platform_dir/setRC.tcl
 }
 
+# Supply pins of dont_touch cells, the spares among them, which
+# global_connect passes over, then every other supply pin
+proc stage_join_supplies {} {
+    set block [ord::get_db_block]
+    set supply_nets [dict create POWER [$block findNet VDD] GROUND [$block findNet VSS]]
+    set joined 0
+    foreach inst [$block getInsts] {
+        if {![$inst isDoNotTouch]} {
+            continue
+        }
+        foreach iterm [$inst getITerms] {
+            set type [[$iterm getMTerm] getSigType]
+            if {[dict exists $supply_nets $type] && [$iterm getNet] eq "NULL"} {
+                $inst setDoNotTouch 0
+                $iterm connect [dict get $supply_nets $type]
+                $inst setDoNotTouch 1
+                incr joined
+            }
+        }
+    }
+    puts "Supply pins of dont_touch cells joined: $joined"
+    global_connect
+}
+
 # Cells of the block by kind and by Vt
 proc stage_cell_counts {} {
     set kinds {}
