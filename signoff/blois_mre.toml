@@ -49,7 +49,8 @@ reason = "scan flip-flops are swapped in after floorplan and chains are stitched
 # Port budgets outside the locked entries
 # ----------------------------------------------------------------------------
 
-# Scan ports in functional mode: half the period of their chain's clock
+# Scan ports in functional mode: at least half the core period. Chain 0 on
+# pclk has 5 ns in the SDC, half its own period.
 [[timing.port]]
 name      = "scan_*"
 modes     = ["func"]
@@ -94,17 +95,17 @@ output_ns = [0.0, 5.0]
 [[allow]]
 what   = "constant_output"
 names  = ["pix_out_data[14]", "pix_out_data[15]", "pix_out_data[30]", "pix_out_data[31]"]
-reason = "bits 15:14 and 31:30 of an output beat are zero by the pixel format (specification, section 2)"
+reason = "bits 15:14 and 31:30 of an output beat are zero by the pixel format (specification, section 2.1)"
 
 [[allow]]
 what   = "unread_input"
 names  = ["pix_in_data[14]", "pix_in_data[15]", "pix_in_data[30]", "pix_in_data[31]"]
-reason = "bits 15:14 and 31:30 of an input beat are ignored by the pixel format (specification, section 2)"
+reason = "bits 15:14 and 31:30 of an input beat are ignored by the pixel format (specification, section 2.1)"
 
 [[allow]]
 what   = "unread_input"
 names  = ["apb_paddr[0]", "apb_paddr[1]"]
-reason = "register accesses are word aligned, so the two low byte-address bits are not decoded (interface, section 2)"
+reason = "every access is word aligned, so the two low byte-address bits are not decoded (interface, section 2)"
 
 [[allow]]
 what   = "unread_input"
@@ -118,50 +119,52 @@ reason = "no writable register field lies above bit 15 (interface, section 2)"
 # Clock-domain crossings and asynchronous inputs
 # ----------------------------------------------------------------------------
 
-# Resets in functional mode; test_mode bypasses the synchronizers and has
-# an entry of its own below
+# Resets in functional mode. In shift mode test_mode passes the raw pins
+# round the synchronizers, but the crossing check does not search that mode,
+# so the bypass has no entry: one with modes = ["shift"] matches nothing and
+# fails.
 [[crossing]]
 scheme = "reset"
 from   = ["rst_n"]
 to     = ["u_rst_sync_core.first_stage"]
 modes  = ["func"]
-reason = "core reset, asynchronous pin, taken by a two-stage synchronizer on clk (specification, resets)"
+reason = "core reset, asynchronous pin, taken by a two-stage synchronizer on clk (specification, section 6.2)"
 
 [[crossing]]
 scheme = "reset"
 from   = ["presetn"]
 to     = ["u_rst_sync_apb.first_stage"]
 modes  = ["func"]
-reason = "APB reset, asynchronous pin, taken by a two-stage synchronizer on pclk (specification, resets)"
+reason = "APB reset, asynchronous pin, taken by a two-stage synchronizer on pclk (specification, section 6.2)"
 
 [[crossing]]
 scheme = "reset"
 from   = ["u_rst_sync_apb.second_stage", "u_rst_sync_core.second_stage"]
 modes  = ["func"]
-reason = "each domain's synchronized reset clears the crossing toggles of the other domain through that domain's own synchronizer (specification, resets)"
+reason = "each domain's synchronized reset passes a two-stage synchronizer without clear into the other domain, where it clears the toggles and their edge copies (specification, section 6.2)"
 
 # Toggle handshakes between the domains
 [[crossing]]
 scheme = "synchroniser"
 from   = ["u_apb_regs.event_toggle", "u_apb_regs.readback_acknowledge", "u_apb_regs.readback_request",
           "u_apb_regs.update_acknowledge", "u_apb_regs.update_request"]
-reason = "one-bit toggles, each taken by a two-stage synchronizer in the receiving domain (specification, clock crossings)"
+reason = "one-bit toggles, each taken by a two-stage synchronizer in the receiving domain (specification, section 7)"
 
 # Data held stable until the synchronized toggle has been taken
 [[crossing]]
 scheme = "qualified"
 from   = ["u_apb_regs.hold_enable", "u_apb_regs.hold_phase", "u_apb_regs.hold_thr_green", "u_apb_regs.hold_thr_carrier"]
 to     = ["cfg_enable", "cfg_phase", "cfg_thr_green", "cfg_thr_carrier"]
-reason = "configuration hold registers, unchanged while an update is pending, loaded on clk when the synchronized update request toggles (specification, clock crossings)"
+reason = "configuration hold registers, unchanged while an update is pending, loaded on clk once the synchronized update request differs from the acknowledge and the core is between frames with an empty pipeline (specification, sections 5 and 7)"
 
 [[crossing]]
 scheme = "qualified"
 from   = ["u_apb_regs.readback_index", "u_apb_regs.readback_map", "u_apb_regs.readback_half"]
 to     = ["map_rb_addr", "u_apb_regs.readback_map_core", "u_apb_regs.readback_half_core"]
-reason = "readback address, unchanged while a readback is pending, taken on clk when the synchronized readback request toggles (specification, clock crossings)"
+reason = "readback address, unchanged while a readback is pending, taken on clk once the synchronized readback request differs from the acknowledge and no earlier read is running (specification, section 7)"
 
 [[crossing]]
 scheme = "qualified"
 from   = ["u_apb_regs.readback_data"]
 to     = ["apb_prdata"]
-reason = "readback data, unchanged until the next request, taken on pclk when the synchronized readback acknowledge toggles (specification, clock crossings)"
+reason = "readback data, loaded on clk with the acknowledge toggle and unchanged until the next request, taken on pclk once the synchronized acknowledge equals the request (specification, section 7)"
