@@ -35,7 +35,7 @@ OPENROAD_RUN = $(OPENROAD) -no_splash -threads $(THREADS) -exit
 
 .DELETE_ON_ERROR:
 .PHONY: all synth floorplan place cts route final views eco check check_selftest clean FORCE
-.PHONY: scan_check scan_check_selftest x_check x_check_selftest
+.PHONY: scan_check scan_check_selftest x_check x_check_selftest x_check_netlist x_check_netlist_selftest
 
 all: place cts route final eco
 
@@ -163,6 +163,25 @@ x_check_selftest:
 	    echo "PASS x_check_selftest pix_out_valid without reset fails"; \
 	else \
 	    echo "FAIL x_check_selftest pix_out_valid without reset was not found"; exit 1; \
+	fi
+
+# The same check on the final netlist with the cell models
+X_NETLIST ?= $(BUILD)/7_eco.v
+
+x_check_netlist:
+	BUILD=$(BUILD) PYTHON=$(PYTHON) X_NETLIST=$(X_NETLIST) scripts/x_check.sh
+
+# A netlist copy with the reset input of the pix_out_valid flop's next-state
+# gate cut must fail on it
+x_check_netlist_selftest:
+	@mkdir -p $(LOGS)
+	@BUILD=$(BUILD) PYTHON=$(PYTHON) X_NETLIST=$(X_NETLIST) X_BREAK=1 scripts/x_check.sh \
+	    > $(LOGS)/x_check_netlist_broken.log 2>&1; \
+	status=$$?; cat $(LOGS)/x_check_netlist_broken.log; \
+	if [ $$status -ne 0 ] && grep -q "^FAIL pix_out_valid " $(LOGS)/x_check_netlist_broken.log; then \
+	    echo "PASS x_check_netlist_selftest pix_out_valid with its reset cut fails"; \
+	else \
+	    echo "FAIL x_check_netlist_selftest pix_out_valid with its reset cut was not found"; exit 1; \
 	fi
 
 # ---------------------------------------------------------------- images ---

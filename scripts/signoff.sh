@@ -46,6 +46,7 @@ signoff_start=$SECONDS
 
 step scan_check make scan_check BUILD="$BUILD" SCAN_DB="$BUILD/7_eco.odb"
 step x_check make x_check BUILD="$BUILD"
+step x_check_netlist make x_check_netlist BUILD="$BUILD" X_NETLIST="$BUILD/7_eco.v"
 step figures env FIGURES_DB="$BUILD/7_eco.odb" \
   openroad -no_splash -exit scripts/layout_figures.tcl
 for corner in SS TT FF; do
@@ -54,9 +55,10 @@ for corner in SS TT FF; do
     openroad -no_splash -exit scripts/clock_report.tcl
 done
 
-# Each own figure check must fail on a bad limit
+# Each own check must fail on a bad input
 step figures_fails make figures_selftest BUILD="$BUILD"
 step clock_fails make clock_report_selftest BUILD="$BUILD"
+step x_check_netlist_fails make x_check_netlist_selftest BUILD="$BUILD" X_NETLIST="$BUILD/7_eco.v"
 
 wait "$signoff_pid"
 signoff_status=$?

@@ -1,10 +1,12 @@
 // ============================================================================
-// x_check.sv  Four-state reset testbench on the RTL
+// x_check.sv  Four-state reset testbench on the RTL or netlist
 // ============================================================================
 
 `timescale 1ns / 1ps
 
-module x_check_tb;
+module x_check_tb #(
+  parameter bit NETLIST = 1'b0
+);
 
   localparam realtime CLK_PERIOD  = 1.176;
   localparam realtime PCLK_PERIOD = 10.0;
@@ -208,15 +210,24 @@ module x_check_tb;
 
   // ----------------------------------------------------------------- result
 
+  // In the netlist each scan_out bit shows the last flop of its chain, which
+  // can be a data register without reset, so scan_out is reported, not judged
   initial begin
     int failures;
+    int checked;
     #(RESET_TIME + PCLK_CYCLES * PCLK_PERIOD);
     failures = apb_errors;
+    checked  = 0;
     if (accepted != BEATS) begin
       failures++;
       $display("FAIL %0d of %0d offered beats accepted", accepted, BEATS);
     end
     for (int index = 0; index < OUTPUTS; index++) begin
+      if (NETLIST && names[index] == "scan_out") begin
+        $display("SKIP %-13s last flop of each chain, unknown in %0d samples", names[index], unknown[index]);
+        continue;
+      end
+      checked++;
       if (unknown[index] == 0) begin
         $display("PASS %-13s known in every sample", names[index]);
       end else begin
@@ -226,7 +237,7 @@ module x_check_tb;
       end
     end
     if (failures == 0) begin
-      $display("PASS x_check %0d control outputs known in %0d samples after reset", OUTPUTS, samples);
+      $display("PASS x_check %0d control outputs known in %0d samples after reset", checked, samples);
     end else begin
       $display("FAIL x_check %0d failures", failures);
     end

@@ -1,0 +1,129 @@
+# =============================================================================
+# x_break_netlist.py  Netlist copy with the pix_out_valid reset cut at its root
+# =============================================================================
+
+import re
+import sys
+
+source_file, broken_file = sys.argv[1:3]
+text = open(source_file).read()
+
+instance_pattern = re.compile(r"^ (\w+) +(\\\S+|\w+) +\((.*?)\);", re.S | re.M)
+pin_pattern = re.compile(r"\.(\w+)\(([^()]*)\)")
+outputs = {"Y", "QN", "Q", "GCLK", "H", "L"}
+
+cells = {}
+drivers = {}
+loads = {}
+for match in instance_pattern.finditer(text):
+    master, name, body = match.groups()
+    pins = {pin: net.strip() for pin, net in pin_pattern.findall(body)}
+    cells[name] = (master, pins, match)
+    for pin, net in pins.items():
+        if pin in outputs:
+            drivers[net] = name
+        else:
+            loads.setdefault(net, []).append(name)
+
+
+def is_buffer(master):
+    return master.startswith(("BUF", "INV", "HB"))
+
+
+def is_register(master):
+    return master.startswith(("SDF", "DFF", "ICG", "fakeram"))
+
+
+def fail(message):
+    print(f"x_break_netlist: {message}", file=sys.stderr)
+    sys.exit(1)
+
+
+# Flop behind the output port
+net = "pix_out_valid"
+flop = None
+for _ in range(16):
+    name = drivers.get(net)
+    if name is None:
+        break
+    master, pins, _match = cells[name]
+    if is_register(master):
+        flop = name
+        break
+    if not is_buffer(master):
+        break
+    net = pins["A"]
+if flop is None:
+    fail("no flip-flop found behind pix_out_valid")
+
+# Reset nets
+# test_mode selects each reset synchronizer's bypass, so the reset nets are
+# what the selecting gates drive, through buffers and inverters.
+queue = ["test_mode"]
+selectors = set()
+while queue:
+    for name in loads.get(queue.pop(), []):
+        master, pins, _match = cells[name]
+        if is_buffer(master):
+            queue.append(pins["Y"])
+        elif not is_register(master):
+            selectors.add(name)
+reset_nets = set()
+queue = [net for name in selectors for pin, net in cells[name][1].items() if pin in outputs]
+while queue:
+    net = queue.pop()
+    if net in reset_nets:
+        continue
+    reset_nets.add(net)
+    for name in loads.get(net, []):
+        master, pins, _match = cells[name]
+        if is_buffer(master):
+            queue.append(pins["Y"])
+if not reset_nets:
+    fail("no gate selects a reset with test_mode")
+
+# Reset net in the flop's next-state cone
+found = None
+seen = set()
+queue = [cells[flop][1]["D"]]
+while queue and found is None:
+    net = queue.pop()
+    if net in seen:
+        continue
+    seen.add(net)
+    name = drivers.get(net)
+    if name is None:
+        continue
+    master, pins, _match = cells[name]
+    if is_register(master):
+        continue
+    for pin, source in pins.items():
+        if pin in outputs:
+            continue
+        if source in reset_nets:
+            found = source
+            break
+        queue.append(source)
+if found is None:
+    fail(f"no reset net in the next-state cone of {flop}")
+
+# Root of that reset, back through buffers and inverters
+root = drivers[found]
+while is_buffer(cells[root][0]):
+    root = drivers[cells[root][1]["A"]]
+if root not in selectors:
+    fail(f"{found} does not come from a gate that test_mode selects")
+
+# Broken copy
+# A cut of the flop's own reset input alone passes the check, because its
+# next state is then known from its cleared neighbours. The reset tree is
+# therefore cut at its root.
+master, pins, match = cells[root]
+body = match.group(0)
+for pin, net in pins.items():
+    if pin in outputs:
+        body = re.sub(rf"\.{pin}\(\s*{re.escape(net)}\s*\)", f".{pin}()", body)
+        print(f"x_break_netlist: {flop} loses its reset, {root}/{pin} ({net}) is cut")
+text = text[:match.start()] + body + text[match.end():]
+with open(broken_file, "w") as broken:
+    broken.write(text)

@@ -71,7 +71,11 @@ The following were not met or not checked, and stay open.
 - Power, IR drop and every path through an SRAM rest on the SRAMs'
   typical-only views and the specification's SRAM power, so they are
   estimates.
-- The four-state check runs on the RTL, not on the netlist.
+- The four-state check on the final netlist reports `scan_out` but does not
+  judge it, since each bit shows the last flop of its chain, a register
+  without reset. Its failing copy cuts the core reset at its root: a cut of
+  only the `pix_out_valid` flop's reset input leaves that output known, as
+  its next state follows from its cleared neighbours.
 
 ## Layout of the repository
 
@@ -103,7 +107,7 @@ Verilator, Icarus Verilog, KLayout, gcc and make. The kit is read from
 | `make` | every stage to the final database, the hold repair round (`7_eco`) and the GDS |
 | `make eco` | the hold repair round on the final database: repair with 5 ps of margin, reroute, fill, extract |
 | `make views` | hand-off views of the repaired database: GDS, LEF, Liberty at SS and FF (one session a corner), netlist, SPEF, SDC |
-| `make signoff` | every stage, the views, then `signoff run signoff/blois_mre.toml` beside the own checks: scan shift on the final netlist, four-state check, cell and SLVT figures, clock skew and insertion at SS, TT and FF (scripts/signoff.sh) |
+| `make signoff` | every stage, the views, then `signoff run signoff/blois_mre.toml` beside the own checks: scan shift on the final netlist, four-state check on the RTL and on the final netlist (`make x_check_netlist`) with its failing copy, cell and SLVT figures, clock skew and insertion at SS, TT and FF (scripts/signoff.sh) |
 | `signoff run signoff/blois_mre.toml` | the whole sign-off on the databases as they stand |
 
 Every stage saves its database in `build/blois_mre/` and is redone when the
