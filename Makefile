@@ -195,6 +195,22 @@ LEFS := $(PLATFORM)/lef/asap7_tech_1x_201209.lef \
 $(BUILD)/reports/%.png: $(BUILD)/%.odb
 	$(IMAGE_PYTHON) flow/lib/layout_image.py $(BUILD)/$*.def $@ $(LEFS) > $(LOGS)/$*_image.log 2>&1
 
+# The placed cells by unit: scripts/count_units.tcl gives each cell its unit
+# and the table of centroids, and the picture of the specification is drawn
+# from that assignment. It reads the placed database as it stands.
+.PHONY: units_image
+UNITS := $(BUILD)/reports/3_place_units
+
+units_image:
+	@mkdir -p $(BUILD)/reports $(LOGS)
+	PLACED_DB=$(BUILD)/3_place.odb UNITS_FILE=$(UNITS).txt \
+	    $(OPENROAD) -no_splash -exit scripts/count_units.tcl > $(UNITS).rpt 2>&1 \
+	    || { cat $(UNITS).rpt; exit 1; }
+	$(IMAGE_PYTHON) flow/lib/layout_image.py $(BUILD)/3_place.def $(UNITS).png --units $(UNITS).txt \
+	    $(LEFS) > $(LOGS)/3_place_units_image.log 2>&1
+	cp $(UNITS).png doc/images/blois_mre_units.png
+	@grep -A 40 "^unit " $(UNITS).rpt
+
 # ----------------------------------------------------------- GDS and views ---
 
 CELL_GDS := $(PLATFORM)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM)/gds/asap7sc7p5t_28_SL_220121a.gds

@@ -571,6 +571,67 @@ edge, and the APB, interrupt, reset and scan pins on the south edge. ``clk``
 is at the middle of the south edge. Signal pins are on M5 on the south edge
 and on M4 on the west and east edges.
 
+10.3 Placement by unit
+----------------------
+
+Run 8 placed the units as given in the following table, measured on its
+placed database (``make units_image``). Each standard cell is counted with
+the unit of the first register whose fan-in cone reaches it, so the split is
+an estimate. Positions are in um from the die's lower-left corner, and the
+spread is the standard deviation of the cell positions. Cells spread evenly
+over the whole core would have a spread of 49 um in x and 35 um in y.
+
+================ ====== ========== ========== ========= =========
+unit             cells  centroid x centroid y spread x  spread y
+================ ====== ========== ========== ========= =========
+``u_stream_in``  145    5.2        62.0       5.0       2.1
+``u_ctrl``       610    25.2       70.2       7.7       10.1
+``u_detect``     1,224  15.4       88.4       16.2      8.8
+``u_window``     2,849  55.8       100.1      28.5      7.5
+``u_linebuf``    2,068  53.7       100.6      39.4      11.8
+``u_regress``    17,900 94.6       80.5       34.5      11.4
+``u_div0``       3,378  118.4      61.8       38.4      10.7
+``u_div1``       1,585  104.4      52.8       48.2      8.0
+``u_div2``       1,967  114.8      58.2       37.5      9.0
+``u_div3``       1,586  116.1      60.3       36.2      11.4
+``u_coef_rf``    2,206  58.7       27.4       12.8      9.3
+``u_row_delay``  3,285  72.5       58.1       36.7      13.6
+``u_lane0``      3,140  104.3      30.2       28.9      8.4
+``u_lane1``      3,154  120.9      29.8       43.0      8.1
+``u_tile_acc``   643    90.5       16.0       21.1      6.6
+``u_tile_map``   470    111.7      30.2       16.8      12.4
+``u_stream_out`` 110    154.0      52.2       10.9      1.6
+``u_apb_regs``   1,062  78.7       14.5       18.8      9.5
+================ ====== ========== ========== ========= =========
+
+Most units sit along the data flow. The input buffer and the control are at
+the west edge, the detector under the westmost line-buffer pair and the window
+in and just under the line-buffer channels. The regression, a third of the
+cells, fills the band below the window from x = 35 um to the east edge. The
+output buffer is at the east edge beside its pins, the APB logic on the south
+edge, and the tile accumulator and map logic beside the map SRAMs. The row
+delay spreads between the window and the lanes, as its data does.
+
+The dividers and lane 1 are stretched across the block, and the register file
+sits apart from the units that it serves. Each divider is split between a
+cluster west of the middle (x = 35 to 100 um) and one in the east (x = 105 to
+170 um) at the same height, so its spread in x comes near that of an even
+spread over the core. The register file is compact but lies in the south-west,
+46 to 62 um west of the lanes that read it and 25 to 35 um south of the
+dividers that write it. Its read multiplexers, which the estimate counts with
+the lanes, gather round it, so lane 1 spreads 43 um in x. The next floorplan
+change is therefore an inclusive region (a placement group) for the four
+dividers and the register file in the east half, between the regression band
+and the map SRAMs. It needs about 2,700 um2 for their 1,500 um2 of cells at
+the block's utilization, and the file's read multiplexers would then lie
+between the file and the lanes.
+
+.. figure:: images/blois_mre_units.png
+
+   Standard cells of run 8 after placement, colored by unit, with the SRAMs
+   in light grey. Drawn by ``make units_image`` from
+   ``build/blois_mre/3_place.def``.
+
 11 Power grid
 =============
 

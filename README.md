@@ -108,6 +108,7 @@ Verilator, Icarus Verilog, KLayout, gcc and make. The kit is read from
 | `make eco` | the hold repair round on the final database: repair with 5 ps of margin, reroute, fill, extract |
 | `make views` | hand-off views of the repaired database: GDS, LEF, Liberty at SS and FF (one session a corner), netlist, SPEF, SDC |
 | `make signoff` | every stage, the views, then `signoff run signoff/blois_mre.toml` beside the own checks: scan shift on the final netlist, four-state check on the RTL and on the final netlist (`make x_check_netlist`) with its failing copy, cell and SLVT figures, clock skew and insertion at SS, TT and FF (scripts/signoff.sh) |
+| `make units_image` | placed cells by unit on `3_place`: unit of each cell, centroids and spreads, and the picture of the specification (section 10.3) |
 | `signoff run signoff/blois_mre.toml` | the whole sign-off on the databases as they stand |
 
 Every stage saves its database in `build/blois_mre/` and is redone when the
