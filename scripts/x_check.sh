@@ -40,18 +40,19 @@ if [ -n "$X_NETLIST" ]; then
   netlist=$X_NETLIST
 
   # Negative test
-  # A copy whose pix_out_valid flop has its reset input cut must fail on it.
+  # A copy in which the reset of pix_out_valid is cut at its root, the gate
+  # that test_mode selects, must fail on pix_out_valid.
   if [ -n "$X_BREAK" ]; then
     netlist=$work/netlist.v
     $PYTHON scripts/x_break_netlist.py "$X_NETLIST" "$netlist" || fail "no broken copy of $X_NETLIST"
   fi
 
-  # The Liberty models have no delays. Their flip-flops update by nonblocking
-  # assignment, so the zero-delay clock tree does not race its registers.
-
   # Fill, decap and tap cells have no Liberty view and no pins
   sed -n 's/^ \([A-Za-z0-9_]*\) [^ ]* ();$/\1/p' "$netlist" | sort -u \
     | awk '{ print "module " $1 " ();\nendmodule" }' > "$work/physical_cells.v"
+
+  # The Liberty models have no delays. Their flip-flops update by nonblocking
+  # assignment, so the zero-delay clock tree does not race its registers.
   sources="$work/cells/cells.v $work/cells/clock_gates.v $work/physical_cells.v $macros $netlist"
   outputs=9
   netlist_flag=1
