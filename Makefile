@@ -171,8 +171,8 @@ X_NETLIST ?= $(BUILD)/7_eco.v
 x_check_netlist:
 	BUILD=$(BUILD) PYTHON=$(PYTHON) X_NETLIST=$(X_NETLIST) scripts/x_check.sh
 
-# A netlist copy in which the reset of pix_out_valid is cut at its root
-# must fail on it
+# A netlist copy in which the pix_out_valid flop's reset input is cut must
+# fail on it
 x_check_netlist_selftest:
 	@mkdir -p $(LOGS)
 	@BUILD=$(BUILD) PYTHON=$(PYTHON) X_NETLIST=$(X_NETLIST) X_BREAK=1 scripts/x_check.sh \

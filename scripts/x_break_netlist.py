@@ -1,5 +1,5 @@
 # =============================================================================
-# x_break_netlist.py  Netlist copy with the pix_out_valid reset cut at its root
+# x_break_netlist.py  Netlist copy with the pix_out_valid reset cut
 # =============================================================================
 
 import re
@@ -82,13 +82,13 @@ while queue:
 if not reset_nets:
     fail("no gate selects a reset with test_mode")
 
-# Reset net in the flop's next-state cone
-found = None
+# Reset inputs in the flop's next-state cone
+cuts = []
 seen = set()
 queue = [cells[flop][1]["D"]]
-while queue and found is None:
+while queue:
     net = queue.pop()
-    if net in seen:
+    if net in seen or net in reset_nets:
         continue
     seen.add(net)
     name = drivers.get(net)
@@ -101,29 +101,20 @@ while queue and found is None:
         if pin in outputs:
             continue
         if source in reset_nets:
-            found = source
-            break
-        queue.append(source)
-if found is None:
+            cuts.append((name, pin, source))
+        else:
+            queue.append(source)
+if not cuts:
     fail(f"no reset net in the next-state cone of {flop}")
 
-# Root of that reset, back through buffers and inverters
-root = drivers[found]
-while is_buffer(cells[root][0]):
-    root = drivers[cells[root][1]["A"]]
-if root not in selectors:
-    fail(f"{found} does not come from a gate that test_mode selects")
-
 # Broken copy
-# A cut of the flop's own reset input alone passes the check, because its
-# next state is then known from its cleared neighbours. The reset tree is
-# therefore cut at its root.
-master, pins, match = cells[root]
-body = match.group(0)
-for pin, net in pins.items():
-    if pin in outputs:
-        body = re.sub(rf"\.{pin}\(\s*{re.escape(net)}\s*\)", f".{pin}()", body)
-        print(f"x_break_netlist: {flop} loses its reset, {root}/{pin} ({net}) is cut")
-text = text[:match.start()] + body + text[match.end():]
+edits = []
+for name, pin, source in cuts:
+    match = cells[name][2]
+    body = re.sub(rf"\.{pin}\(\s*{re.escape(source)}\s*\)", f".{pin}()", match.group(0))
+    edits.append((match.start(), match.end(), body))
+    print(f"x_break_netlist: {flop} loses its reset at {name}/{pin} ({source})")
+for start, end, body in sorted(edits, reverse=True):
+    text = text[:start] + body + text[end:]
 with open(broken_file, "w") as broken:
     broken.write(text)

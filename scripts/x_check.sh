@@ -40,8 +40,8 @@ if [ -n "$X_NETLIST" ]; then
   netlist=$X_NETLIST
 
   # Negative test
-  # A copy in which the reset of pix_out_valid is cut at its root, the gate
-  # that test_mode selects, must fail on pix_out_valid.
+  # A copy in which the reset input of the pix_out_valid flop's next-state
+  # logic is cut must fail on pix_out_valid.
   if [ -n "$X_BREAK" ]; then
     netlist=$work/netlist.v
     $PYTHON scripts/x_break_netlist.py "$X_NETLIST" "$netlist" || fail "no broken copy of $X_NETLIST"

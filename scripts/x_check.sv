@@ -34,7 +34,7 @@ module x_check_tb #(
   logic        pix_in_eol    = 1'b0;
   logic        pix_in_eos    = 1'b0;
   logic        pix_in_eof    = 1'b0;
-  logic        pix_out_ready = 1'b1;
+  logic        pix_out_ready = 1'b0;
   logic        apb_psel      = 1'b0;
   logic        apb_penable   = 1'b0;
   logic        apb_pwrite    = 1'b0;
@@ -189,9 +189,12 @@ module x_check_tb #(
   initial begin
     logic [31:0] data;
 
+    // The sink stalls through the reset, so that the output valid has to be
+    // cleared by the reset and cannot drain
     #(RESET_TIME);
-    rst_n   = 1'b1;
-    presetn = 1'b1;
+    rst_n         = 1'b1;
+    presetn       = 1'b1;
+    pix_out_ready = 1'b1;
 
     repeat (20) @(posedge pclk);
     apb_read(12'h000, data);

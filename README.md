@@ -73,9 +73,7 @@ The following were not met or not checked, and stay open.
   estimates.
 - The four-state check on the final netlist reports `scan_out` but does not
   judge it, since each bit shows the last flop of its chain, a register
-  without reset. Its failing copy cuts the core reset at its root: a cut of
-  only the `pix_out_valid` flop's reset input leaves that output known, as
-  its next state follows from its cleared neighbours.
+  without reset.
 
 ## Layout of the repository
 
