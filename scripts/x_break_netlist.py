@@ -108,13 +108,13 @@ if not cuts:
     fail(f"no reset net in the next-state cone of {flop}")
 
 # Broken copy
-edits = []
+edits = {}
 for name, pin, source in cuts:
     match = cells[name][2]
-    body = re.sub(rf"\.{pin}\(\s*{re.escape(source)}\s*\)", f".{pin}()", match.group(0))
-    edits.append((match.start(), match.end(), body))
+    body = edits.get(name, (match, match.group(0)))[1]
+    edits[name] = (match, re.sub(rf"\.{pin}\(\s*{re.escape(source)}\s*\)", f".{pin}()", body))
     print(f"x_break_netlist: {flop} loses its reset at {name}/{pin} ({source})")
-for start, end, body in sorted(edits, reverse=True):
-    text = text[:start] + body + text[end:]
+for match, body in sorted(edits.values(), key=lambda edit: edit[0].start(), reverse=True):
+    text = text[:match.start()] + body + text[match.end():]
 with open(broken_file, "w") as broken:
     broken.write(text)
