@@ -38,7 +38,7 @@ TIMED = scripts/stage_time.sh $(BUILD)/stage_times.txt $@
 
 .DELETE_ON_ERROR:
 .PHONY: all synth floorplan place cts route final views eco check check_selftest clean FORCE
-.PHONY: scan_check scan_check_selftest x_check x_check_selftest
+.PHONY: scan_check scan_check_selftest x_check x_check_selftest x_check_netlist x_check_netlist_selftest
 
 all: place cts route final eco
 
@@ -172,6 +172,25 @@ x_check_selftest:
 	    echo "FAIL x_check_selftest pix_out_valid without reset was not found"; exit 1; \
 	fi
 
+# The same check on the final netlist with the cell models
+X_NETLIST ?= $(BUILD)/7_eco.v
+
+x_check_netlist:
+	BUILD=$(BUILD) PYTHON=$(PYTHON) X_NETLIST=$(X_NETLIST) scripts/x_check.sh
+
+# A netlist copy in which the pix_out_valid flop's reset input is cut must
+# fail on it
+x_check_netlist_selftest:
+	@mkdir -p $(LOGS)
+	@BUILD=$(BUILD) PYTHON=$(PYTHON) X_NETLIST=$(X_NETLIST) X_BREAK=1 scripts/x_check.sh \
+	    > $(LOGS)/x_check_netlist_broken.log 2>&1; \
+	status=$$?; cat $(LOGS)/x_check_netlist_broken.log; \
+	if [ $$status -ne 0 ] && grep -q "^FAIL pix_out_valid " $(LOGS)/x_check_netlist_broken.log; then \
+	    echo "PASS x_check_netlist_selftest pix_out_valid with its reset cut fails"; \
+	else \
+	    echo "FAIL x_check_netlist_selftest pix_out_valid with its reset cut was not found"; exit 1; \
+	fi
+
 # ---------------------------------------------------------------- images ---
 
 LEFS := $(PLATFORM)/lef/asap7_tech_1x_201209.lef \
@@ -182,6 +201,22 @@ LEFS := $(PLATFORM)/lef/asap7_tech_1x_201209.lef \
 
 $(BUILD)/reports/%.png: $(BUILD)/%.odb
 	$(IMAGE_PYTHON) flow/lib/layout_image.py $(BUILD)/$*.def $@ $(LEFS) > $(LOGS)/$*_image.log 2>&1
+
+# The placed cells by unit: scripts/count_units.tcl gives each cell its unit
+# and the table of centroids, and the picture of the specification is drawn
+# from that assignment. It reads the placed database as it stands.
+.PHONY: units_image
+UNITS := $(BUILD)/reports/3_place_units
+
+units_image:
+	@mkdir -p $(BUILD)/reports $(LOGS)
+	PLACED_DB=$(BUILD)/3_place.odb UNITS_FILE=$(UNITS).txt \
+	    $(OPENROAD) -no_splash -exit scripts/count_units.tcl > $(UNITS).rpt 2>&1 \
+	    || { cat $(UNITS).rpt; exit 1; }
+	$(IMAGE_PYTHON) flow/lib/layout_image.py $(BUILD)/3_place.def $(UNITS).png --units $(UNITS).txt \
+	    $(LEFS) > $(LOGS)/3_place_units_image.log 2>&1
+	cp $(UNITS).png doc/images/blois_mre_units.png
+	@grep -A 40 "^unit " $(UNITS).rpt
 
 # ----------------------------------------------------------- GDS and views ---
 
