@@ -101,16 +101,20 @@ set_output_delay {*}$apb -min 0    $apb_scan_out
 # ------------------------------------------------ crossings and resets ---
 
 # Every crossing between clk and pclk passes a two-stage synchronizer or
-# carries data held until a synchronized acknowledge, so only its delay is
-# bounded, to one core period, and hold is not checked.
+# carries data that its sender holds until the receiver has taken it on a
+# synchronized toggle (hold registers, readback address and data). Only its
+# delay is bounded, to one core period, so that the data arrives before the
+# toggle leaves the synchronizer, and hold is not checked.
 set_max_delay 1176 -ignore_clock_latency -from [get_clocks clk]  -to [get_clocks pclk]
 set_max_delay 1176 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
 # Hold across the asynchronous clocks has no meaning
 set_false_path -hold -from [get_clocks clk]  -to [get_clocks pclk]
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
 
-# The resets are asynchronous and reach only their reset synchronizers, so
-# their delay is bounded to one core period and hold is not checked.
+# With test_mode at 0 the reset pins reach only the first stages of their
+# synchronizers, so their delay is bounded to one core period and hold is
+# not checked. In the flow, where test_mode is left free, the bound also
+# covers the bypass to the control flip-flops.
 set_max_delay 1176 -ignore_clock_latency -from [get_ports {rst_n presetn}]
 # Hold from an asynchronous reset has no meaning
 set_false_path -hold -from [get_ports {rst_n presetn}]

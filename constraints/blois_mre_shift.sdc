@@ -15,7 +15,8 @@ set_clock_uncertainty -hold  8  [get_clocks {clk pclk}]
 
 # Test mode takes the raw reset pins in place of the synchronizers
 set_case_analysis 1 [get_ports test_mode]
-# Every flip-flop shifts its scan input
+# Every scan flip-flop shifts its scan input and every clock gate passes
+# the clock
 set_case_analysis 1 [get_ports scan_en]
 
 # --------------------------------------------------------------- derates ---
@@ -96,17 +97,20 @@ set_output_delay {*}$apb -min 0    $apb_outputs
 
 # ------------------------------------------------ crossings and resets ---
 
-# Capture between the chains' clocks still crosses domains, through the same
-# synchronizers and held data as in functional mode, so only its delay is
-# bounded, to one core period, and hold is not checked.
+# The functional paths between clk and pclk stay timed in this mode, since
+# the scan flip-flops' D arcs do not depend on SE. They cross through the
+# same synchronizers and held data as in functional mode, so only their
+# delay is bounded, to the functional core period, and hold is not checked.
 set_max_delay 1176 -ignore_clock_latency -from [get_clocks clk]  -to [get_clocks pclk]
 set_max_delay 1176 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
 # Hold across the asynchronous clocks has no meaning
 set_false_path -hold -from [get_clocks clk]  -to [get_clocks pclk]
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
 
-# The resets are asynchronous and in test mode bypass their synchronizers,
-# so their delay is bounded to one core period and hold is not checked.
+# In test mode the reset pins bypass their synchronizers and reach the
+# synchronous resets of the control flip-flops, whose D inputs are not
+# captured while scan_en is high. Their delay is bounded to the functional
+# core period as in functional mode, and hold from the pins is not checked.
 set_max_delay 1176 -ignore_clock_latency -from [get_ports {rst_n presetn}]
 # Hold from an asynchronous reset has no meaning
 set_false_path -hold -from [get_ports {rst_n presetn}]
