@@ -124,18 +124,19 @@ set cts_sram_lead_max_ps 120
 # Balancing by measured arrival: the target is the arrival that this share
 # of register pins reaches. Delays are those measured at SS on this block,
 # and are measured again after each round.
-set cts_balance_quantile 0.95
-set cts_balance_step_ps  20
+set cts_balance_quantile 0.995
+set cts_balance_step_ps  15
+set cts_balance_overshoot_ps 8
 set cts_balance_rounds   2
 set cts_balance_delays   {BUFx2_ASAP7_75t_L 25 HB1xp67_ASAP7_75t_L 30 HB2xp67_ASAP7_75t_L 46
                           HB3xp67_ASAP7_75t_L 62 HB4xp67_ASAP7_75t_L 80}
 
 # Trimming by the size of the buffers that drive sinks, with the sink slew
 # at SS kept within the sign-off limit at TT
-set cts_trim_buffers     {BUFx4_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L
+set cts_trim_buffers     {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L
                           BUFx10_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 set cts_trim_slew_ps     65
-set cts_trim_passes      3
+set cts_trim_passes      2
 
 # ------------------------------------------------------------------ routing ---
 

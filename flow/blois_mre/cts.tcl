@@ -159,6 +159,44 @@ set balance_target [lindex $arrivals [expr {int($cts_balance_quantile * ([llengt
 puts [format "clock plan: %d register pins, %.1f to %.1f ps, target %.1f ps" \
     [llength $arrivals] [lindex $arrivals 0] [lindex $arrivals end] $balance_target]
 
+# The builder's own delay buffers made some gated branches late. One whose
+# sinks all lie later than the target by its own delay leaves the tree.
+proc in_subtree {tree name ancestors} {
+    for {set up $name} {$up ne ""} {set up [dict get $tree nodes $up parent]} {
+        if {$up in $ancestors} {
+            return 1
+        }
+    }
+    return 0
+}
+set removed {}
+dict for {name node} [dict get $tree nodes] {
+    if {![string match delaybuf* $name] || [in_subtree $tree $name $removed]} {
+        continue
+    }
+    set inst  [dict get $node inst]
+    set delay [expr {[clock_arrival [$inst findITerm Y]] - [clock_arrival [$inst findITerm A]]}]
+    set late  1e9
+    foreach iterm [tree_sinks $tree $name] {
+        set late [expr {min($late, [clock_arrival $iterm] - $balance_target)}]
+    }
+    if {$late < $delay} {
+        continue
+    }
+    set input  [[$inst findITerm A] getNet]
+    set output [dict get $node output]
+    foreach iterm [$output getITerms] {
+        if {[$iterm getInst] ne $inst} {
+            $iterm disconnect
+            $iterm connect $input
+        }
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output
+    lappend removed $name
+}
+puts "clock plan: [llength $removed] late delay buffers of the builder removed"
+
 # Each SRAM gets a buffer of its own beside its clock pin, fed from the
 # ungated tree net whose trial arrival at the pin comes nearest the target
 # from below. Hung on a leaf net, the pins came 32 to 43 ps late (run 8).
@@ -262,7 +300,8 @@ dict for {inst_name entry} $sram_buffers {
 # The tree builder balances gated branches only by level, which left them
 # 30 ps apart (run 8). Each round measures every sink and puts delay cells
 # ahead of the highest node whose sinks all lie early, as much delay as the
-# least lead among them, so that no sink passes the target.
+# least lead among them. A cell may pass the least lead by a few ps, which
+# the trimming below takes back by a larger size.
 proc balance_round {root target delays step} {
     set tree [clock_tree $root]
     set lead {}
@@ -290,7 +329,8 @@ proc balance_round {root target delays step} {
             while {$least >= $step} {
                 set pick ""
                 dict for {master delay} $delays {
-                    if {$delay <= $least && ($pick eq "" || $delay > [dict get $delays $pick])} {
+                    if {$delay <= $least + $::cts_balance_overshoot_ps &&
+                        ($pick eq "" || $delay > [dict get $delays $pick])} {
                         set pick $master
                     }
                 }
@@ -326,20 +366,6 @@ proc delay_update {cells delays} {
     return $delays
 }
 
-set delays $cts_balance_delays
-set balance_cells {}
-for {set round 1} {$round <= $cts_balance_rounds} {incr round} {
-    estimate_parasitics -placement
-    set cells [balance_round $root $balance_target $delays $cts_balance_step_ps]
-    lappend balance_cells {*}$cells
-    puts "clock plan: round $round, [llength $cells] delay cells"
-    if {[llength $cells] == 0} {
-        break
-    }
-    estimate_parasitics -placement
-    set delays [delay_update $balance_cells $delays]
-    puts "clock plan: measured delays $delays"
-}
 # ---------------------------------------------------------------- trimming ---
 
 # Delay cells come in steps of 25 ps or more. The finer step is the size of
@@ -384,31 +410,44 @@ foreach master $cts_trim_buffers {
 dict for {name entry} $drivers {
     [dict get $entry inst] swapMaster [[ord::get_db] findMaster [dict get $entry original]]
 }
-for {set pass 1} {$pass <= $cts_trim_passes} {incr pass} {
+set delays $cts_balance_delays
+set balance_cells {}
+for {set round 1} {$round <= $cts_balance_rounds} {incr round} {
     estimate_parasitics -placement
-    set resized 0
-    dict for {name entry} $drivers {
-        set inst    [dict get $entry inst]
-        set current [[$inst getMaster] getName]
-        set input   [clock_arrival [dict get $entry input]]
-        set best    $current
-        set best_miss 1e9
-        if {[dict exists $entry sizes $current]} {
-            set best_miss [expr {abs($input + [dict get $entry sizes $current] - $balance_target) - 1.0}]
-        }
-        dict for {master delay} [dict get $entry sizes] {
-            set miss [expr {abs($input + $delay - $balance_target)}]
-            if {$miss < $best_miss} {
-                set best $master
-                set best_miss $miss
+    set cells [balance_round $root $balance_target $delays $cts_balance_step_ps]
+    lappend balance_cells {*}$cells
+    if {[llength $cells] > 0} {
+        estimate_parasitics -placement
+        set delays [delay_update $balance_cells $delays]
+    }
+    puts "clock plan: round $round, [llength $cells] delay cells, measured delays $delays"
+
+    for {set pass 1} {$pass <= $cts_trim_passes} {incr pass} {
+        estimate_parasitics -placement
+        set resized 0
+        dict for {name entry} $drivers {
+            set inst    [dict get $entry inst]
+            set current [[$inst getMaster] getName]
+            set input   [clock_arrival [dict get $entry input]]
+            set best    $current
+            set best_miss 1e9
+            if {[dict exists $entry sizes $current]} {
+                set best_miss [expr {abs($input + [dict get $entry sizes $current] - $balance_target) - 1.0}]
+            }
+            dict for {master delay} [dict get $entry sizes] {
+                set miss [expr {abs($input + $delay - $balance_target)}]
+                if {$miss < $best_miss} {
+                    set best $master
+                    set best_miss $miss
+                }
+            }
+            if {$best ne $current} {
+                $inst swapMaster [[ord::get_db] findMaster $best]
+                incr resized
             }
         }
-        if {$best ne $current} {
-            $inst swapMaster [[ord::get_db] findMaster $best]
-            incr resized
-        }
+        puts "clock plan: trimming pass $pass, [dict size $drivers] sink drivers, $resized resized"
     }
-    puts "clock plan: trimming pass $pass, [dict size $drivers] sink drivers, $resized resized"
 }
 
 estimate_parasitics -placement
