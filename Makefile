@@ -34,7 +34,7 @@ SYNTH_RTL  := $(filter-out rtl/macros/%,$(RTL_FILES))
 OPENROAD_RUN = $(OPENROAD) -no_splash -threads $(THREADS) -exit
 
 .DELETE_ON_ERROR:
-.PHONY: all synth floorplan place cts route final views eco check check_selftest clean FORCE
+.PHONY: all synth floorplan place cts route final views views_commit eco check check_selftest clean FORCE
 .PHONY: scan_check scan_check_selftest x_check x_check_selftest
 
 all: place cts route final eco
@@ -45,7 +45,7 @@ place:     $(BUILD)/3_place.odb $(BUILD)/reports/3_place.png
 cts:       $(BUILD)/4_cts.odb $(BUILD)/reports/4_cts.png
 route:     $(BUILD)/5_route.odb $(BUILD)/reports/5_route.png
 final:     $(BUILD)/6_final.odb $(BUILD)/6_final.gds $(BUILD)/reports/6_final.png
-views:     $(BUILD)/views/$(DESIGN)_ss.lib $(BUILD)/views/$(DESIGN)_ff.lib
+views:     $(BUILD)/views/$(DESIGN)_ss.lib $(BUILD)/views/$(DESIGN)_ff.lib $(BUILD)/views/$(DESIGN)_shift.sdc
 eco:       $(BUILD)/7_eco.odb $(BUILD)/7_eco.gds $(BUILD)/reports/7_eco.png
 
 # ------------------------------------------------------------ hash stamps ---
@@ -190,6 +190,17 @@ $(BUILD)/views/$(DESIGN)_ss.lib: $(STAMPS)/views.sha
 
 $(BUILD)/views/$(DESIGN)_ff.lib: $(STAMPS)/views.sha
 	VIEW_CORNER=fast $(OPENROAD_RUN) -log $(LOGS)/7_views_ff.log $(FLOW)/handoff.tcl
+
+# The shift mode gets its own session, on the slow corner's extraction
+$(BUILD)/views/$(DESIGN)_shift.sdc: $(BUILD)/views/$(DESIGN)_ss.lib
+	VIEW_CORNER=slow VIEW_MODE=shift $(OPENROAD_RUN) -log $(LOGS)/7_views_shift.log $(FLOW)/handoff.tcl
+
+# The abstract and the timing models are committed under views/, and the
+# sign-off holds them equal to the ones just built
+VIEWS_COMMITTED := $(DESIGN).lef $(DESIGN)_ss.lib $(DESIGN)_ff.lib
+views_commit: views
+	@mkdir -p views
+	cp $(addprefix $(BUILD)/views/,$(VIEWS_COMMITTED)) views/
 
 # The round reroutes every signal net on its guides: with only the nets near
 # the changed cells the router stopped on an untouched pin (run 8)
