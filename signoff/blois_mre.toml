@@ -36,6 +36,20 @@ name  = "fakeram_256x64"
 model = ["rtl/macros/fakeram_256x64.sv"]
 
 # ----------------------------------------------------------------------------
+# Committed views
+# ----------------------------------------------------------------------------
+
+# The abstract and timing models that chip integration reads, written by
+# make views and copied by make views_commit
+[[rebuilt]]
+committed = "views/blois_mre.lef"
+built     = "build/blois_mre/views/blois_mre.lef"
+
+[[rebuilt]]
+committed = "views/blois_mre_*.lib"
+built     = "build/blois_mre/views/blois_mre_*.lib"
+
+# ----------------------------------------------------------------------------
 # Scan
 # ----------------------------------------------------------------------------
 
