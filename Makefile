@@ -242,6 +242,29 @@ clock_report_selftest:
 	    echo "FAIL clock_report_selftest a skew limit of 1 ps passed"; exit 1; \
 	fi
 
+# ------------------------------------------------------- power and drop ---
+
+# Both read what a sign-off run wrote: the bench activity, and the drop at
+# every cell's supply pin
+SIGNOFF_RUN ?= build/signoff/$(DESIGN)
+.PHONY: unit_power ir_map
+
+# Power by unit on the bench workload at TT and SS
+unit_power:
+	@mkdir -p $(BUILD)/reports
+	for corner in TT SS; do \
+	    POWER_DB=$(BUILD)/7_eco.odb POWER_SPEF=$(BUILD)/7_eco.spef POWER_CORNER=$$corner \
+	    POWER_ACTIVITY=$(SIGNOFF_RUN)/activity/activity.tcl POWER_LIB_DIR=$(BUILD)/lib \
+	    $(OPENROAD) -no_splash -exit scripts/unit_power.tcl > $(LOGS)/unit_power_$$corner.log 2>&1 || exit 1; \
+	    sed -n '/^power on the workload/,$$p' $(LOGS)/unit_power_$$corner.log \
+	        | tee $(BUILD)/reports/unit_power_$$corner.txt; \
+	done
+
+# Drop map of both rails for the specification
+ir_map:
+	$(IMAGE_PYTHON) scripts/ir_map.py $(SIGNOFF_RUN)/ir $(BUILD)/7_eco.def doc/images/$(DESIGN)_ir.png \
+	    $(PLATFORM)/lef/fakeram7_128x64.lef $(PLATFORM)/lef/fakeram_256x64.lef
+
 # ------------------------------------------------------------------- CI ---
 
 .PHONY: ci
