@@ -1,68 +1,284 @@
 .. ===========================================================================
-.. integration.rst  Notes for chip integration
+.. integration.rst  Blois-MRE hard macro datasheet for chip integration
 .. ===========================================================================
 
-===========================
-Blois-MRE integration notes
-===========================
+==================================
+Blois-MRE hard macro datasheet
+==================================
 
-1 Instances
-===========
+1 Block
+=======
 
-The chip carries two instances of ``blois_mre``, which together cover 8K DCI
-at 60 frames per second. The instances share nothing. Each has its own APB
-select, interrupt, clocks and resets.
+``blois_mre`` is a hard macro in ASAP7 that removes chroma moire from Bayer
+raw video in stripes 512 pixels wide at two pixels per ``clk`` cycle. The chip
+carries two instances, which together cover 8K DCI at 60 frames per second.
+The instances share nothing: each has its own clocks, resets, APB select,
+interrupt, scan ports and supply connection.
 
-2 Clocks and resets
-===================
+The figures in this datasheet come from run 8 (the record of run 8 in runs/),
+which was signed off. They are taken from its views and its sign-off run, and
+are replaced with those of each later signed-off run.
 
-``clk`` enters at the middle of the south edge and ``pclk`` beside it on the
-south edge. The two clocks are asynchronous, and every path between them is
-bounded inside the block. The chip must not time them together, and must give
-each its own clock tree root.
+2 Outline and orientation
+=========================
 
-``rst_n`` and ``presetn`` may be asserted and released at any time, with no
-relation to the clocks. They must stay low for at least 80 ns (specification,
-section 6.2). A reset of one domain alone is allowed and has the effect that
-the specification states.
+The block is a rectangle with the signal pins on three edges. Its outline, as
+the LEF abstract of run 8 gives it, is given in the following table.
 
-In scan shift ``test_mode`` and ``scan_en`` are high and both clocks run at
-100 MHz. The 16 scan chains enter at ``scan_in[15:0]`` and leave at
-``scan_out[15:0]`` inverted, because the library's scan flip-flops have only
-an inverted output. Chain 0 is in the ``pclk`` domain and chains 1 to 15 in
-the ``clk`` domain.
+======================== ==========================================
+item                     run 8
+======================== ==========================================
+die                      171.882 x 123.39 um (21,208.5 um2)
+core                     169.722 x 121.23 um, 449 rows, 3,143 sites
+die edge to core         1.08 um on every side
+LEF origin               lower left corner of the die, at (0, 0)
+signal layers            M1 to M7, all obstructed over the whole die
+supply layers            M8 and M9, the supply pins only
+======================== ==========================================
 
-3 Port budgets
+The block is placed in R0, with the pixel input on the west edge, the pixel
+output on the east edge, and the clocks, resets, APB and scan pins on the
+south edge. The LEF allows mirroring (``SYMMETRY X Y``), but the port budgets
+assume the sensor front end beside the west edge and the demosaic block to
+the east, and a mirrored instance moves the supply pins off the grid of
+section 11.
+
+3 Pins
+======
+
+Every signal pin is a rectangle at the die edge, 0.084 um deep and 0.024 um
+wide, on a pitch of 0.096 um within its group. ``clk`` reaches 0.4 um into the
+die. The pins of run 8 are given in the following table, by edge, with the
+span of each group along its edge.
+
+=========== ====== =============================================== ==================
+edge        layer  pins, in order along the edge                   span um
+=========== ====== =============================================== ==================
+west        M4     ``pix_in_ready``, ``pix_in_valid``,              y 59.340 to 62.892
+                   ``pix_in_sof``, ``pix_in_eol``, ``pix_in_eos``,
+                   ``pix_in_eof``, ``pix_in_data[31:0]``
+east        M4     ``pix_out_valid``, ``pix_out_ready``,            y 60.588 to 64.140
+                   ``pix_out_sof``, ``pix_out_eol``,
+                   ``pix_out_eos``, ``pix_out_eof``,
+                   ``pix_out_data[31:0]``
+south       M5     ``test_mode``, ``scan_en``, ``scan_in[15:0]``,   x 76.044 to 79.212
+                   ``scan_out[15:0]``
+south       M5     ``rst_n``, ``clk``, ``pclk``, ``presetn``        x 84.876 to 87.084
+south       M5     ``apb_psel``, ``apb_penable``, ``apb_pwrite``,   x 91.020 to 98.796
+                   ``apb_pready``, ``apb_pslverr``, ``irq``,
+                   ``apb_paddr[11:0]``, ``apb_pwdata[31:0]``,
+                   ``apb_prdata[31:0]``
+north       none
+=========== ====== =============================================== ==================
+
+The committed LEF abstract (``views/blois_mre.lef``) holds the exact place of
+every pin. Bits 15:14 and 31:30 of ``pix_in_data`` and ``pix_out_data``,
+``apb_paddr[1:0]`` and ``apb_pwdata[31:16]`` are unused by the pixel format
+and the registers (interface, sections 1 and 2). The unused inputs may be tied
+and the unused outputs are driven low.
+
+4 Supply
+========
+
+The block has one supply, ``VDD`` at the corner's voltage, and ground
+``VSS``. Both are pins on the block's own grid, which the chip grid joins from
+above. The supply pins are given in the following table.
+
+====== ====== ============ ============== ========= ================================
+net    layer  direction    width um       pitch um  first strap, extent um
+====== ====== ============ ============== ========= ================================
+VDD    M9     vertical     1.6, 8 straps  21.6      x 5.48 to 7.08, y 1.071 to 122.319
+VSS    M9     vertical     1.6, 8 straps  21.6      x 2.28 to 3.88, y 1.071 to 122.319
+VDD    M8     horizontal   1.6, 6 straps  21.6      y 5.48 to 7.08, x 3.896 to 158.28
+VSS    M8     horizontal   1.6, 6 straps  21.6      y 2.28 to 3.88, x 2.28 to 155.08
+====== ====== ============ ============== ========= ================================
+
+Each rail carries the whole supply current of the block. The current on the
+bench workload of the sign-off (two pixels per cycle, ``clk`` at 850 MHz and
+``pclk`` at 100 MHz) is given in the following table.
+
+====== ======= ============= ===========
+corner supply  power mW      current mA
+====== ======= ============= ===========
+TT     0.70 V  57.3          81.8
+SS     0.63 V  53.2          84.5
+====== ======= ============= ===========
+
+The specification limits the static drop to 3% of the supply on each rail,
+for the chip grid and the block together. Fed ideally at its M9 pins, the
+block itself drops 1.67% (11.7 mV) on ``VDD`` and 1.53% (10.7 mV) on ``VSS``
+at TT (specification, section 11.1). The chip grid must therefore keep the
+drop to the block's M9 pins within 1.33% (9.3 mV) on ``VDD`` and 1.47%
+(10.3 mV) on ``VSS`` at TT.
+
+5 Clocks
+========
+
+``clk`` and ``pclk`` are asynchronous, and every path between them is bounded
+inside the block. The chip must not time them together, and gives each its
+own tree. The block's trees start at its clock pins, so the chip's tree sees
+each clock pin as one sink whose registers lie behind an insertion delay. The
+insertion delay and skew of run 8 are given in the following table, in ps.
+
+========== ======= ========================== =================== ===========
+clock      corner  mean at port registers     model min to max    skew
+========== ======= ========================== =================== ===========
+``clk``    SS      276.7                      226.8 to 299.9      65.5
+``clk``    TT      205.8                      not modelled        54.6
+``clk``    FF      165.4                      139.5 to 191.7      49.3
+``pclk``   SS      87.6                       76.3 to 83.1        3.6
+``pclk``   TT      65.1                       not modelled        3.3
+``pclk``   FF      52.2                       46.2 to 50.9        3.2
+========== ======= ========================== =================== ===========
+
+The mean at the port registers is the sign-off's figure, with a BUFx4 driving
+the clock pin and the 5% derates in force. It is the clock edge that the port
+budgets of section 6 count from, and the figure to balance the chip's tree
+against. The model columns give the rising ``min_clock_tree_path`` and
+``max_clock_tree_path`` arcs of the Liberty models, from an ideal edge at the
+pin without derate, and they include the SRAM clock pins, which are the
+latest. The skew is the spread of rising arrivals at every register and SRAM
+clock pin (own clock report), and is over the 30 ps of the timing budget
+(specification, section 9). Setup and hold are met with it.
+
+6 Port budgets
 ==============
 
 The budgets that the block was closed to are given in the following table.
-They count from the mean clock arrival at the block's registers.
+Each counts from the mean clock arrival at the block's port registers
+(section 5). An input budget is the latest arrival of the data at the pin
+after that edge, and an output budget is the time that the chip may use after
+the data leaves the pin. Minimum delays are 0 ps everywhere.
 
-=============== ============== ======= ========= ================
-interface       edge           clock   budget    drive and load
-=============== ============== ======= ========= ================
-pixel input     west           clk     470 ps    BUFx4, 10 fF
-pixel output    east           clk     530 ps    BUFx4, 20 fF
-APB, irq        south          pclk    5 ns      BUFx4, 20 fF
-=============== ============== ======= ========= ================
+=============== ========= ======= ====================== =================
+interface       edge      clock   budget, in and out     drive and load
+=============== ========= ======= ====================== =================
+pixel input     west      clk     470 ps                 BUFx4, 10 fF
+pixel output    east      clk     530 ps                 BUFx4, 20 fF
+APB, ``irq``    south     pclk    5 ns                   BUFx4, 20 fF
+scan chain 0    south     pclk    5 ns                   BUFx4, 10 fF
+scan chains 1+  south     clk     588 ps, 5 ns in shift  BUFx4, 10 fF
+=============== ========= ======= ====================== =================
 
-The sensor front end must therefore launch the input beat within 706 ps of the
-clock edge at the block, and the demosaic block must capture the output with
-646 ps left in the cycle.
+The sensor front end must so deliver an input beat to the pins within 470 ps
+of the clock edge at the block, which leaves 706 ps inside, and the demosaic
+block must capture an output beat within 646 ps after the output leaves the
+block. ``rst_n`` and ``presetn`` are bounded to one core period (1,176 ps) to
+their synchronizers, with no hold check. ``test_mode`` and ``scan_en`` are
+static in each mode.
 
-4 Power
+7 Resets
+========
+
+``rst_n`` resets the core and ``presetn`` the APB side. Both are asynchronous
+and active low, may be asserted and released at any time in any order, and
+are synchronized inside the block. Each must stay low for at least 8 cycles of
+``pclk`` and 16 cycles of ``clk``, whichever is longer, which is 80 ns in
+functional mode and 160 ns with both clocks at 100 MHz (specification,
+section 6.2). Both clocks must run during the reset.
+
+A reset of one domain alone is allowed. After a core reset ``pix_in_ready``
+stays low until the core has taken the configuration from the APB side, and
+``STATUS.PENDING`` reads 1 until then. Software
+therefore waits for ``STATUS.PENDING`` to read 0 after any reset before it
+sends the first frame. The effect of each reset is stated in the
+specification, section 6.2, and the outcome of a reset that meets a transfer
+in the interface, section 3.
+
+8 Test
+======
+
+In scan shift ``test_mode`` and ``scan_en`` are high and both clocks run at
+100 MHz. ``test_mode`` takes the reset pins in place of the synchronizers,
+and the chains were flushed with ``rst_n`` and ``presetn`` high. Chain k
+enters at ``scan_in[k]`` and leaves at ``scan_out[k]``. The library's scan
+flip-flops have only an inverted output, so a chain passes its data through
+inverted or true by the number of its inversions. The chains of run 8 are
+given in the following table.
+
+======== ======== ========= ==================== ===========
+chains   clock    length    shift cycles         output
+======== ======== ========= ==================== ===========
+0        pclk     134       134                  true
+1        clk      465       465                  inverted
+2        clk      464       464                  true
+3, 4     clk      465       465                  inverted
+5        clk      464       464                  true
+6, 7     clk      465       465                  inverted
+8        clk      464       464                  true
+9, 10    clk      465       465                  inverted
+11       clk      464       464                  true
+12, 13   clk      465       465                  inverted
+14       clk      464       464                  true
+15       clk      465       465                  inverted
+======== ======== ========= ==================== ===========
+
+The 16 chains hold 7,104 flip-flops, and a full load takes 465 shift cycles.
+The SRAM chip enables are held off in shift, and the SRAMs are in no chain.
+
+9 Views
 =======
 
-The block's supply pins are the M9 straps of ``VDD`` and ``VSS``. The chip
-grid must join them from above the block and feed each rail so that the drop
-in the chip grid and the block together stays within 3% of the supply. The
-block's own share of the drop is reported in runs/.
+``make views`` writes the hand-off views of the routed database into
+``build/blois_mre/views``, and ``make views_commit`` copies the abstract and
+the timing models into ``views/``, where the sign-off holds them equal to the
+ones just built. The views are given in the following table.
 
-5 Views
-=======
+=========================== =================================================
+file                        content
+=========================== =================================================
+``blois_mre.gds``           layout, with the standard cells merged in
+``blois_mre.lef``           abstract: outline, pins, M1 to M7 obstructed
+``blois_mre_ss.lib``        timing model at SS (0.63 V, 100 C), functional
+``blois_mre_ff.lib``        timing model at FF, functional
+``blois_mre.v``             netlist without taps, fill and decap
+``blois_mre_physical.v``    netlist of every cell, with supply pins
+``blois_mre_ss.spef``       parasitics for the SS analysis
+``blois_mre_ff.spef``       parasitics for the FF analysis
+``blois_mre_func.sdc``      functional mode constraints
+``blois_mre_shift.sdc``     scan shift mode constraints
+=========================== =================================================
 
-``make views`` writes the hand-off views into ``build/blois_mre/views``: the
-GDS, the LEF abstract, Liberty timing models at SS and FF, the netlist, the
-SPEF at each corner and the SDC of each mode. Timing figures rest on the
-SRAMs' typical-only Liberty views, derated by 10%, and are estimates to that
-extent.
+Each timing model is written in a session with its own corner alone, from
+the functional constraints without a driving cell, so that the chip's own
+driver is counted once. The arcs include the clock insertion delay and the
+block's derates (5%, and 10% on the SRAMs). The chip's analysis therefore
+does not derate the models' arcs again. Every port has setup and hold arcs,
+or clock-to-output arcs, against its clock, except the unused bits of
+section 3, ``test_mode`` and ``scan_en``, which are constant in functional
+mode, and the resets, which have a setup arc only.
+
+The kit has one set of extraction rules, so both SPEF files hold the same
+values. Each SDC stands alone: it names the register clock pin that its port
+budgets count from and needs no script of the flow.
+
+10 SRAM models
+==============
+
+The block holds six ``fakeram7_128x64`` and two ``fakeram_256x64`` SRAMs of
+the kit. Their Liberty views are typical only (0.7 V, 25 C), and the block
+reads them at SS and FF with a derate of 10% instead of 5%. Their power is
+the Liberty figure (about 2.4 mW each on the workload) plus the
+specification's 1.5 mW for each 128 x 64 and 2.0 mW for each 256 x 64 SRAM.
+Every path through an SRAM, the power, the supply current and the drop in
+this datasheet are estimates to that extent, and change when the SRAMs get
+views of their own at every corner.
+
+11 Two instances
+================
+
+The two instances stand side by side in one row, both in R0, with their
+south edges on one line, so that their APB, scan and clock pins face the
+same side of the chip. The M9 supply pins repeat every 21.6 um, so an
+instance pitch of a whole number of 21.6 um keeps the pins of both on one
+chip grid. The pitch is chosen for what the chip places between the east
+edge of the first instance and the west edge of the second: the pixel
+output buses of the first, and the sensor front end of the second, which
+the input budget puts beside its west edge. Nine pitches (194.4 um), for
+example, leave a channel of 194.4 um less the die width (22.5 um with the
+die of run 8). M1 to M7 are obstructed over each block and M8 and M9 carry
+power, so chip signals run around the blocks or through the channel.
+
+Each instance is fed, clocked, reset and scanned as if it stood alone. The
+two draw twice the current of section 4, from grids that the chip joins
+above both.

@@ -596,6 +596,82 @@ the via spacing rules. Static drop is at most 3% per rail, with
 inside the block and the drop in the chip grid above it add, so the chip must
 leave the block the share stated in the integration notes.
 
+11.1 Power and static drop
+--------------------------
+
+Power is taken on the bench workload of the sign-off (35.4 us with two pixels
+per cycle, ``clk`` at 850 MHz and ``pclk`` at 100 MHz), with the activity of
+every pin from a simulation of the final netlist and the parasitics
+extracted from the layout. Glitches are not counted. The sign-off gives
+57.3 mW at TT for run 8. ``make unit_power`` (``scripts/unit_power.tcl``)
+reads the same database, parasitics and activity and splits the power by
+unit at TT and at SS. It gives 57.27 mW at TT, within 0.1% of the sign-off.
+A unit owns its named registers, clock gates and SRAMs, and each
+combinational cell is counted with the first register whose fan-in reaches
+it, so the split of the logic is an estimate. Clock buffers are a group of
+their own. Each SRAM counts its typical-only Liberty power, about 2.4 mW,
+plus the power that the specification states for it, as the sign-off does.
+
+The power of run 8 by unit is given in the following table, in mW.
+
+========================== ======== ========= ======== ========= ========
+unit                       cells    SRAMs     TT       SS        of TT
+========================== ======== ========= ======== ========= ========
+line buffers and window    5,872    23.60     26.27    25.84     45.9%
+tile alias map             1,375    8.83      8.99     8.98      15.7%
+regression                 18,140             6.63     5.54      11.6%
+clock tree                 1,612              6.30     5.16      11.0%
+correction lanes           10,461             4.33     3.64      7.6%
+dividers                   8,596              2.29     1.95      4.0%
+other top-level cells      3,106              0.94     0.80      1.6%
+alias detector             1,346              0.68     0.57      1.2%
+coefficient register file  2,549              0.41     0.36      0.7%
+stream stages and control  1,033              0.34     0.29      0.6%
+APB and crossings          1,114              0.09     0.09      0.2%
+total                      55,204   32.44     57.27    53.22
+========================== ======== ========= ======== ========= ========
+
+Spare gates (432 cells) take 1 uW, and taps, fill and decap have no power in
+their Liberty views. The SRAMs take 32.4 mW, 57% of the total, and 13.0 mW of
+it is the specification's figure. Of the 24.8 mW in the cells at TT, 16.1 mW
+is internal, 8.7 mW switching and 0.07 mW leakage. At SS the cells take 20.8
+mW, of which leakage is 0.64 mW, almost ten times that at TT. The block has
+one supply, so ``VDD`` and ``VSS`` each carry the whole current: 81.8 mA at TT
+(0.70 V) and 84.5 mA at SS (0.63 V).
+
+The static drop is analysed by the sign-off at TT, at that power, with each
+rail fed ideally over its eight M9 pins and the resistances of the kit. The
+map of the worst drop in each 2.7 um tile is shown below (``make ir_map``,
+``scripts/ir_map.py``), with the SRAM outlines and eight bands of 1.46 mV.
+
+.. image:: images/blois_mre_ir.png
+   :alt: Static drop of VDD and VSS over the die, run 8
+
+The worst region is the north edge around the middle SRAM pairs. Each
+SRAM's whole current enters the grid at one node in the analysis, which is
+the worst node of each rail, at the supply pin of ``u_lb2``. The cells drop
+most just south of ``u_lb1`` and ``u_lb2`` and in the channel between
+``u_lb2`` and ``u_lb3``. The south-west quarter, far from the SRAMs, drops
+less than 1.5 mV. The drop of run 8 against the limit of 3% is given in the
+following table.
+
+====== ============ ============ =========== ============= ===========
+rail   worst        worst cell   mean cell   limit         margin
+====== ============ ============ =========== ============= ===========
+VDD    11.7 mV      9.3 mV       3.2 mV      21.0 mV (3%)  9.3 mV
+       1.67%                                               1.33 points
+VSS    10.7 mV      8.9 mV       3.0 mV      21.0 mV (3%)  10.3 mV
+       1.53%                                               1.47 points
+====== ============ ============ =========== ============= ===========
+
+The margin is the share of the drop left to the chip grid above the block
+(integration notes, section 4). The drop at SS was not analysed. Its current
+is 3% above that at TT and its limit of 18.9 mV is 2.1 mV lower, so the VDD
+drop scaled with the current, about 12.1 mV or 1.9%, would leave about
+6.8 mV. The
+power, the current and the drop rest on the SRAMs' typical-only views and
+the specification's SRAM power, so they are estimates.
+
 12 Clocking
 ===========
 
