@@ -3,11 +3,14 @@
 # =============================================================================
 
 import csv
+import os
 import re
 import sys
 
 import klayout.db as db
-import klayout.lay as lay
+
+sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "flow", "lib"))
+from picture import save_picture  # noqa: E402
 
 ir_dir, def_file, png_file = sys.argv[1:4]
 lef_files = sys.argv[4:]
@@ -92,24 +95,6 @@ for index in range(len(BANDS)):
     cell.shapes(band_layers[index]).insert(box(x0, -12, x0 + legend_width, -6))
     cell.shapes(label).insert(db.Text(f"{index * band_mv:.1f} mV", db.Trans(db.Vector(round((x0 + 1) / picture.dbu), round(-19 / picture.dbu)))))
 
-view = lay.LayoutView()
-view.set_config("background-color", "#ffffff")
-view.set_config("grid-visible", "false")
-view.set_config("text-color", "#000000")
-view.set_config("default-text-size", "3")
-view.show_layout(picture, False)
-view.clear_layers()
 styles = [(layer, color, 0) for layer, color in zip(band_layers, BANDS)]
 styles += [(outline, "#000000", 1), (label, "#000000", 1)]
-for layer, color, dither in styles:
-    info = picture.get_info(layer)
-    node = lay.LayerPropertiesNode()
-    node.source = f"{info.layer}/{info.datatype}"
-    node.frame_color = int(color[1:], 16)
-    node.fill_color = int(color[1:], 16)
-    node.dither_pattern = dither
-    node.width = 1
-    view.insert_layer(view.end_layers(), node)
-view.max_hier()
-view.zoom_fit()
-view.save_image(png_file, 1000, 440)
+save_picture(picture, styles, png_file, 1000, 440, {"text-color": "#000000", "default-text-size": "3"})

@@ -6,7 +6,8 @@ import re
 import sys
 
 import klayout.db as db
-import klayout.lay as lay
+
+from picture import save_picture
 
 def_file, png_file = sys.argv[1:3]
 lef_files = sys.argv[3:]
@@ -72,11 +73,6 @@ for index in source.layer_indexes():
     elif name in ("M4.PIN", "M5.PIN"):
         cell.shapes(layers["pin"]).insert(top.shapes(index))
 
-view = lay.LayoutView()
-view.set_config("background-color", "#ffffff")
-view.set_config("grid-visible", "false")
-view.show_layout(picture, False)
-view.clear_layers()
 styles = [
     ("strap", "#c8c8ff", 0),
     ("cell",  "#3060c0", 0),
@@ -88,15 +84,4 @@ styles = [
     ("pin",   "#a000a0", 0),
     ("die",   "#000000", 1),
 ]
-for kind, color, dither in styles:
-    info = picture.get_info(layers[kind])
-    node = lay.LayerPropertiesNode()
-    node.source = f"{info.layer}/{info.datatype}"
-    node.frame_color = int(color[1:], 16)
-    node.fill_color = int(color[1:], 16)
-    node.dither_pattern = dither
-    node.width = 1
-    view.insert_layer(view.end_layers(), node)
-view.max_hier()
-view.zoom_fit()
-view.save_image(png_file, 900, 660)
+save_picture(picture, [(layers[kind], color, dither) for kind, color, dither in styles], png_file, 900, 660)
