@@ -48,13 +48,14 @@ section 11.
 
 Every signal pin is a rectangle at the die edge, 0.084 um deep and 0.024 um
 wide, on a pitch of 0.096 um within its group. ``clk`` reaches 0.4 um into the
-die. The pins of run 8 are given in the following table, by edge, with the
-span of each group along its edge.
+die. The pins of run 8 are given in the following table by edge, in order
+from south to north on the west and east edges and from west to east on the
+south edge, with the span of each group along its edge.
 
 =========== ====== =============================================== ==================
 edge        layer  pins, in order along the edge                   span um
 =========== ====== =============================================== ==================
-west        M4     ``pix_in_ready``, ``pix_in_valid``,              y 59.340 to 62.892
+west        M4     ``pix_in_valid``, ``pix_in_ready``,              y 59.340 to 62.892
                    ``pix_in_sof``, ``pix_in_eol``, ``pix_in_eos``,
                    ``pix_in_eof``, ``pix_in_data[31:0]``
 east        M4     ``pix_out_valid``, ``pix_out_ready``,            y 60.588 to 64.140
@@ -160,7 +161,7 @@ scan chain 0    south     pclk    5 ns                   BUFx4, 10 fF
 scan chains 1+  south     clk     588 ps, 5 ns in shift  BUFx4, 10 fF
 =============== ========= ======= ====================== =================
 
-The sensor front end must so deliver an input beat to the pins within 470 ps
+The sensor front end must therefore deliver an input beat to the pins within 470 ps
 of the clock edge at the block, which leaves 706 ps inside, and the demosaic
 block must capture an output beat within 646 ps after the output leaves the
 block. ``rst_n`` and ``presetn`` are bounded to one core period (1,176 ps) to
@@ -178,10 +179,9 @@ functional mode and 160 ns with both clocks at 100 MHz (specification,
 section 6.2). Both clocks must run during the reset.
 
 A reset of one domain alone is allowed. After a core reset ``pix_in_ready``
-stays low until the core has taken the configuration from the APB side, and
-``STATUS.PENDING`` reads 1 until then. Software
-therefore waits for ``STATUS.PENDING`` to read 0 after any reset before it
-sends the first frame. The effect of each reset is stated in the
+stays low until the core has taken the configuration from the APB side, so
+the pixel source only waits. ``STATUS.PENDING`` reads 1 until then, for
+software that needs to know. The effect of each reset is stated in the
 specification, section 6.2, and the outcome of a reset that meets a transfer
 in the interface, section 3.
 
@@ -241,9 +241,11 @@ file                        content
 
 Each timing model is written in a session with its own corner alone, from
 the functional constraints without a driving cell, so that the chip's own
-driver is counted once. The arcs include the clock insertion delay and the
-block's derates (5%, and 10% on the SRAMs). The chip's analysis therefore
-does not derate the models' arcs again. Every port has setup and hold arcs,
+driver is counted once. They were written with the block's derates in force
+(5%, and 10% on the SRAMs), and their arcs include the clock insertion
+delay. Each clock-to-output arc holds one delay, the late one, so the hold
+of a chip register behind an output port is checked with the netlist and
+SPEF rather than with the model. Every port has setup and hold arcs,
 or clock-to-output arcs, against its clock, except the unused bits of
 section 3, ``test_mode`` and ``scan_en``, which are constant in functional
 mode, and the resets, which have a setup arc only.
