@@ -245,7 +245,9 @@ driver is counted once. They were written with the block's derates in force
 (5%, and 10% on the SRAMs), and their arcs include the clock insertion
 delay. Each clock-to-output arc holds one delay, the late one, so the hold
 of a chip register behind an output port is checked with the netlist and
-SPEF rather than with the model. Every port has setup and hold arcs,
+SPEF rather than with the model. That delay is also pessimistic: at SS
+``pix_out_valid`` reads 549.4 ps from the model at 20 fF and 521.9 ps on the
+netlist with its SPEF. Every port has setup and hold arcs,
 or clock-to-output arcs, against its clock, except the unused bits of
 section 3, ``test_mode`` and ``scan_en``, which are constant in functional
 mode, and the resets, which have a setup arc only.
