@@ -37,7 +37,7 @@ OPENROAD_RUN = $(OPENROAD) -no_splash -threads $(THREADS) -exit
 TIMED = scripts/stage_time.sh $(BUILD)/stage_times.txt $@
 
 .DELETE_ON_ERROR:
-.PHONY: all synth floorplan place cts route final views eco check check_selftest clean FORCE
+.PHONY: all synth floorplan place cts route final views views_commit eco check check_selftest clean FORCE
 .PHONY: scan_check scan_check_selftest x_check x_check_selftest x_check_netlist x_check_netlist_selftest
 
 all: place cts route final eco
@@ -48,7 +48,7 @@ place:     $(BUILD)/3_place.odb $(BUILD)/reports/3_place.png
 cts:       $(BUILD)/4_cts.odb $(BUILD)/reports/4_cts.png
 route:     $(BUILD)/5_route.odb $(BUILD)/reports/5_route.png
 final:     $(BUILD)/6_final.odb $(BUILD)/6_final.gds $(BUILD)/reports/6_final.png
-views:     $(BUILD)/views/$(DESIGN)_ss.lib $(BUILD)/views/$(DESIGN)_ff.lib
+views:     $(BUILD)/views/$(DESIGN)_ss.lib $(BUILD)/views/$(DESIGN)_ff.lib $(BUILD)/views/$(DESIGN)_shift.sdc
 eco:       $(BUILD)/7_eco.odb $(BUILD)/7_eco.gds $(BUILD)/reports/7_eco.png
 
 # ------------------------------------------------------------ hash stamps ---
@@ -233,6 +233,17 @@ $(BUILD)/views/$(DESIGN)_ss.lib: $(STAMPS)/views.sha
 $(BUILD)/views/$(DESIGN)_ff.lib: $(STAMPS)/views.sha
 	VIEW_CORNER=fast $(TIMED) $(OPENROAD_RUN) -log $(LOGS)/7_views_ff.log $(FLOW)/handoff.tcl
 
+# The shift mode gets its own session, on the slow corner's extraction
+$(BUILD)/views/$(DESIGN)_shift.sdc: $(BUILD)/views/$(DESIGN)_ss.lib
+	VIEW_CORNER=slow VIEW_MODE=shift $(OPENROAD_RUN) -log $(LOGS)/7_views_shift.log $(FLOW)/handoff.tcl
+
+# The abstract and the timing models are committed under views/, and the
+# sign-off holds them equal to the ones just built
+VIEWS_COMMITTED := $(DESIGN).lef $(DESIGN)_ss.lib $(DESIGN)_ff.lib
+views_commit: views
+	@mkdir -p views
+	cp $(addprefix $(BUILD)/views/,$(VIEWS_COMMITTED)) views/
+
 # The round reroutes every signal net on its guides: with only the nets near
 # the changed cells the router stopped on an untouched pin (run 8)
 ECO_REROUTE ?= all
@@ -272,6 +283,29 @@ clock_report_selftest:
 	else \
 	    echo "FAIL clock_report_selftest a skew limit of 1 ps passed"; exit 1; \
 	fi
+
+# ------------------------------------------------------- power and drop ---
+
+# Both read what a sign-off run wrote: the bench activity, and the drop at
+# every cell's supply pin
+SIGNOFF_RUN ?= build/signoff/$(DESIGN)
+.PHONY: unit_power ir_map
+
+# Power by unit on the bench workload at TT and SS
+unit_power:
+	@mkdir -p $(BUILD)/reports
+	for corner in TT SS; do \
+	    POWER_DB=$(BUILD)/7_eco.odb POWER_SPEF=$(BUILD)/7_eco.spef POWER_CORNER=$$corner \
+	    POWER_ACTIVITY=$(SIGNOFF_RUN)/activity/activity.tcl POWER_LIB_DIR=$(BUILD)/lib \
+	    $(OPENROAD) -no_splash -exit scripts/unit_power.tcl > $(LOGS)/unit_power_$$corner.log 2>&1 || exit 1; \
+	    sed -n '/^power on the workload/,$$p' $(LOGS)/unit_power_$$corner.log \
+	        | tee $(BUILD)/reports/unit_power_$$corner.txt; \
+	done
+
+# Drop map of both rails for the specification
+ir_map:
+	$(IMAGE_PYTHON) scripts/ir_map.py $(SIGNOFF_RUN)/ir $(BUILD)/7_eco.def doc/images/$(DESIGN)_ir.png \
+	    $(PLATFORM)/lef/fakeram7_128x64.lef $(PLATFORM)/lef/fakeram_256x64.lef
 
 # ------------------------------------------------------------------- CI ---
 

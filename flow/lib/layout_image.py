@@ -6,7 +6,8 @@ import re
 import sys
 
 import klayout.db as db
-import klayout.lay as lay
+
+from picture import save_picture
 
 def_file, png_file = sys.argv[1:3]
 lef_files = sys.argv[3:]
@@ -127,11 +128,6 @@ if units is not None:
         label.valign = db.Text.VAlignCenter
         cell.shapes(layers["key"]).insert(label)
 
-view = lay.LayoutView()
-view.set_config("background-color", "#ffffff")
-view.set_config("grid-visible", "false")
-view.show_layout(picture, False)
-view.clear_layers()
 styles = [
     ("strap", "#c8c8ff", 0),
     ("cell",  "#3060c0", 0),
@@ -146,19 +142,10 @@ styles = [
 if units is not None:
     styles = [(group, color, 0) for group, color, _members in unit_groups]
     styles += [("macro", "#e8e8e8", 0), ("pin", "#a000a0", 0), ("die", "#000000", 1), ("key", "#000000", 1)]
-for kind, color, dither in styles:
-    info = picture.get_info(layers[kind])
-    node = lay.LayerPropertiesNode()
-    node.source = f"{info.layer}/{info.datatype}"
-    node.frame_color = int(color[1:], 16)
-    node.fill_color = int(color[1:], 16)
-    node.dither_pattern = dither
-    node.width = 1
-    view.insert_layer(view.end_layers(), node)
-view.max_hier()
-view.zoom_fit()
+zoom = None
 height = 660
 if units is not None:
-    view.zoom_box(db.Box(die.left, die.bottom, left + 7 * step, die.top).to_dtype(picture.dbu).enlarged(2, 2))
+    zoom = db.Box(die.left, die.bottom, left + 7 * step, die.top).to_dtype(picture.dbu).enlarged(2, 2)
     height = 560
-view.save_image(png_file, 900, height)
+save_picture(picture, [(layers[kind], color, dither) for kind, color, dither in styles], png_file, 900, height,
+             zoom=zoom)
