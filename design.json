@@ -55,6 +55,7 @@
   "bench": {
     "top": "blois_mre_tb",
     "files": [
+      "tb/mre_tb_patterns.sv",
       "tb/mre_tb_apb.sv",
       "tb/mre_tb_source.sv",
       "tb/mre_tb_sink.sv",

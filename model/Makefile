@@ -9,9 +9,10 @@ CASES   = ../tests/cases
 CHECKS  = ../tests/model
 
 SOURCES   = mre_model.c mre_model.h
-SCENARIOS = $(wildcard $(CASES)/*.scn)
+LONG      = $(CASES)/full_frame.scn
+SCENARIOS = $(filter-out $(LONG),$(wildcard $(CASES)/*.scn))
 
-.PHONY: all cases check clean
+.PHONY: all cases long_cases check clean
 
 all: $(BUILD)/mre_gen $(BUILD)/mre_model_check
 
@@ -28,6 +29,12 @@ $(BUILD)/mre_model_check: $(CHECKS)/mre_model_check.c $(SOURCES) | $(BUILD)
 cases: $(BUILD)/mre_gen
 	@test -n "$(SCENARIOS)" || { echo "no scenarios in $(CASES)"; exit 1; }
 	@for scenario in $(SCENARIOS); do \
+	    $(BUILD)/mre_gen $$scenario || exit 1; \
+	done
+
+# The long scenarios take minutes in the model, so only make longtest runs them
+long_cases: $(BUILD)/mre_gen
+	@for scenario in $(LONG); do \
 	    $(BUILD)/mre_gen $$scenario || exit 1; \
 	done
 

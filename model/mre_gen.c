@@ -51,6 +51,17 @@ struct frame_plan {
     int               height[MRE_MAX_STRIPES + 1];
 };
 
+struct stripe_record {
+    uint32_t seed;
+    int      frame;
+    int      pattern;
+    int      stripe;
+    int      stripes;
+    int      height;
+    uint64_t in_sum;
+    uint64_t out_sum;
+};
+
 struct generator {
     const char       *scenario;
     int               line_number;
@@ -64,10 +75,22 @@ struct generator {
     enum error_kind   error;
     int               error_argument[3];
 
+    char              directory[1024];
+    int               opened;
     FILE             *in;
     FILE             *cfg;
     FILE             *out;
     struct mre_model  model;
+
+    /* stream cases: one record of plan and checksums per stripe */
+    int               stream;
+    uint64_t          in_sum;
+    uint64_t          out_sum;
+    struct stripe_record *records;
+    size_t            record_count;
+    size_t            record_capacity;
+    size_t            in_stripes;
+    size_t            out_stripes;
 
     uint64_t         *beats;
     size_t            beat_count;
@@ -320,33 +343,34 @@ static size_t beat_index(const struct generator *generator,
     return index + (size_t)line * MRE_BEATS + (size_t)beat;
 }
 
+static uint64_t frame_beat(const struct generator *generator,
+                           const struct frame_plan *plan, int k, int y, int b)
+{
+    uint64_t even = (uint64_t)pattern_sample(generator, plan, k, y, 2 * b);
+    uint64_t odd  = (uint64_t)pattern_sample(generator, plan, k, y, 2 * b + 1);
+    uint64_t beat = even | odd << 16;
+    int      last_line = y == plan->height[k] - 1;
+
+    if (k == 0 && y == 0 && b == 0)
+        beat |= MRE_SOF;
+    if (b == MRE_BEATS - 1)
+        beat |= MRE_EOL;
+    if (b == MRE_BEATS - 1 && last_line)
+        beat |= MRE_EOS;
+    if (b == MRE_BEATS - 1 && last_line && k == plan->stripes - 1)
+        beat |= MRE_EOF;
+    return beat;
+}
+
 static void build_frame(struct generator *generator,
                         const struct frame_plan *plan)
 {
     generator->beat_count = 0;
 
-    for (int k = 0; k < plan->stripes; k++) {
-        for (int y = 0; y < plan->height[k]; y++) {
-            for (int b = 0; b < MRE_BEATS; b++) {
-                uint64_t even = (uint64_t)pattern_sample(generator, plan, k, y,
-                                                         2 * b);
-                uint64_t odd  = (uint64_t)pattern_sample(generator, plan, k, y,
-                                                         2 * b + 1);
-                uint64_t beat = even | odd << 16;
-                int      last_line = y == plan->height[k] - 1;
-
-                if (k == 0 && y == 0 && b == 0)
-                    beat |= MRE_SOF;
-                if (b == MRE_BEATS - 1)
-                    beat |= MRE_EOL;
-                if (b == MRE_BEATS - 1 && last_line)
-                    beat |= MRE_EOS;
-                if (b == MRE_BEATS - 1 && last_line && k == plan->stripes - 1)
-                    beat |= MRE_EOF;
-                push_beat(generator, beat);
-            }
-        }
-    }
+    for (int k = 0; k < plan->stripes; k++)
+        for (int y = 0; y < plan->height[k]; y++)
+            for (int b = 0; b < MRE_BEATS; b++)
+                push_beat(generator, frame_beat(generator, plan, k, y, b));
 }
 
 static void apply_error(struct generator *generator,
@@ -431,11 +455,26 @@ static void apply_error(struct generator *generator,
  * Output files
  * ------------------------------------------------------------------------ */
 
+/* The checksum of a stripe folds its beats, markers included, in order */
+static uint64_t fold(uint64_t sum, uint64_t beat)
+{
+    return mix(sum ^ beat);
+}
+
 static void send_beat(struct generator *generator, uint64_t beat)
 {
     if (beat == TERMINATOR)
         fail(generator, "an input beat equals the terminator");
-    fprintf(generator->in, "%09llX\n", (unsigned long long)beat);
+    if (generator->stream) {
+        generator->in_sum = fold(generator->in_sum, beat);
+        if (beat & MRE_EOS) {
+            generator->records[generator->in_stripes++].in_sum =
+                generator->in_sum;
+            generator->in_sum = 0;
+        }
+    } else {
+        fprintf(generator->in, "%09llX\n", (unsigned long long)beat);
+    }
     mre_model_beat(&generator->model, beat);
 }
 
@@ -443,7 +482,18 @@ static void emit_beat(void *context, uint64_t beat)
 {
     struct generator *generator = context;
 
-    fprintf(generator->out, "%09llX\n", (unsigned long long)beat);
+    if (generator->stream) {
+        generator->out_sum = fold(generator->out_sum, beat);
+        if (beat & MRE_EOS) {
+            if (generator->out_stripes == generator->record_count)
+                fail(generator, "the model ends more stripes than it got");
+            generator->records[generator->out_stripes++].out_sum =
+                generator->out_sum;
+            generator->out_sum = 0;
+        }
+    } else {
+        fprintf(generator->out, "%09llX\n", (unsigned long long)beat);
+    }
 }
 
 static void log_config(void *context, const struct mre_config *config)
@@ -490,6 +540,31 @@ static void write_coefficients(const struct generator *generator,
 
         fprintf(file, "%012llX\n", (unsigned long long)entry);
     }
+    fclose(file);
+}
+
+static void write_stripes(const struct generator *generator,
+                          const char *directory)
+{
+    FILE *file = open_case_file(generator, directory, "stripes");
+
+    if (generator->in_stripes != generator->record_count ||
+        generator->out_stripes != generator->record_count)
+        fail(generator, "%zu stripes planned, %zu sent and %zu output",
+             generator->record_count, generator->in_stripes,
+             generator->out_stripes);
+    fprintf(file, "// seed, frame, pattern, stripe, stripes, height, input "
+                  "and output checksums\n");
+    for (size_t i = 0; i < generator->record_count; i++) {
+        const struct stripe_record *record = &generator->records[i];
+
+        fprintf(file, "%08X%04X%02X%02X%02X%04X%016llX%016llX\n",
+                record->seed, record->frame, record->pattern, record->stripe,
+                record->stripes, record->height,
+                (unsigned long long)record->in_sum,
+                (unsigned long long)record->out_sum);
+    }
+    fprintf(file, "%054d\n", 0);
     fclose(file);
 }
 
@@ -564,6 +639,52 @@ static int parse_pattern(const struct generator *generator, char **token,
     return 0;
 }
 
+/* Case files are opened at the first beat, so that a stream command before
+ * it can leave out the beat lists */
+static void open_outputs(struct generator *generator)
+{
+    if (generator->opened)
+        return;
+    if (!generator->stream) {
+        generator->in  = open_case_file(generator, generator->directory, "in");
+        generator->out = open_case_file(generator, generator->directory,
+                                        "out");
+    }
+    generator->cfg = open_case_file(generator, generator->directory, "cfg");
+    generator->opened = 1;
+}
+
+static void add_records(struct generator *generator,
+                        const struct frame_plan *plan)
+{
+    if (plan->pattern == PATTERN_FLAT)
+        fail(generator, "a stream case has no flat pattern");
+    if (generator->frame_number > 0xFFFF)
+        fail(generator, "too many frames for a stream case");
+    for (int k = 0; k < plan->stripes; k++) {
+        struct stripe_record *record;
+
+        if (generator->record_count == generator->record_capacity) {
+            size_t capacity = generator->record_capacity ?
+                              2 * generator->record_capacity : 64;
+
+            generator->records = realloc(generator->records,
+                                         capacity * sizeof(*record));
+            if (generator->records == NULL)
+                fail(generator, "out of memory");
+            generator->record_capacity = capacity;
+        }
+        record = &generator->records[generator->record_count++];
+        memset(record, 0, sizeof(*record));
+        record->seed    = (uint32_t)generator->seed;
+        record->frame   = generator->frame_number;
+        record->pattern = plan->pattern;
+        record->stripe  = k;
+        record->stripes = plan->stripes;
+        record->height  = plan->height[k];
+    }
+}
+
 static void run_frame(struct generator *generator, struct frame_plan *plan)
 {
     if (generator->error == ERROR_STRIPE17) {
@@ -573,7 +694,20 @@ static void run_frame(struct generator *generator, struct frame_plan *plan)
         }
     }
 
+    open_outputs(generator);
     mre_model_set_config(&generator->model, &generator->config);
+
+    /* stream frames go to the model beat by beat, with no list */
+    if (generator->stream) {
+        add_records(generator, plan);
+        for (int k = 0; k < plan->stripes; k++)
+            for (int y = 0; y < plan->height[k]; y++)
+                for (int b = 0; b < MRE_BEATS; b++)
+                    send_beat(generator, frame_beat(generator, plan, k, y, b));
+        generator->frame_number++;
+        return;
+    }
+
     build_frame(generator, plan);
     apply_error(generator, plan);
     for (size_t i = 0; i < generator->beat_count; i++)
@@ -590,7 +724,12 @@ static void run_command(struct generator *generator, char **token, int count)
 
     memset(&plan, 0, sizeof(plan));
 
-    if (strcmp(command, "seed") == 0 && count == 2) {
+    if (strcmp(command, "stream") == 0 && count == 1) {
+        if (generator->opened)
+            fail(generator, "stream must come before the first beat");
+        generator->stream = 1;
+
+    } else if (strcmp(command, "seed") == 0 && count == 2) {
         generator->seed = (uint64_t)parse_number(generator, token[1], 0,
                                                  0x7FFFFFFF);
         generator->random_state = mix(generator->seed);
@@ -630,6 +769,9 @@ static void run_command(struct generator *generator, char **token, int count)
     } else if (strcmp(command, "garbage") == 0 && count == 2) {
         int beats = parse_number(generator, token[1], 1, 1000000);
 
+        if (generator->stream)
+            fail(generator, "a stream case has no garbage");
+        open_outputs(generator);
         for (int i = 0; i < beats; i++)
             send_beat(generator, random_beat(generator));
 
@@ -642,6 +784,8 @@ static void run_command(struct generator *generator, char **token, int count)
                 break;
         if (e == kinds)
             fail(generator, "unknown error kind '%s'", token[1]);
+        if (generator->stream)
+            fail(generator, "a stream case has no marker errors");
         if (count != 2 + error_table[e].arguments)
             fail(generator, "%s takes %d numbers", error_table[e].name,
                  error_table[e].arguments);
@@ -664,7 +808,6 @@ int main(int argc, char **argv)
 {
     static const struct mre_config reset_config = {1, 0, 512, 2048};
     struct generator generator;
-    char             directory[1024];
     char             text[4096];
     const char      *base;
     size_t           length;
@@ -688,16 +831,13 @@ int main(int argc, char **argv)
         length - 4 >= sizeof(generator.name))
         fail(&generator, "scenario name must end in .scn");
     memcpy(generator.name, base, length - 4);
-    snprintf(directory, sizeof(directory), "%.*s", (int)(base - argv[1]),
-             argv[1]);
+    snprintf(generator.directory, sizeof(generator.directory), "%.*s",
+             (int)(base - argv[1]), argv[1]);
 
     scenario = fopen(argv[1], "r");
     if (scenario == NULL)
         fail(&generator, "cannot read the scenario");
 
-    generator.in  = open_case_file(&generator, directory, "in");
-    generator.cfg = open_case_file(&generator, directory, "cfg");
-    generator.out = open_case_file(&generator, directory, "out");
     mre_model_init(&generator.model, emit_beat, log_config, &generator);
 
     /* commands */
@@ -727,14 +867,19 @@ int main(int argc, char **argv)
         fail(&generator, "the stream ends inside a frame");
 
     /* terminators and final state */
-    fprintf(generator.in,  "%09llX\n", TERMINATOR);
+    open_outputs(&generator);
     fprintf(generator.cfg, "%09llX\n", TERMINATOR);
-    fprintf(generator.out, "%09llX\n", TERMINATOR);
-    fclose(generator.in);
     fclose(generator.cfg);
-    fclose(generator.out);
-    write_coefficients(&generator, directory);
-    write_map(&generator, directory);
+    if (generator.stream) {
+        write_stripes(&generator, generator.directory);
+    } else {
+        fprintf(generator.in,  "%09llX\n", TERMINATOR);
+        fprintf(generator.out, "%09llX\n", TERMINATOR);
+        fclose(generator.in);
+        fclose(generator.out);
+    }
+    write_coefficients(&generator, generator.directory);
+    write_map(&generator, generator.directory);
 
     const struct mre_stats *stats = &generator.model.stats;
 
@@ -752,5 +897,6 @@ int main(int argc, char **argv)
 
     mre_model_free(&generator.model);
     free(generator.beats);
+    free(generator.records);
     return 0;
 }

@@ -47,9 +47,11 @@ module blois_mre_tb;
 
   string       test_name   = "workload";
   string       case_name   = "";
+  string       folder      = "tests/cases";
   int          seed        = 1;
   real         period_ns   = 1.176;
   real         reset_ns    = 80.0;
+  real         run_limit   = RUN_LIMIT;
   bit          setup_done  = 1'b0;
 
   // ==========================================================================
@@ -381,8 +383,8 @@ module blois_mre_tb;
         fail("watchdog", $sformatf("no beat or APB transfer for %0.0f ns, input beat %0d of %0d, output beat %0d of %0d",
                                    STALL_LIMIT, u_source.next_beat, u_source.beat_count,
                                    u_sink.position, u_sink.expected_count));
-      if ($realtime > RUN_LIMIT)
-        fail("watchdog", $sformatf("run longer than %0.0f ns", RUN_LIMIT));
+      if ($realtime > run_limit)
+        fail("watchdog", $sformatf("run longer than %0.0f ns", run_limit));
     end
   end
 
@@ -709,12 +711,12 @@ module blois_mre_tb;
   task automatic load_readback_files();
     string path;
     int    handle;
-    path   = {"tests/cases/", case_name, "_coef.hex"};
+    path   = {folder, "/", case_name, "_coef.hex"};
     handle = $fopen(path, "r");
     if (handle == 0) fail("case_files", {"cannot open ", path});
     $fclose(handle);
     $readmemh(path, coef_file);
-    path   = {"tests/cases/", case_name, "_map.hex"};
+    path   = {folder, "/", case_name, "_map.hex"};
     handle = $fopen(path, "r");
     if (handle == 0) fail("case_files", {"cannot open ", path});
     $fclose(handle);
@@ -973,6 +975,17 @@ module blois_mre_tb;
       fail("map_readback_traffic", $sformatf("only %0d map reads during %0d frames", reads, u_source.frame_count));
     $display("map readback during traffic matches, %0d reads", reads);
     run_case();
+  endtask
+
+  // Beats generated from the seed of the case and checked by stripe
+  // checksums, for stripes and frames too large for beat lists
+  task automatic test_stream();
+    if (!u_source.generated) fail("case_files", "the stream test needs a case with stripe records");
+    check_drain   = 1'b1;
+    check_latency = 1'b1;
+    run_case();
+    $display("stream of %0d stripes, tallest %0d lines, widest frame %0d stripes", u_source.record_count,
+             u_source.tallest, u_source.widest);
   endtask
 
   // ==========================================================================
@@ -1409,6 +1422,7 @@ module blois_mre_tb;
     void'($value$plusargs("test=%s", test_name));
     if (!$value$plusargs("case=%s", case_name)) case_name = test_name;
     void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("cases=%s", folder));
     void'($value$plusargs("period_ns=%f", period_ns));
     reset_ns = (8.0 * PCLK_PERIOD_NS > 16.0 * period_ns) ? 8.0 * PCLK_PERIOD_NS : 16.0 * period_ns;
     void'($urandom(seed));
@@ -1416,8 +1430,11 @@ module blois_mre_tb;
              test_name, case_name, seed, period_ns, reset_ns);
 
     // case files
+    u_source.folder = folder;
+    u_sink.folder   = folder;
     u_source.load(case_name);
     u_sink.load(case_name);
+    run_limit = RUN_LIMIT + 2.0 * period_ns * u_source.beat_count;
     for (int f = 0; f < MAX_FRAMES; f++) u_sink.frame_error[f] = u_source.frame_error[f];
     load_readback_files();
 
@@ -1442,6 +1459,7 @@ module blois_mre_tb;
       "reset_core":     test_reset_core();
       "reset_apb":      test_reset_apb();
       "resets":         test_resets();
+      "stream":         test_stream();
       default:          fail("settings", {"unknown test ", test_name});
     endcase
 

@@ -4,7 +4,9 @@
 
 `timescale 1ns/1ps
 
-module mre_tb_sink (
+module mre_tb_sink
+  import mre_tb_patterns::*;
+(
   input  logic        clk,
   input  logic        pix_out_valid,
   input  logic [31:0] pix_out_data,
@@ -30,6 +32,14 @@ module mre_tb_sink (
   int          expected_count  = 0;
   int          expected_frames = 0;
   string       case_name       = "";
+  string       folder          = "tests/cases";
+
+  // stream cases: markers from the stripe records, data by checksum
+  bit              generated    = 1'b0;
+  record_t         records      [0:MAX_RECORDS-1];
+  int              record_first [0:MAX_FRAMES];
+  int              record_index = 0;
+  longint unsigned out_sum      = 0;
 
   // ==========================================================================
   // Controls
@@ -74,7 +84,29 @@ module mre_tb_sink (
     int    handle;
 
     case_name = name;
-    path      = {"tests/cases/", name, "_out.hex"};
+
+    // a case with stripe records has no beat list
+    path   = {folder, "/", name, "_stripes.hex"};
+    handle = $fopen(path, "r");
+    if (handle != 0) begin
+      $fclose(handle);
+      $readmemh(path, records);
+      generated       = 1'b1;
+      expected_count  = 0;
+      expected_frames = 0;
+      for (int r = 0; r < MAX_RECORDS && record_height(records[r]) != 0; r++) begin
+        if (record_stripe(records[r]) == 0) begin
+          frame_first[expected_frames]  = expected_count;
+          record_first[expected_frames] = r;
+          expected_frames++;
+        end
+        expected_count += 256 * record_height(records[r]);
+      end
+      frame_first[expected_frames] = expected_count;
+      return;
+    end
+
+    path      = {folder, "/", name, "_out.hex"};
     handle    = $fopen(path, "r");
     if (handle == 0) fail("case_files", {"cannot open ", path});
     $fclose(handle);
@@ -104,6 +136,8 @@ module mre_tb_sink (
   function automatic void resync(input int frame_number);
     position   = (frame_number < expected_frames) ? frame_first[frame_number] : expected_count;
     next_frame = frame_number;
+    if (generated && frame_number < expected_frames) record_index = record_first[frame_number];
+    out_sum    = 0;
     stripe     = 0;
     line       = 0;
     beat       = 0;
@@ -118,12 +152,24 @@ module mre_tb_sink (
                      value[35], value[34], value[33], value[32], value[31:16], value[15:0]);
   endfunction
 
+  // markers of the next beat of a stream case, with the data received
+  function automatic logic [35:0] stream_want(input logic [35:0] value);
+    record_t record;
+    bit      eol;
+    bit      eos;
+    record = records[record_index];
+    eol    = beat == 255;
+    eos    = eol && line == record_height(record) - 1;
+    return {record_stripe(record) == 0 && line == 0 && beat == 0, eol, eos,
+            eos && record_stripe(record) == record_stripes(record) - 1, value[31:0]};
+  endfunction
+
   task automatic check_beat(input logic [35:0] value);
     logic [35:0] want;
 
     if (position >= expected_count)
       fail("out_compare", $sformatf("output beat after the expected stream ended: %s", describe(value)));
-    want = expected[position];
+    want = generated ? stream_want(value) : expected[position];
     if (want[35]) begin
       frame  = next_frame;
       next_frame++;
@@ -134,6 +180,18 @@ module mre_tb_sink (
     if (value !== want)
       fail("out_compare", $sformatf("frame %0d stripe %0d line %0d beat %0d: expected %s, got %s",
                                     frame, stripe, line, beat, describe(want), describe(value)));
+
+    // stripe checksum of a stream case
+    if (generated) begin
+      out_sum = fold(out_sum, value);
+      if (want[33]) begin
+        if (out_sum != record_out_sum(records[record_index]))
+          fail("out_checksum", $sformatf("frame %0d stripe %0d of %0d lines: checksum %016h, the model's %016h",
+                                         frame, stripe, line + 1, out_sum, record_out_sum(records[record_index])));
+        out_sum = 0;
+        record_index++;
+      end
+    end
 
     // position
     position++;

@@ -4,7 +4,9 @@
 
 `timescale 1ns/1ps
 
-module mre_tb_source (
+module mre_tb_source
+  import mre_tb_patterns::*;
+(
   input  logic        clk,
   input  logic        pix_in_ready,
   input  logic [35:0] core_config,
@@ -37,6 +39,14 @@ module mre_tb_source (
   int          frame_count  = 0;
   bit          case_clean   = 1'b1;
   string       case_name    = "";
+  string       folder       = "tests/cases";
+
+  // stream cases: beats generated from the stripe records
+  bit          generated    = 1'b0;
+  record_t     records      [0:MAX_RECORDS-1];
+  int          record_count = 0;
+  int          tallest      = 0;
+  int          widest       = 0;
 
   // ==========================================================================
   // Controls
@@ -69,6 +79,14 @@ module mre_tb_source (
   int          eos_stalls    = 0;
   longint      eos_cycle     = 0;
   longint      eof_cycle     = 0;
+
+  // stream position and the beat it gives
+  int              record_index = 0;
+  int              record_line  = 0;
+  int              record_beat  = 0;
+  int              head_frame   = 0;
+  logic [35:0]     head         = '0;
+  longint unsigned in_sum       = 0;
 
   // throughput from line 8 to the end of each stripe
   longint      measure_start = -1;
@@ -112,22 +130,33 @@ module mre_tb_source (
     bit     eof;
 
     case_name   = name;
-    in_path     = {"tests/cases/", name, "_in.hex"};
-    config_path = {"tests/cases/", name, "_cfg.hex"};
+    in_path     = {folder, "/", name, "_in.hex"};
+    config_path = {folder, "/", name, "_cfg.hex"};
     foreach (configs[i]) configs[i] = END_MARK;
     foreach (frame_error[i]) frame_error[i] = 1'b0;
     foreach (frame_eof[i]) frame_eof[i] = 1'b0;
     foreach (frame_garbage[i]) frame_garbage[i] = 1'b0;
 
+    handle = $fopen(config_path, "r");
+    if (handle == 0) fail("case_files", {"cannot open ", config_path});
+    $fclose(handle);
+    $readmemh(config_path, configs);
+    config_count = 0;
+    while (config_count < MAX_FRAMES && configs[config_count] != END_MARK) config_count++;
+
+    // a case with stripe records has no beat list
+    handle = $fopen({folder, "/", name, "_stripes.hex"}, "r");
+    if (handle != 0) begin
+      $fclose(handle);
+      load_records(name, config_count);
+      return;
+    end
+
     // files
     handle = $fopen(in_path, "r");
     if (handle == 0) fail("case_files", {"cannot open ", in_path});
     $fclose(handle);
-    handle = $fopen(config_path, "r");
-    if (handle == 0) fail("case_files", {"cannot open ", config_path});
-    $fclose(handle);
     $readmemh(in_path, beats);
-    $readmemh(config_path, configs);
 
     // beats and frames
     beat_count  = -1;
@@ -145,8 +174,6 @@ module mre_tb_source (
     end
     if (beat_count < 0) fail("case_files", {in_path, " has no end mark"});
     frame_first[frame_count] = beat_count;
-    config_count = 0;
-    while (config_count < MAX_FRAMES && configs[config_count] != END_MARK) config_count++;
     if (config_count != frame_count)
       fail("case_files", $sformatf("%0d configuration lines for %0d frame starts", config_count, frame_count));
 
@@ -207,15 +234,66 @@ module mre_tb_source (
     for (int f = 0; f < frame_count; f++) if (frame_error[f]) case_clean = 1'b0;
   endtask
 
+  task automatic load_records(input string name, input int config_count);
+    $readmemh({folder, "/", name, "_stripes.hex"}, records);
+    generated    = 1'b1;
+    record_count = 0;
+    beat_count   = 0;
+    frame_count  = 0;
+    while (record_count < MAX_RECORDS && record_height(records[record_count]) != 0) begin
+      if (record_stripe(records[record_count]) == 0) begin
+        frame_first[frame_count] = beat_count;
+        frame_count++;
+      end
+      if (record_height(records[record_count]) > tallest) tallest = record_height(records[record_count]);
+      if (record_stripes(records[record_count]) > widest) widest = record_stripes(records[record_count]);
+      beat_count += 256 * record_height(records[record_count]);
+      record_count++;
+    end
+    if (record_count == 0 || record_count == MAX_RECORDS) fail("case_files", {name, "_stripes.hex has no end record"});
+    frame_first[frame_count] = beat_count;
+    if (config_count != frame_count)
+      fail("case_files", $sformatf("%0d configuration lines for %0d frames", config_count, frame_count));
+    head = stream_beat(records[0], int'(configs[0][31:30]), 0, 0);
+  endtask
+
   // ==========================================================================
   // Beat selection
   // ==========================================================================
+
+  // next beat of the stream, its input checksum checked at each stripe end
+  task automatic stream_advance(input logic [35:0] value);
+    in_sum = fold(in_sum, value);
+    if (value[33]) begin
+      if (in_sum != record_in_sum(records[record_index]))
+        fail("case_generator", $sformatf("input checksum of frame %0d stripe %0d is %016h, the model's %016h",
+                                         record_frame(records[record_index]), record_stripe(records[record_index]),
+                                         in_sum, record_in_sum(records[record_index])));
+      in_sum       = 0;
+      record_index = record_index + 1;
+      record_line  = 0;
+      record_beat  = 0;
+    end else if (value[34]) begin
+      record_line = record_line + 1;
+      record_beat = 0;
+    end else begin
+      record_beat = record_beat + 1;
+    end
+    if (record_index < record_count) begin
+      if (value[33] && record_stripe(records[record_index]) == 0) head_frame = head_frame + 1;
+      head = stream_beat(records[record_index], int'(configs[head_frame][31:30]), record_line, record_beat);
+    end
+  endtask
+
+  function automatic logic [35:0] head_beat();
+    return generated ? head : beats[next_beat];
+  endfunction
 
   function automatic bit may_present();
     logic [35:0] value;
     waiting = 1'b0;
     if (hold || next_beat >= beat_count || gap_left > 0) return 1'b0;
-    value = beats[next_beat];
+    value = head_beat();
     if (value[35]) begin
       if (next_frame >= frame_limit) return 1'b0;
       if (configs[next_frame] != core_config || config_busy) begin
@@ -266,7 +344,7 @@ module mre_tb_source (
 
     // The burst before an eos beat moves one beat earlier at every stripe,
     // so that the eos beat meets an empty, a stalled and a full skid buffer
-    if (eos_bursts && next_beat + eos_lead < beat_count && beats[next_beat + eos_lead][33]) begin
+    if (eos_bursts && !generated && next_beat + eos_lead < beat_count && beats[next_beat + eos_lead][33]) begin
       burst_due = 1'b1;
       eos_stalls++;
     end
@@ -302,7 +380,8 @@ module mre_tb_source (
 
     // transfer
     if (pix_in_valid && pix_in_ready) begin
-      accept(beats[next_beat]);
+      accept(head_beat());
+      if (generated) stream_advance(head);
       next_beat = next_beat + 1;
     end
     burst_request <= burst_due;
@@ -311,7 +390,7 @@ module mre_tb_source (
     if (!pix_in_valid || pix_in_ready) begin
       if (may_present()) begin
         pix_in_valid <= 1'b1;
-        {pix_in_sof, pix_in_eol, pix_in_eos, pix_in_eof, pix_in_data} <= beats[next_beat];
+        {pix_in_sof, pix_in_eol, pix_in_eos, pix_in_eof, pix_in_data} <= head_beat();
       end else begin
         pix_in_valid <= 1'b0;
       end
