@@ -165,6 +165,25 @@ x_check_selftest:
 	    echo "FAIL x_check_selftest pix_out_valid without reset was not found"; exit 1; \
 	fi
 
+# ------------------------------------------------------------- testbench ---
+
+# The bench with the divider and register-file rules bound in, on the runs of
+# design.json and the stream case of the tallest stripe and the widest frame
+.PHONY: bench bench_assert_selftest longtest
+bench:
+	BUILD=$(BUILD) PYTHON=$(PYTHON) scripts/bench.sh --design "+test=stream +case=tall_stripes"
+
+# Each rule and each stripe checksum must stop a run on a broken copy
+bench_assert_selftest:
+	BUILD=$(BUILD) PYTHON=$(PYTHON) scripts/bench_selftest.sh
+
+# Two frames of 16 stripes of 7,680 lines, which fill the tile map to word
+# 255. Outside CI: the model takes about a minute and the bench ten.
+longtest:
+	$(MAKE) -C model long_cases
+	git diff --exit-code --stat tests/cases
+	BUILD=$(BUILD) PYTHON=$(PYTHON) scripts/bench.sh "+test=stream +case=full_frame"
+
 # ---------------------------------------------------------------- images ---
 
 LEFS := $(PLATFORM)/lef/asap7_tech_1x_201209.lef \
