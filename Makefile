@@ -178,7 +178,7 @@ bench_assert_selftest:
 	BUILD=$(BUILD) PYTHON=$(PYTHON) scripts/bench_selftest.sh
 
 # Two frames of 16 stripes of 7,680 lines, which fill the tile map to word
-# 255. Outside CI: the model takes about a minute and the bench ten.
+# 255. Outside CI: the model takes about 20 s and the run 7 minutes.
 longtest:
 	$(MAKE) -C model long_cases
 	git diff --exit-code --stat tests/cases

@@ -38,6 +38,18 @@ signoff run signoff/blois_mre.toml --only lock,design,bench,coverage,mutants \
   --out build/signoff/ci_function -j 6 > "$function_log" 2>&1 &
 function_pid=$!
 
+# Own bench with the divider and register-file rules, the tall_stripes stream
+# and the failing copies, beside the flow. Its stream run is too long for the
+# sign-off bench list, whose runs gatesim and mutants repeat.
+bench_log=build/ci_bench.log
+(
+  failed=0
+  step bench make bench BUILD="$BUILD"
+  step bench_assert_fails make bench_assert_selftest BUILD="$BUILD"
+  exit "$failed"
+) > "$bench_log" 2>&1 &
+bench_pid=$!
+
 # flow through placement
 step synth_place make place THREADS="$THREADS" BUILD="$BUILD"
 step check_floorplan make check THREADS="$THREADS" BUILD="$BUILD"
@@ -47,6 +59,13 @@ step x_check_fails make x_check_selftest BUILD="$BUILD"
 step scan_check make scan_check BUILD="$BUILD"
 step scan_check_fails make scan_check_selftest BUILD="$BUILD"
 step early bash -c "signoff run signoff/blois_mre.toml --early $BUILD/3_place.odb --out build/signoff/ci_early > build/ci_early.log 2>&1; status=\$?; tail -25 build/ci_early.log; test \$status -eq 0"
+
+# own bench
+wait "$bench_pid"
+bench_failed=$?
+grep -E "^(PASS|FAIL) (bench|bench_selftest|bench_assert_fails) " "$bench_log"
+passed=$((passed + 2 - bench_failed))
+failed=$((failed + bench_failed))
 
 # function checks
 wait "$function_pid"
