@@ -23,7 +23,8 @@ It is one flat hard macro, ``blois_mre``, with two clocks, eight single-port
 SRAMs and an APB3 control port.
 
 Every arithmetic rule below is exact. The C model in ``model/`` implements it
-bit for bit and the testbench compares the RTL with it on every output beat.
+bit for bit and the testbench compares the RTL with it on every output beat,
+or by a checksum of every stripe where a case is too large for beat lists.
 
 2 Stream format and geometry
 ============================
@@ -462,6 +463,16 @@ reset       effect
 While either domain is in reset, every request, acknowledge and event toggle
 and its edge copy is cleared in both domains, so that after release both sides
 start from equal toggles.
+
+The core clears its outgoing toggles only from the second cycle of its
+synchronized reset, through a one-cycle delay of that reset (``rst_delayed``).
+The reset level then reaches the ``pclk`` synchronizers at least one core
+period before the toggle falls, which covers the skew that the crossing bound
+of one core period allows, so the APB side never takes the fall for an event
+or an acknowledge. In zero-delay simulation the level always arrives first, and
+the toggles cannot change in the later cycles of a reset, so for a reset of the
+minimum length a clear from the first cycle shows no difference at any port
+and no bench run can test the delay.
 
 The minimum reset length is 8 cycles of ``pclk`` and 16 cycles of ``clk``,
 whichever is longer (80 ns in functional mode). It covers the two-stage
