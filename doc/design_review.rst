@@ -23,8 +23,8 @@ R1   high     A three-line flush leaves the last   The drain runs until the ``eo
               beats, with ``eos`` and ``eof``, in  has left the output stage, with          (``drain_latency``,
               the pipeline when the source goes    ``pix_in_ready`` low throughout.         ``drain_ready_low``)
               idle.
-R2   high     After a core reset or a slipped      Marker rules with zero padding, bounded  ``marker_errors``, ``reset_core``
-              marker the block's count stays out   counts, and a discard up to the next
+R2   high     After a core reset or a slipped      Marker rules with zero padding, bounded  ``marker_errors``, ``reset_core``,
+              marker the block's count stays out   counts, and a discard up to the next     ``stream`` on ``tall_stripes``
               of step forever.                     ``sof``.
 R3   high     Toggle pairs lose parity when one    All toggles and edge copies clear while  ``reset_core``, ``reset_apb``,
               domain is reset alone.               either domain is in reset.               ``resets`` (``readback_reset``,

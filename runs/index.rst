@@ -30,4 +30,5 @@ run commit  DEPTH  stage reached WNS ps TNS ps hold ps overflow DRC   cells   ut
 7   d54fd14 12     sign-off      11.3   0.0    8.1     0        0     58,599  58.27    SIGNOFF PASS, old outline
 8   7ade31b 12     sign-off      19.8   0.0    -1.1    0        0     58,608  55.92    hold miss on one scan input
 8   8449e50 12     hold repair   14.8   0.0    3.9     0        0     58,609  55.92    SIGNOFF PASS, freeze outline
+10  d507973 12     long bench    n/a    n/a    n/a     n/a      n/a   n/a     n/a      full frame passes, outside CI
 === ======= ====== ============= ====== ====== ======= ======== ===== ======= ======== ==================================

@@ -60,14 +60,19 @@ The following were not met or not checked, and stay open.
   the registers (sign-off), against the 30 ps of the timing budget. The SRAM
   clock pins hang 28 to 52 um from their leaf drivers, and the gated
   branches are balanced only by the tree builder's level balancing.
-- The bench's tallest stripe has 130 lines. Stripes of up to 7,680 lines
-  and frames with their line and tile-row counts at the top of their range
-  are not simulated.
+- The stripe of 7,680 lines and the frame of 16 stripes (`tall_stripes`)
+  run in CI, but the full frame of 16 stripes of 7,680 lines, which fills
+  the tile map to word 255, runs only in `make longtest` (run 10, 7 min).
+- The divider latency and register-file halves rules run in the own bench
+  step (`make bench`), not in the sign-off bench runs, because the sign-off
+  command does not let its bench reach inside the design. The gate-level
+  runs do not check them.
 - The DRC deck ran on 47 of the die's 234 windows, as the sign-off command
   samples them. The rtl check rests 22 of 22,010 compare points on random
   cycles instead of a proof.
 - One control mutant survives (`u_apb_regs.rst_delayed` inverted), which no
-  reset of the specified minimum length can show at the ports.
+  reset of the specified minimum length can show at the ports in zero-delay
+  simulation (specification, section 6.2).
 - Power, IR drop and every path through an SRAM rest on the SRAMs'
   typical-only views and the specification's SRAM power, so they are
   estimates.
@@ -81,7 +86,7 @@ The following were not met or not checked, and stay open.
 | `model/` | bit-exact C model and the case generator |
 | `tests/cases/` | scenarios and the cases generated from them by `make -C model cases` |
 | `tests/model/` | checks of the model on hand-worked values |
-| `tb/` | self-checking testbench, twelve runs |
+| `tb/` | self-checking testbench, twelve sign-off runs, the stream cases, and the divider and register-file rules |
 | `constraints/` | SDC of the functional and scan shift modes |
 | `flow/` | the Tcl flow on OpenROAD and Yosys, one file per stage |
 | `scripts/` | the floorplan, scan, four-state, figure and clock checks, CI and sign-off steps |
@@ -98,7 +103,10 @@ Verilator, Icarus Verilog, KLayout, gcc and make. The kit is read from
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: model checks, cases, bench, coverage and mutants, flow through placement, floorplan, scan shift and four-state checks with their failing copies, and `signoff run --early` |
+| `make ci` | the test command: model checks, cases, bench, coverage and mutants, the own bench with its rules and failing copies, flow through placement, floorplan, scan shift and four-state checks with their failing copies, and `signoff run --early` |
+| `make bench` | the bench with the divider and register-file rules bound in, on the runs of `design.json` and the `tall_stripes` stream |
+| `make bench_assert_selftest` | the rules and the stripe checksums on broken copies, each of which must stop a run |
+| `make longtest` | two frames of 16 stripes of 7,680 lines (`full_frame`), outside CI |
 | `make place` | synthesis, floorplan, power grid, scan swap, placement and chain stitching |
 | `make` | every stage to the final database, the hold repair round (`7_eco`) and the GDS |
 | `make eco` | the hold repair round on the final database: repair with 5 ps of margin, reroute, fill, extract |
