@@ -547,23 +547,42 @@ most 28% of the cells. LVT is unrestricted.
 10.1 Outline
 ------------
 
-The outline is a rectangle 1.4 times as wide as tall, sized for 56%
-utilization from the cell area measured after the first full pass.
+The outline is the die, a rectangle 1.4 times as wide as tall, sized for 56%
+utilization from the cell area measured after the first full pass. It is
+the outline that chip integration places, and it never grows after RTL
+freeze.
 
 The first outline came from the first full synthesis with scan flip-flops and
 tap cells: 7,472 um2 of cells and 3,571 um2 of SRAMs, 11,043 / 0.56 =
 19,720 um2, a core of 166.32 x 118.80 um (440 rows). The full pass at DEPTH 12
 (run 7) measured 7,933.4 um2 of cells after the clock tree and hold repair,
 with taps and spare gates, so 56% needs (7,933.4 + 3,571.4) / 0.56 =
-20,544 um2 of core, 169.6 x 121.1 um. On whole rows of 0.27 um and sites of
-0.054 um the core is 169.722 x 121.23 um (449 rows, 3,143 sites), W/H 1.400,
-at 55.9%, and the die adds 1.08 um on each side, 171.882 x 123.39 um. This
-outline is the one proposed for RTL freeze and never grows after it.
+20,544 um2 of core.
 
-On this outline run 8 placed the cells at 53.02% and ended at 55.92% after
-the clock tree, hold repair and routing repair, a growth of 2.9 points. The
-floorplan check adds that growth to the placed utilization when no repaired
-database is at hand.
+The die adds 1.08 um to the core on each side, a whole number of rows of
+0.27 um and sites of 0.054 um. With W for the die width and H for its
+height, W = 0.054 n + 2.16 and H = 0.27 m + 2.16 for n sites and m rows,
+and W = 1.4 H must hold within one site. The candidates around 20,544 um2
+of core are given in the following table.
+
+====== ====== =============== =============== ========= ============
+rows   sites  core um         die um          die W/H   die um2
+====== ====== =============== =============== ========= ============
+447    3,145  169.83 x 120.69 171.99 x 122.85 1.4000    21,129
+448    3,156  170.42 x 120.96 172.58 x 123.12 1.4018    21,249
+449    3,143  169.72 x 121.23 171.88 x 123.39 1.3930    21,208
+====== ====== =============== =============== ========= ============
+
+The die of 447 rows and 3,145 sites is exactly 1.4 times as wide as tall and
+lies within the die area of the outline proposed for RTL freeze (449 rows,
+whose core alone was at 1.400), while 448 rows would exceed it. Its core of
+20,497 um2 puts the run 7 cell area at 56.1%. The floorplan check holds the
+die width within one site of 1.4 times its height.
+
+Run 8 placed the cells at 53.02% of the 449-row core and ended at 55.92%
+after the clock tree, hold repair and routing repair, a growth of 2.9
+points. The floorplan check adds that growth to the placed utilization when
+no repaired database is at hand.
 
 10.2 Placement of units
 -----------------------
@@ -754,11 +773,27 @@ gates are leaves of the same tree. ``pclk`` has its own small tree from its
 south-edge pin. In shift mode both clocks run at 10 ns through the same trees.
 
 The SRAM clock pins are taken off ``clk`` before the tree is built, so that
-the builder does not give them a macro tree of their own, and each is then
-joined to the leaf net of ``clk`` that clocks only registers and whose driver
-lies nearest to the pin. The SRAMs are so clocked with the registers that
-write them and read them. Hold repair may use the delay cells HB1 to HB4,
-each of which gives the delay of several buffers.
+the builder does not give them a macro tree of their own. Each SRAM clock pin
+loads 25 fF, as much as 50 flip-flops, so each gets a BUFx12 of its own
+placed beside the pin. Its input is joined to the ungated net of ``clk`` that
+brings the pin nearest the balancing target, of the eight nearest nets whose
+loads lead the target by 30 to 120 ps, each tried in turn.
+
+The builder balances the branches behind clock gates against the free ones
+only by their number of levels. After it, every arrival is measured at SS
+with placement parasitics and brought towards a target arrival, the one that
+99.5% of the register pins reach, in two rounds of two steps:
+
+* a delay cell (BUFx2 or HB1 to HB4) is put ahead of the highest node whose
+  sinks all lie at least 15 ps early, as large as their least lead allows
+  (8 ps beyond it at most), with each cell's delay measured again after each
+  round, and
+* every buffer that drives sinks takes, of BUFx2 to BUFx16f, the size whose
+  measured delay from its input to the mean of its sinks brings that mean
+  nearest the target, within 65 ps of slew at the sinks.
+
+Hold repair may use the delay cells HB1 to HB4, each of which gives the
+delay of several buffers.
 
 13 Spare gates
 ==============
