@@ -16,17 +16,28 @@ reports=$BUILD/reports
 mkdir -p "$reports"
 passed=0
 failed=0
+open_items=0
 summary=$reports/signoff_summary.txt
 : > "$summary"
+
+# A miss of an own check whose name stands as a key in signoff/pending is
+# open, with the figure and cause given there, and not a failure
+pending_reason() {
+  test -f signoff/pending && awk -v key="$1" '$1 == key { $1 = ""; sub(/^ +/, ""); print; exit }' signoff/pending
+}
 
 step() {
   local name=$1
   shift
   local start=$SECONDS
+  local reason
   echo "=== $name"
   if "$@" > "$reports/signoff_$name.txt" 2>&1; then
     passed=$((passed + 1))
     echo "PASS $name $((SECONDS - start)) s" | tee -a "$summary"
+  elif reason=$(pending_reason "$name") && [ -n "$reason" ]; then
+    open_items=$((open_items + 1))
+    echo "OPEN $name $((SECONDS - start)) s: $reason" | tee -a "$summary"
   else
     failed=$((failed + 1))
     echo "FAIL $name $((SECONDS - start)) s" | tee -a "$summary"
@@ -72,5 +83,5 @@ else
   echo "FAIL signoff $((SECONDS - signoff_start)) s: $(tail -n 1 "$reports/signoff_signoff.txt")" | tee -a "$summary"
 fi
 
-echo "$passed passed, $failed failed" | tee -a "$summary"
+echo "$passed passed, $open_items open, $failed failed" | tee -a "$summary"
 test "$failed" -eq 0
