@@ -1,5 +1,5 @@
 # =============================================================================
-# eco.tcl  Blois-MRE hold repair round on the final database
+# eco.tcl  Blois-MRE timing repair round on the final database
 # =============================================================================
 
 source [file join [file dirname [info script]] setup.tcl]
@@ -34,8 +34,10 @@ set_routing_layers -signal $route_min_layer-$route_max_layer -clock $route_clock
 set_global_routing_layer_adjustment $route_min_layer-$route_max_layer $route_adjustment
 global_route -start_incremental
 
-# The final stage's extraction read hold within 1 ps of sign-off's (run 8),
-# so 5 ps of margin covers it
+# The round's own report read setup and hold within 1 ps of sign-off's
+# (run 8). Setup is repaired first with 10 ps of margin, since the final
+# stage of run 11 missed it by 3.8 ps on two endpoints, then hold with 5.
+repair_timing -setup -setup_margin 10 -repair_tns 100
 repair_timing -hold -hold_margin 5
 
 # Only new and resized cells may move
