@@ -34,11 +34,39 @@ set_routing_layers -signal $route_min_layer-$route_max_layer -clock $route_clock
 set_global_routing_layer_adjustment $route_min_layer-$route_max_layer $route_adjustment
 global_route -start_incremental
 
-# The round's own report read setup and hold within 1 ps of sign-off's
-# (run 8). Setup is repaired first with 10 ps of margin, since the final
-# stage of run 11 missed it by 3.8 ps on two endpoints, then hold with 5.
+# Clock sinks above 75 ps of slew at SS, 56 at TT, get a larger driver: the
+# tree stage sizes its sink drivers on placement parasitics, and one sink of
+# run 11 reached 80 ps at SS, 60.03 at TT, over the sign-off limit of 60.
+set sizes $cts_trim_buffers
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+        continue
+    }
+    set driver ""
+    set slew 0.0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver [$iterm getInst]
+        } elseif {[regexp {DFF|^SDF} [[[$iterm getInst] getMaster] getName]]} {
+            set pin  [sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+            set slew [expr {max($slew, [get_property $pin slew_max_rise])}]
+        }
+    }
+    set index [expr {$driver eq "" ? -1 : [lsearch $sizes [[$driver getMaster] getName]]}]
+    if {$slew > 75.0 && $index >= 0 && $index < [llength $sizes] - 1} {
+        $driver swapMaster [[ord::get_db] findMaster [lindex $sizes $index+1]]
+        puts [format "ECO: %s to %s, %.1f ps of clock slew" [$driver getName] [lindex $sizes $index+1] $slew]
+    }
+}
+
+# Slew and load limits, which the route stage does not repair
+repair_design
+
+# The round's own report read setup within 1 ps of sign-off's (run 8), but
+# hold from a scan input 5.7 ps better at SS (run 11). Setup is repaired
+# first with 10 ps of margin, then hold with 10.
 repair_timing -setup -setup_margin 10 -repair_tns 100
-repair_timing -hold -hold_margin 5
+repair_timing -hold -hold_margin 10
 
 # Only new and resized cells may move
 set locked {}

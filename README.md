@@ -111,8 +111,8 @@ Verilator, Icarus Verilog, KLayout, gcc and make. The kit is read from
 | `make bench_assert_selftest` | the rules and the stripe checksums on broken copies, each of which must stop a run |
 | `make longtest` | two frames of 16 stripes of 7,680 lines (`full_frame`), outside CI |
 | `make place` | synthesis, floorplan, power grid, scan swap, placement and chain stitching |
-| `make` | every stage to the final database, the hold repair round (`7_eco`) and the GDS |
-| `make eco` | the hold repair round on the final database: repair with 5 ps of margin, reroute, fill, extract |
+| `make` | every stage to the final database, the timing repair round (`7_eco`) and the GDS |
+| `make eco` | the timing repair round on the final database: clock sink slew, slew and load limits, setup with 10 ps and hold with 10 ps of margin, reroute, fill, extract |
 | `make views` | hand-off views of the repaired database in `build/blois_mre/views`: GDS, LEF abstract, functional Liberty at SS and FF (one session a corner), netlist with and without taps, fill and decap, SPEF at each corner, stand-alone SDC of each mode |
 | `make views_commit` | copies the LEF and the two Liberty models into `views/`, which the sign-off's `rebuilt` check holds equal to the ones just built |
 | `make units_image` | placed cells by unit on `3_place`: unit of each cell, centroids and spreads, and the picture of the specification (section 10.3) |
