@@ -76,3 +76,29 @@ At the end of attempt 5, after the stage's repair, the arrivals spread over
 window stage gate's and the line-buffer word gate's (357 to 360 ps), which
 lie above the target and which neither a delay cell nor a size can make
 earlier. The plan added 91 delay cells and resized 601 sink drivers.
+
+9.3 Routed result
+=================
+
+Run 11 built attempt 5 from a clean clone and measured it after routing
+and the repair round with the extracted parasitics of each corner (own
+clock report, register and SRAM clock pins of ``clk``, ps).
+
+====== ============== ============== =============== ===============
+corner run 8 skew     run 11 skew    run 8 insertion run 11 insertion
+====== ============== ============== =============== ===============
+SS     65.5           43.9           339.6           338.2
+TT     54.6           31.3           257.3           248.9
+FF     49.3           25.6           211.3           198.6
+====== ============== ============== =============== ===============
+
+The skew fell by a third and meets 30 ps at FF, but misses it by 13.9 ps at
+SS and 1.3 ps at TT. The earliest pins are the line-buffer read registers
+(294.4 ps at SS) and the latest the window stage gate's registers
+(338.2 ps). Both lie where the plan could not act on placement parasitics,
+above the target or under a driver already at its smallest size, and
+routing moved the rest by a few ps. The tree stage inserted 3,372 hold
+buffers against 3,224 in run 8, so the smaller skew did not reduce hold
+repair, which the scan paths between neighbouring flip-flops dominate. The
+misses stand in the pending list. The next step would trim the sink drivers
+once more on the routed parasitics inside the repair round.

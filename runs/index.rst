@@ -31,4 +31,8 @@ run commit  DEPTH  stage reached WNS ps TNS ps hold ps overflow DRC   cells   ut
 8   7ade31b 12     sign-off      19.8   0.0    -1.1    0        0     58,608  55.92    hold miss on one scan input
 8   8449e50 12     hold repair   14.8   0.0    3.9     0        0     58,609  55.92    SIGNOFF PASS, freeze outline
 10  d507973 12     long bench    n/a    n/a    n/a     n/a      n/a   n/a     n/a      full frame passes, outside CI
+9   f85d7f6 12     clock tree    -4.0   -4.2   12.2    n/a      n/a   58,786  56.28    SRAM drivers, measured balancing
+11  6737c6a 12     sign-off      -3.8   -5.9   -0.3    0        0     58,845  56.01    setup, hold, slew missed
+11  ee04716 12     sign-off      8.9    0.0    7.1     0        0     58,848  56.01    all but rebuilt pass
+11  6737c6a 12     CI job        n/a    n/a    n/a     n/a      n/a   n/a     n/a      11 min 46 s with the new bench steps
 === ======= ====== ============= ====== ====== ======= ======== ===== ======= ======== ==================================

@@ -8,58 +8,70 @@ weighted by a per-pixel strength and by the tile strength of the previous
 frame. This repository takes it from SystemVerilog to an ASAP7 hard macro,
 `blois_mre`, at 850 MHz with eight single-port SRAMs on a fixed outline.
 
-![Final block, run 8](doc/images/blois_mre_final.png)
+![Final block, run 11](doc/images/blois_mre_final.png)
 
-The picture shows the signed-off block of run 8 (169.722 x 121.23 um core):
-six line-buffer SRAMs along the north edge and the two tile-map SRAMs on the
+The picture shows the block of run 11 (171.99 x 122.85 um die): six
+line-buffer SRAMs along the north edge and the two tile-map SRAMs on the
 south edge in grey, logic in blue, flip-flops and clock gates in green, hold
 cells in orange, clock buffers in red and the spare-gate groups in black, with
 fill and taps left out. It was drawn by `flow/lib/layout_image.py` from
 `build/blois_mre/7_eco.def`.
 
-**Status: SIGNOFF PASS (run 8).** The whole `signoff run
-signoff/blois_mre.toml` passed 28 checks in both modes at SS, TT and FF on
-the database after the hold repair round, on the outline for RTL freeze.
-The project's own clock report misses the 30 ps skew of the timing budget
-(65.5 ps at SS); setup and hold are met with it.
+**Status: not signed off.** `make signoff` on a fresh clone of commit
+ee04716 (run 11, 1 h 35 min on 8 threads) gave SIGNOFF FAIL with 29 checks
+passed and one failed, `rebuilt`, because the views then committed were
+those of run 8. The views of run 11 were committed in 69c7c2f, which
+changes no stage input, and the sign-off command was run again on the same
+build; its verdict is given in runs/11_clean_rebuild.rst. The project's own
+clock report misses the 30 ps skew of the timing budget at SS (43.9 ps) and
+TT (31.3 ps); both misses stand in signoff/pending.
 
-**Outline for RTL freeze: 169.722 x 121.23 um core (171.882 x 123.39 um
-die), W/H 1.400.** It is derived in the specification (section 10.1) from
-the cell area measured after the first full pass, and gives 55.92% routed
-utilization.
+**Outline at RTL freeze: die 171.99 x 122.85 um (21,129 um2), W/H 1.4000,
+core 169.83 x 120.69 um.** It is derived in the specification (section
+10.1) and gives 56.01% routed utilization.
 
 ## Targets and results
 
 The table gives each target of the specification against the latest
 measurement, with the run and commit that made it (runs/index.rst). Sign-off
-figures come from `build/signoff/run8e` of run 8 (commit 8449e50).
+figures come from the `make signoff` run of run 11 on a fresh clone of
+commit ee04716.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock at SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | 1,176 ps, WNS >= 0 | +14.8 ps func, +345.3 ps shift (sign-off) | run 8 |
-| hold at FF, 8 ps uncertainty | >= 0 | +3.9 ps in both modes (sign-off; +3.9 SS, +5.2 TT) | run 8 |
-| throughput | 2,000 px per kcycle | 2,000 | bench workload, sign-off run 8 |
-| placed cells | about 51,000 | 55,628 without taps and SRAMs: 50,701 at placement with 432 spare cells, then the clock tree and 3,293 hold cells | run 8 |
+| core clock at SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | 1,176 ps, WNS >= 0 | +8.9 ps func, +322.9 ps shift (sign-off; TT +304.9, FF +372.9) | run 11, ee04716 |
+| hold, 8 ps uncertainty | >= 0 | +7.1 ps SS, +11.4 ps TT, +7.4 ps FF in both modes (sign-off) | run 11, ee04716 |
+| throughput | 2,000 px per kcycle | 2,000 | bench workload, run 11 |
+| placed cells | about 51,000 | 55,877 without taps and SRAMs, with 432 spare cells and 3,432 hold cells | run 11, ee04716 |
 | register file depth | 12 to 24 | 12, the depth nearest 51,000 placed cells | run 1, 33a31bd |
-| utilization on the fixed outline | 56% | 55.92% routed | run 8 |
-| outline width / height | 1.4 | 1.400 (169.722 x 121.23 um core) | run 8, specification 10.1 |
-| SLVT share | at most 28% of cells | 0.29% | run 8 |
-| signal layers | M1 to M7 | M7 top (sign-off routing) | run 8 |
-| router violations | 0 | 0 (sign-off routing) | run 8 |
-| DRC | no class beyond a stock block's | 0 judged; the deck ran on 47 of 234 windows | run 8 |
-| static IR drop per rail | at most 3% | 1.67% (11.7 mV), fed over the M9 pins; estimate, SRAM power from the specification | run 8 |
-| clock skew | 30 ps (timing budget) | 50 ps at SS (sign-off), 65.5 ps with the SRAMs (own report): **missed** | run 8 |
-| scan chains | 16, each in one domain | 16 chains, 7,104 flip-flops, each flushed on the final netlist | run 8 |
-| sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks | run 8 |
+| utilization on the fixed outline | 56% | 56.01% routed | run 11, ee04716 |
+| die width / height | 1.4 | 1.4000 (171.99 x 122.85 um) | run 11, specification 10.1 |
+| die area | at most 21,208.6 um2 | 21,129 um2 | run 11 |
+| SLVT share | at most 28% of cells | 0.25% | run 11, ee04716 |
+| signal layers | M1 to M7 | M7 top (sign-off routing) | run 11 |
+| router violations | 0 | 0 (sign-off routing) | run 11 |
+| DRC | no class beyond a stock block's | 0 judged; 19,834 markers in the stock-block rules | run 11 |
+| static IR drop per rail | at most 3% | 1.67% (11.7 mV), fed over the M9 pins; estimate | run 11 |
+| clock skew | 30 ps (timing budget) | 43.9 ps SS, 31.3 ps TT, 25.6 ps FF with the SRAMs (own report); 37.6 ps at the registers (sign-off): **missed** at SS and TT | run 11, ee04716 |
+| clock insertion delay | none | 338.2 ps SS, 248.9 ps TT, 198.6 ps FF (latest pin) | run 11 |
+| scan chains | 16, each in one domain | 16 chains, 7,104 flip-flops, each flushed on the final netlist | run 11 |
+| sign-off | SIGNOFF PASS | 29 of 30 checks pass; `rebuilt` failed on the run 8 views, then committed | run 11 |
+| CI | 20 min | 11 min 46 s on a clean clone | 6737c6a |
 
 ## Open items
 
 The following were not met or not checked, and stay open.
 
-- Clock skew is 65.5 ps at SS with the SRAMs (own clock report) and 50 ps at
-  the registers (sign-off), against the 30 ps of the timing budget. The SRAM
-  clock pins hang 28 to 52 um from their leaf drivers, and the gated
-  branches are balanced only by the tree builder's level balancing.
+- Clock skew is 43.9 ps at SS and 31.3 ps at TT with the SRAMs (own
+  clock report, run 11), against the 30 ps of the timing budget. The window
+  stage gate's registers lie above the balancing target and the line-buffer
+  stage registers below it, where neither delay cells nor sizes reach
+  (runs/09_clock_plan.rst). The tree stage still inserts about 3,400 hold
+  buffers.
+- The integration notes, the power and IR section of the specification
+  (section 11.1) and the unit placement section (10.3) give the figures of
+  run 8 on the 449-row outline, not yet those of run 11.
+- `signoff run --release` has not been run, so release 1.0 is not made.
 - The stripe of 7,680 lines and the frame of 16 stripes (`tall_stripes`)
   run in CI, but the full frame of 16 stripes of 7,680 lines, which fills
   the tile map to word 255, runs only in `make longtest` (run 10, 7 min).
