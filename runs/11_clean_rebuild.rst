@@ -78,3 +78,20 @@ of 1.67% (11.7 mV), 56.5 mW on the bench workload at TT, 0 router and DRC
 violations (19,834 markers in the stock-block rules), and a die of
 21,129 um2. Sign-off gives a clock latency of 294 ps, a skew of 37.6 ps at
 the registers and a clock slew of 54.6 ps.
+
+11.3 Sign-off with the new views
+================================
+
+With the views of this build committed (``69c7c2f``), the sign-off command
+was run again on the same build folder, whose stage hashes all matched, so
+no stage was redone (``scripts/signoff.sh``, 12 cores, 721 s). It ended in
+
+::
+
+    SIGNOFF PASS blois_mre: 29 passed; not applicable: frozen, antenna, levels, faults, record
+
+The own checks gave the same results as before: the skew budget is missed
+at SS and TT, which signoff/pending now lists, so the script reports them as
+open. A single ``make signoff`` on a fresh clone of one commit that ends in
+SIGNOFF PASS has not been run, since the views that the ``rebuilt`` check
+compares could only be committed after the build that made them.
