@@ -15,21 +15,22 @@ carries two instances, which together cover 8K DCI at 60 frames per second.
 The instances share nothing: each has its own clocks, resets, APB select,
 interrupt, scan ports and supply connection.
 
-The figures in this datasheet come from run 8 (the record of run 8 in runs/),
-which was signed off. They are taken from its views and its sign-off run, and
-are replaced with those of each later signed-off run.
+The figures in this datasheet come from run 11 (the record of run 11 in
+runs/), a rebuild by ``make signoff`` from a fresh clone that was signed off
+with its own views committed. They are taken from its views and its sign-off
+run, and are replaced with those of each later signed-off run.
 
 2 Outline and orientation
 =========================
 
 The block is a rectangle with the signal pins on three edges. Its outline, as
-the LEF abstract of run 8 gives it, is given in the following table.
+the LEF abstract of run 11 gives it, is given in the following table.
 
 ======================== ==========================================
-item                     run 8
+item                     run 11
 ======================== ==========================================
-die                      171.882 x 123.39 um (21,208.5 um2)
-core                     169.722 x 121.23 um, 449 rows, 3,143 sites
+die                      171.99 x 122.85 um (21,129.0 um2), W/H 1.400
+core                     169.83 x 120.69 um, 447 rows, 3,145 sites
 die edge to core         1.08 um on every side
 LEF origin               lower left corner of the die, at (0, 0)
 signal layers            M1 to M7, all obstructed over the whole die
@@ -48,24 +49,24 @@ section 11.
 
 Every signal pin is a rectangle at the die edge, 0.084 um deep and 0.024 um
 wide, on a pitch of 0.096 um within its group. ``clk`` reaches 0.4 um into the
-die. The pins of run 8 are given in the following table by edge, in order
+die. The pins of run 11 are given in the following table by edge, in order
 from south to north on the west and east edges and from west to east on the
 south edge, with the span of each group along its edge.
 
 =========== ====== =============================================== ==================
 edge        layer  pins, in order along the edge                   span um
 =========== ====== =============================================== ==================
-west        M4     ``pix_in_valid``, ``pix_in_ready``,              y 59.340 to 62.892
+west        M4     ``pix_in_valid``, ``pix_in_ready``,              y 58.752 to 62.328
                    ``pix_in_sof``, ``pix_in_eol``, ``pix_in_eos``,
                    ``pix_in_eof``, ``pix_in_data[31:0]``
-east        M4     ``pix_out_valid``, ``pix_out_ready``,            y 60.588 to 64.140
+east        M4     ``pix_out_valid``, ``pix_out_ready``,            y 60.480 to 64.056
                    ``pix_out_sof``, ``pix_out_eol``,
                    ``pix_out_eos``, ``pix_out_eof``,
                    ``pix_out_data[31:0]``
-south       M5     ``test_mode``, ``scan_en``, ``scan_in[15:0]``,   x 76.044 to 79.212
+south       M5     ``test_mode``, ``scan_en``, ``scan_in[15:0]``,   x 76.128 to 79.320
                    ``scan_out[15:0]``
-south       M5     ``rst_n``, ``clk``, ``pclk``, ``presetn``        x 84.876 to 87.084
-south       M5     ``apb_psel``, ``apb_penable``, ``apb_pwrite``,   x 91.020 to 98.796
+south       M5     ``rst_n``, ``clk``, ``pclk``, ``presetn``        x 84.960 to 87.192
+south       M5     ``apb_psel``, ``apb_penable``, ``apb_pwrite``,   x 91.008 to 98.808
                    ``apb_pready``, ``apb_pslverr``, ``irq``,
                    ``apb_paddr[11:0]``, ``apb_pwdata[31:0]``,
                    ``apb_prdata[31:0]``
@@ -88,8 +89,8 @@ above. The supply pins are given in the following table.
 ====== ====== ============ ============== ========= ================================
 net    layer  direction    width um       pitch um  first strap, extent um
 ====== ====== ============ ============== ========= ================================
-VDD    M9     vertical     1.6, 8 straps  21.6      x 5.48 to 7.08, y 1.071 to 122.319
-VSS    M9     vertical     1.6, 8 straps  21.6      x 2.28 to 3.88, y 1.071 to 122.319
+VDD    M9     vertical     1.6, 8 straps  21.6      x 5.48 to 7.08, y 1.071 to 121.779
+VSS    M9     vertical     1.6, 8 straps  21.6      x 2.28 to 3.88, y 1.071 to 121.779
 VDD    M8     horizontal   1.6, 6 straps  21.6      y 5.48 to 7.08, x 3.896 to 158.28
 VSS    M8     horizontal   1.6, 6 straps  21.6      y 2.28 to 3.88, x 2.28 to 155.08
 ====== ====== ============ ============== ========= ================================
@@ -101,16 +102,16 @@ bench workload of the sign-off (two pixels per cycle, ``clk`` at 850 MHz and
 ====== ======= ============= ===========
 corner supply  power mW      current mA
 ====== ======= ============= ===========
-TT     0.70 V  57.3          81.8
-SS     0.63 V  53.2          84.5
+TT     0.70 V  56.5          80.7
+SS     0.63 V  52.6          83.5
 ====== ======= ============= ===========
 
 The specification limits the static drop to 3% of the supply on each rail,
 for the chip grid and the block together. Fed ideally at its M9 pins, the
-block itself drops 1.67% (11.7 mV) on ``VDD`` and 1.53% (10.7 mV) on ``VSS``
+block itself drops 1.67% (11.7 mV) on ``VDD`` and 1.52% (10.7 mV) on ``VSS``
 at TT (specification, section 11.1). The chip grid must therefore keep the
-drop to the block's M9 pins within 1.33% (9.3 mV) on ``VDD`` and 1.47%
-(10.3 mV) on ``VSS`` at TT.
+drop to the block's M9 pins within 1.33% (9.3 mV) on ``VDD`` and 1.48%
+(10.4 mV) on ``VSS`` at TT.
 
 5 Clocks
 ========
@@ -119,17 +120,17 @@ drop to the block's M9 pins within 1.33% (9.3 mV) on ``VDD`` and 1.47%
 inside the block. The chip must not time them together, and gives each its
 own tree. The block's trees start at its clock pins, so the chip's tree sees
 each clock pin as one sink whose registers lie behind an insertion delay. The
-insertion delay and skew of run 8 are given in the following table, in ps.
+insertion delay and skew of run 11 are given in the following table, in ps.
 
 ========== ======= ========================== =================== ===========
 clock      corner  mean at port registers     model min to max    skew
 ========== ======= ========================== =================== ===========
-``clk``    SS      276.7                      226.8 to 299.9      65.5
-``clk``    TT      205.8                      not modelled        54.6
-``clk``    FF      165.4                      139.5 to 191.7      49.3
-``pclk``   SS      87.6                       76.3 to 83.1        3.6
-``pclk``   TT      65.1                       not modelled        3.3
-``pclk``   FF      52.2                       46.2 to 50.9        3.2
+``clk``    SS      294.2                      247.7 to 300.4      43.9
+``clk``    TT      216.8                      not modelled        31.3
+``clk``    FF      172.8                      149.0 to 180.8      25.6
+``pclk``   SS      72.2                       60.6 to 69.8        4.3
+``pclk``   TT      53.5                       not modelled        4.0
+``pclk``   FF      43.1                       36.8 to 42.9        4.0
 ========== ======= ========================== =================== ===========
 
 The mean at the port registers is the sign-off's figure, with a BUFx4 driving
@@ -139,8 +140,9 @@ against. The model columns give the rising ``min_clock_tree_path`` and
 ``max_clock_tree_path`` arcs of the Liberty models, from an ideal edge at the
 pin without derate, and they include the SRAM clock pins, which are the
 latest. The skew is the spread of rising arrivals at every register and SRAM
-clock pin (own clock report), and is over the 30 ps of the timing budget
-(specification, section 9). Setup and hold are met with it.
+clock pin (own clock report). For ``clk`` it is over the 30 ps of the timing
+budget (specification, section 9) at SS and TT, and within it at FF. Setup
+and hold are met with it at every corner.
 
 6 Port budgets
 ==============
@@ -193,7 +195,7 @@ In scan shift ``test_mode`` and ``scan_en`` are high and both clocks run at
 and the chains were flushed with ``rst_n`` and ``presetn`` high. Chain k
 enters at ``scan_in[k]`` and leaves at ``scan_out[k]``. The library's scan
 flip-flops have only an inverted output, so a chain passes its data through
-inverted or true by the number of its inversions. The chains of run 8 are
+inverted or true by the number of its inversions. The chains of run 11 are
 given in the following table.
 
 ======== ======== ========= ==================== ===========
@@ -245,9 +247,9 @@ driver is counted once. They were written with the block's derates in force
 (5%, and 10% on the SRAMs), and their arcs include the clock insertion
 delay. Each clock-to-output arc holds one delay, the late one, so the hold
 of a chip register behind an output port is checked with the netlist and
-SPEF rather than with the model. That delay is also pessimistic: at SS
-``pix_out_valid`` reads 549.4 ps from the model at 20 fF and 521.9 ps on the
-netlist with its SPEF. Every port has setup and hold arcs,
+SPEF rather than with the model. That delay is also pessimistic: in the SS
+model of run 8, ``pix_out_valid`` read 549.4 ps at 20 fF and 521.9 ps on the
+netlist with its SPEF (not measured again for run 11). Every port has setup and hold arcs,
 or clock-to-output arcs, against its clock, except the unused bits of
 section 3, ``test_mode`` and ``scan_en``, which are constant in functional
 mode, and the resets, which have a setup arc only.
@@ -279,8 +281,8 @@ chip grid. The pitch is chosen for what the chip places between the east
 edge of the first instance and the west edge of the second: the pixel
 output buses of the first, and the sensor front end of the second, which
 the input budget puts beside its west edge. Nine pitches (194.4 um), for
-example, leave a channel of 194.4 um less the die width (22.5 um with the
-die of run 8). M1 to M7 are obstructed over each block and M8 and M9 carry
+example, leave a channel of 194.4 um less the die width (22.41 um with the
+die of run 11). M1 to M7 are obstructed over each block and M8 and M9 carry
 power, so chip signals run around the blocks or through the channel.
 
 Each instance is fed, clocked, reset and scanned as if it stood alone. The

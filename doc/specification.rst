@@ -604,7 +604,7 @@ and on M4 on the west and east edges.
 10.3 Placement by unit
 ----------------------
 
-Run 8 placed the units as given in the following table, measured on its
+Run 11 placed the units as given in the following table, measured on its
 placed database (``make units_image``). Each standard cell is counted with
 the unit of the first register whose fan-in cone reaches it, so the split is
 an estimate. Positions are in um from the die's lower-left corner, and the
@@ -614,24 +614,24 @@ over the whole core would have a spread of 49 um in x and 35 um in y.
 ================ ====== ========== ========== ========= =========
 unit             cells  centroid x centroid y spread x  spread y
 ================ ====== ========== ========== ========= =========
-``u_stream_in``  145    5.2        62.0       5.0       2.1
-``u_ctrl``       610    25.2       70.2       7.7       10.1
-``u_detect``     1,224  15.4       88.4       16.2      8.8
-``u_window``     2,849  55.8       100.1      28.5      7.5
-``u_linebuf``    2,068  53.7       100.6      39.4      11.8
-``u_regress``    17,900 94.6       80.5       34.5      11.4
-``u_div0``       3,378  118.4      61.8       38.4      10.7
-``u_div1``       1,585  104.4      52.8       48.2      8.0
-``u_div2``       1,967  114.8      58.2       37.5      9.0
-``u_div3``       1,586  116.1      60.3       36.2      11.4
-``u_coef_rf``    2,206  58.7       27.4       12.8      9.3
-``u_row_delay``  3,285  72.5       58.1       36.7      13.6
-``u_lane0``      3,140  104.3      30.2       28.9      8.4
-``u_lane1``      3,154  120.9      29.8       43.0      8.1
-``u_tile_acc``   643    90.5       16.0       21.1      6.6
-``u_tile_map``   470    111.7      30.2       16.8      12.4
-``u_stream_out`` 110    154.0      52.2       10.9      1.6
-``u_apb_regs``   1,062  78.7       14.5       18.8      9.5
+``u_stream_in``  145    5.3        61.6       4.9       2.0
+``u_ctrl``       606    25.0       69.3       7.8       10.3
+``u_detect``     1,217  15.4       87.5       14.3      9.1
+``u_window``     2,866  55.9       99.6       28.5      7.5
+``u_linebuf``    2,073  53.0       99.9       38.5      12.0
+``u_regress``    17,935 94.9       80.1       34.8      11.2
+``u_div0``       3,375  118.2      61.2       38.8      10.6
+``u_div1``       1,589  104.7      52.7       49.6      7.6
+``u_div2``       1,970  114.4      58.0       38.2      8.6
+``u_div3``       1,587  115.3      59.2       36.3      11.3
+``u_coef_rf``    2,208  58.7       27.2       12.4      9.5
+``u_row_delay``  3,289  71.3       58.0       36.2      13.9
+``u_lane0``      3,145  104.2      30.0       28.2      8.2
+``u_lane1``      3,145  121.2      30.0       43.0      8.1
+``u_tile_acc``   642    90.6       15.8       21.0      6.8
+``u_tile_map``   480    109.1      30.5       16.9      12.1
+``u_stream_out`` 112    154.3      51.6       13.1      1.7
+``u_apb_regs``   1,061  79.4       14.2       18.2      9.6
 ================ ====== ========== ========== ========= =========
 
 Most units sit along the data flow. The input buffer and the control are at
@@ -658,7 +658,7 @@ between the file and the lanes.
 
 .. figure:: images/blois_mre_units.png
 
-   Standard cells of run 8 after placement, colored by unit, with the SRAMs
+   Standard cells of run 11 after placement, colored by unit, with the SRAMs
    in light grey. Drawn by ``make units_image`` from
    ``build/blois_mre/3_place.def``.
 
@@ -694,41 +694,42 @@ Power is taken on the bench workload of the sign-off (35.4 us with two pixels
 per cycle, ``clk`` at 850 MHz and ``pclk`` at 100 MHz), with the activity of
 every pin from a simulation of the final netlist and the parasitics
 extracted from the layout. Glitches are not counted. The sign-off gives
-57.3 mW at TT for run 8. ``make unit_power`` (``scripts/unit_power.tcl``)
+56.5 mW at TT for run 11. ``make unit_power`` (``scripts/unit_power.tcl``)
 reads the same database, parasitics and activity and splits the power by
-unit at TT and at SS. It gives 57.27 mW at TT, within 0.1% of the sign-off.
+unit at TT and at SS. It gives 56.47 mW at TT, within 0.1% of the sign-off.
 A unit owns its named registers, clock gates and SRAMs, and each
 combinational cell is counted with the first register whose fan-in reaches
 it, so the split of the logic is an estimate. Clock buffers are a group of
 their own. Each SRAM counts its typical-only Liberty power, about 2.4 mW,
 plus the power that the specification states for it, as the sign-off does.
 
-The power of run 8 by unit is given in the following table, in mW.
+The power of run 11 by unit is given in the following table, in mW.
 
 ========================== ======== ========= ======== ========= ========
 unit                       cells    SRAMs     TT       SS        of TT
 ========================== ======== ========= ======== ========= ========
-line buffers and window    5,872    23.60     26.27    25.84     45.9%
-tile alias map             1,375    8.83      8.99     8.98      15.7%
-regression                 18,140             6.63     5.54      11.6%
-clock tree                 1,612              6.30     5.16      11.0%
-correction lanes           10,461             4.33     3.64      7.6%
-dividers                   8,596              2.29     1.95      4.0%
-other top-level cells      3,106              0.94     0.80      1.6%
-alias detector             1,346              0.68     0.57      1.2%
-coefficient register file  2,549              0.41     0.36      0.7%
-stream stages and control  1,033              0.34     0.29      0.6%
-APB and crossings          1,114              0.09     0.09      0.2%
-total                      55,204   32.44     57.27    53.22
+line buffers and window    5,900    23.60     26.39    25.94     46.7%
+tile alias map             1,379    8.83      9.02     9.00      16.0%
+regression                 18,230             6.66     5.57      11.8%
+clock tree                 1,561              5.30     4.32      9.4%
+correction lanes           10,562             4.35     3.67      7.7%
+dividers                   8,642              2.31     1.97      4.1%
+other top-level cells      3,128              0.96     0.82      1.7%
+alias detector             1,316              0.68     0.56      1.2%
+coefficient register file  2,563              0.39     0.35      0.7%
+stream stages and control  1,048              0.35     0.30      0.6%
+APB and crossings          1,124              0.07     0.07      0.1%
+total                      55,453   32.44     56.47    52.58
 ========================== ======== ========= ======== ========= ========
 
-Spare gates (432 cells) take 1 uW, and taps, fill and decap have no power in
-their Liberty views. The SRAMs take 32.4 mW, 57% of the total, and 13.0 mW of
-it is the specification's figure. Of the 24.8 mW in the cells at TT, 16.1 mW
-is internal, 8.7 mW switching and 0.07 mW leakage. At SS the cells take 20.8
-mW, of which leakage is 0.64 mW, almost ten times that at TT. The block has
-one supply, so ``VDD`` and ``VSS`` each carry the whole current: 81.8 mA at TT
-(0.70 V) and 84.5 mA at SS (0.63 V).
+Spare gates (432 cells) take 1 uW at TT, and taps, fill and decap have no
+power in their Liberty views. The SRAMs take 32.4 mW, 57% of the total, and
+13.0 mW of it is the specification's figure. Of the 24.0 mW in the cells at
+TT, 15.3 mW is internal, 8.6 mW switching and 0.07 mW leakage. At SS the
+cells take 20.1 mW, of which leakage is 0.63 mW, almost ten times that at
+TT. The clock tree takes 5.3 mW at TT, 1.0 mW less than in run 8, with 51
+fewer buffers. The block has one supply, so ``VDD`` and ``VSS`` each carry
+the whole current: 80.7 mA at TT (0.70 V) and 83.5 mA at SS (0.63 V).
 
 The static drop is analysed by the sign-off at TT, at that power, with each
 rail fed ideally over its eight M9 pins and the resistances of the kit. The
@@ -736,32 +737,32 @@ map of the worst drop in each 2.7 um tile is shown below (``make ir_map``,
 ``scripts/ir_map.py``), with the SRAM outlines and eight bands of 1.46 mV.
 
 .. image:: images/blois_mre_ir.png
-   :alt: Static drop of VDD and VSS over the die, run 8
+   :alt: Static drop of VDD and VSS over the die, run 11
 
 The worst region is the north edge around the middle SRAM pairs. Each
 SRAM's whole current enters the grid at one node in the analysis, which is
 the worst node of each rail, at the supply pin of ``u_lb2``. The cells drop
 most just south of ``u_lb1`` and ``u_lb2`` and in the channel between
 ``u_lb2`` and ``u_lb3``. The south-west quarter, far from the SRAMs, drops
-less than 1.5 mV. The drop of run 8 against the limit of 3% is given in the
-following table.
+less than 1.5 mV. The drop of run 11 against the limit of 3% is given in the
+following table. The worst cell and the mean cell count every standard cell's
+supply pin, the SRAMs aside.
 
 ====== ============ ============ =========== ============= ===========
 rail   worst        worst cell   mean cell   limit         margin
 ====== ============ ============ =========== ============= ===========
-VDD    11.7 mV      9.3 mV       3.2 mV      21.0 mV (3%)  9.3 mV
+VDD    11.7 mV      9.7 mV       3.2 mV      21.0 mV (3%)  9.3 mV
        1.67%                                               1.33 points
-VSS    10.7 mV      8.9 mV       3.0 mV      21.0 mV (3%)  10.3 mV
-       1.53%                                               1.47 points
+VSS    10.7 mV      9.4 mV       2.9 mV      21.0 mV (3%)  10.4 mV
+       1.52%                                               1.48 points
 ====== ============ ============ =========== ============= ===========
 
 The margin is the share of the drop left to the chip grid above the block
 (integration notes, section 4). The drop at SS was not analysed. Its current
-is 3% above that at TT and its limit of 18.9 mV is 2.1 mV lower, so the VDD
-drop scaled with the current, about 12.1 mV or 1.9%, would leave about
-6.8 mV. The
-power, the current and the drop rest on the SRAMs' typical-only views and
-the specification's SRAM power, so they are estimates.
+is 3.4% above that at TT and its limit of 18.9 mV is 2.1 mV lower, so the
+VDD drop scaled with the current, about 12.1 mV or 1.9%, would leave about
+6.8 mV. The power, the current and the drop rest on the SRAMs' typical-only
+views and the specification's SRAM power, so they are estimates.
 
 12 Clocking
 ===========
