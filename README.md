@@ -17,45 +17,49 @@ cells in orange, clock buffers in red and the spare-gate groups in black, with
 fill and taps left out. It was drawn by `flow/lib/layout_image.py` from
 `build/blois_mre/7_eco.def`.
 
-**Status: SIGNOFF PASS on run 11, not yet from one clean run.** `make
-signoff` on a fresh clone of commit ee04716 (run 11, 1 h 35 min on 8
-threads) passed 29 sign-off checks and failed `rebuilt` alone, because the
-views then committed were those of run 8. With the views of run 11
-committed (69c7c2f, no stage input changed), the sign-off command on the
-same build gave SIGNOFF PASS, 29 checks. The project's own clock report
-misses the 30 ps skew of the timing budget at SS (43.9 ps) and TT
-(31.3 ps); both misses stand in signoff/pending.
+**Release 1.0.** This commit is release 1.0 of the hard macro. The figures
+below come from run 11: `make signoff` on a fresh clone of commit ee04716,
+1 h 35 min on 8 threads. Since ee04716 no stage input has changed (only the
+views of that build, documents and records), so `make signoff` on a fresh
+clone of this commit rebuilds the same databases; its placement was seen to
+be identical byte for byte. `signoff run signoff/blois_mre.toml --release`
+passes on the run 11 build with the files of this commit. The project's own
+clock report misses the 30 ps skew of the timing budget at SS (43.9 ps) and
+TT (31.3 ps); both misses stand in signoff/pending and in the open items.
 
 **Outline at RTL freeze: die 171.99 x 122.85 um (21,129 um2), W/H 1.4000,
 core 169.83 x 120.69 um.** It is derived in the specification (section
-10.1) and gives 56.01% routed utilization.
+10.1) and gives 56.01% routed utilization. The integration notes
+(doc/integration.rst) are the macro's datasheet.
 
 ## Targets and results
 
-The table gives each target of the specification against the latest
-measurement, with the run and commit that made it (runs/index.rst). Sign-off
-figures come from the `make signoff` run of run 11 on a fresh clone of
-commit ee04716.
+The table gives each target of the specification against the measurement of
+run 11 (commit ee04716, runs/11_clean_rebuild.rst) unless the run column
+names another. Sign-off figures come from its `make signoff` run and are
+recorded in runs/signoff.csv.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock at SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | 1,176 ps, WNS >= 0 | +8.9 ps func, +322.9 ps shift (sign-off; TT +304.9, FF +372.9) | run 11, ee04716 |
+| core clock at SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | 1,176 ps, WNS >= 0 | +8.9 ps func, +322.9 ps shift (sign-off; TT +304.9 and +576.9, FF +372.9 and +721.9) | run 11, ee04716 |
 | hold, 8 ps uncertainty | >= 0 | +7.1 ps SS, +11.4 ps TT, +7.4 ps FF in both modes (sign-off) | run 11, ee04716 |
 | throughput | 2,000 px per kcycle | 2,000 | bench workload, run 11 |
 | placed cells | about 51,000 | 55,877 without taps and SRAMs, with 432 spare cells and 3,432 hold cells | run 11, ee04716 |
 | register file depth | 12 to 24 | 12, the depth nearest 51,000 placed cells | run 1, 33a31bd |
 | utilization on the fixed outline | 56% | 56.01% routed | run 11, ee04716 |
 | die width / height | 1.4 | 1.4000 (171.99 x 122.85 um) | run 11, specification 10.1 |
-| die area | at most 21,208.6 um2 | 21,129 um2 | run 11 |
+| die area | at most 21,208.6 um2 | 21,129 um2 | run 11, ee04716 |
 | SLVT share | at most 28% of cells | 0.25% | run 11, ee04716 |
-| signal layers | M1 to M7 | M7 top (sign-off routing) | run 11 |
-| router violations | 0 | 0 (sign-off routing) | run 11 |
-| DRC | no class beyond a stock block's | 0 judged; 19,834 markers in the stock-block rules | run 11 |
-| static IR drop per rail | at most 3% | 1.67% (11.7 mV), fed over the M9 pins; estimate | run 11 |
+| signal layers | M1 to M7 | M7 top (sign-off routing) | run 11, ee04716 |
+| router violations | 0 | 0 (sign-off routing) | run 11, ee04716 |
+| DRC | no class beyond a stock block's | 0 judged; 19,834 markers in the stock-block rules | run 11, ee04716 |
+| static IR drop per rail | at most 3% | VDD 1.67% (11.7 mV), VSS 1.52% (10.7 mV) at TT, fed over the M9 pins; estimate | run 11, ee04716 |
+| power on the bench workload | none | 56.5 mW TT (sign-off), 52.6 mW SS (`make unit_power`); 32.4 mW of it in the SRAMs, estimate | run 11, ee04716 |
 | clock skew | 30 ps (timing budget) | 43.9 ps SS, 31.3 ps TT, 25.6 ps FF with the SRAMs (own report); 37.6 ps at the registers (sign-off): **missed** at SS and TT | run 11, ee04716 |
-| clock insertion delay | none | 338.2 ps SS, 248.9 ps TT, 198.6 ps FF (latest pin) | run 11 |
-| scan chains | 16, each in one domain | 16 chains, 7,104 flip-flops, each flushed on the final netlist | run 11 |
-| sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks, on the run 11 build with its views committed (69c7c2f); the clean run at ee04716 failed only `rebuilt` | run 11 |
+| clock insertion delay | none | 338.2 ps SS, 248.9 ps TT, 198.6 ps FF (latest pin); mean at the port registers 294.2, 216.8, 172.8 ps | run 11, ee04716 |
+| scan chains | 16, each in one domain | 16 chains, 7,104 flip-flops, each flushed on the final netlist | run 11, ee04716 |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks, on the run 11 build with its views committed; `--release` passes | run 11, ee04716 |
+| rebuild wall time | none | 1 h 35 min from an empty build folder on 8 threads (route 35 min, repair round 34 min) | run 11, ee04716 |
 | CI | 20 min | 11 min 46 s on a clean clone | 6737c6a |
 
 ## Open items
@@ -68,10 +72,9 @@ The following were not met or not checked, and stay open.
   stage registers below it, where neither delay cells nor sizes reach
   (runs/09_clock_plan.rst). The tree stage still inserts about 3,400 hold
   buffers.
-- The integration notes, the power and IR section of the specification
-  (section 11.1) and the unit placement section (10.3) give the figures of
-  run 8 on the 449-row outline, not yet those of run 11.
-- `signoff run --release` has not been run, so release 1.0 is not made.
+- The Liberty models hold one delay per clock-to-output arc, the late one,
+  so the hold of a chip register behind an output port must be checked
+  with the netlist and SPEF (integration notes, section 9).
 - The stripe of 7,680 lines and the frame of 16 stripes (`tall_stripes`)
   run in CI, but the full frame of 16 stripes of 7,680 lines, which fills
   the tile map to word 255, runs only in `make longtest` (run 10, 7 min).
@@ -87,7 +90,7 @@ The following were not met or not checked, and stay open.
   simulation (specification, section 6.2).
 - Power, IR drop and every path through an SRAM rest on the SRAMs'
   typical-only views and the specification's SRAM power, so they are
-  estimates.
+  estimates. The drop at SS was not analysed (specification, section 11.1).
 - The four-state check on the final netlist reports `scan_out` but does not
   judge it, since each bit shows the last flop of its chain, a register
   without reset.
