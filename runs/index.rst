@@ -35,4 +35,8 @@ run commit  DEPTH  stage reached WNS ps TNS ps hold ps overflow DRC   cells   ut
 11  6737c6a 12     sign-off      -3.8   -5.9   -0.3    0        0     58,845  56.01    setup, hold, slew missed
 11  ee04716 12     sign-off      8.9    0.0    7.1     0        0     58,848  56.01    all but rebuilt pass
 11  6737c6a 12     CI job        n/a    n/a    n/a     n/a      n/a   n/a     n/a      11 min 46 s with the new bench steps
+12  f9251f5 12     sign-off      8.9    0.0    7.1     0        0     58,848  56.01    clean rebuild, same bytes, PASS
+12  9bb223c 12     sign-off      8.9    0.0    7.1     0        0     58,848  56.01    release 1.0, --release passes
+12  9bb223c 12     CI job        n/a    n/a    n/a     n/a      n/a   n/a     n/a      13 min 2 s, empty HOME
+12  9bb223c 12     repair study  n/a    n/a    n/a     n/a      n/a   n/a     n/a      rebalancing: 36.9 ps, not taken
 === ======= ====== ============= ====== ====== ======= ======== ===== ======= ======== ==================================

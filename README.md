@@ -17,15 +17,16 @@ cells in orange, clock buffers in red and the spare-gate groups in black, with
 fill and taps left out. It was drawn by `flow/lib/layout_image.py` from
 `build/blois_mre/7_eco.def`.
 
-**Release 1.0.** This commit is release 1.0 of the hard macro. The figures
-below come from run 11: `make signoff` on a fresh clone of commit ee04716,
-1 h 35 min on 8 threads. Since ee04716 no stage input has changed (only the
-views of that build, documents and records), so `make signoff` on a fresh
-clone of this commit rebuilds the same databases; its placement was seen to
-be identical byte for byte. `signoff run signoff/blois_mre.toml --release`
-passes on the run 11 build with the files of this commit. The project's own
-clock report misses the 30 ps skew of the timing budget at SS (43.9 ps) and
-TT (31.3 ps); both misses stand in signoff/pending and in the open items.
+**Release 1.0 is commit 9bb223c (tag v1.0).** The figures below come from
+run 11: `make signoff` on a fresh clone of commit ee04716, 1 h 35 min on 8
+threads. From ee04716 to the release no stage input changed (only the views
+of that build, documents and records). `make signoff` on a fresh clone of
+the release commit rebuilt every database byte for byte as run 11 and gave
+SIGNOFF PASS with 30 checks, and `signoff run signoff/blois_mre.toml
+--release` passed on that build (run 12, runs/12_release.rst). Later commits
+add records only. The project's own clock report misses the 30 ps skew of
+the timing budget at SS (43.9 ps) and TT (31.3 ps); both misses stand in
+signoff/pending and in the open items.
 
 **Outline at RTL freeze: die 171.99 x 122.85 um (21,129 um2), W/H 1.4000,
 core 169.83 x 120.69 um.** It is derived in the specification (section
@@ -58,9 +59,9 @@ recorded in runs/signoff.csv.
 | clock skew | 30 ps (timing budget) | 43.9 ps SS, 31.3 ps TT, 25.6 ps FF with the SRAMs (own report); 37.6 ps at the registers (sign-off): **missed** at SS and TT | run 11, ee04716 |
 | clock insertion delay | none | 338.2 ps SS, 248.9 ps TT, 198.6 ps FF (latest pin); mean at the port registers 294.2, 216.8, 172.8 ps | run 11, ee04716 |
 | scan chains | 16, each in one domain | 16 chains, 7,104 flip-flops, each flushed on the final netlist | run 11, ee04716 |
-| sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks, on the run 11 build with its views committed; `--release` passes | run 11, ee04716 |
-| rebuild wall time | none | 1 h 35 min from an empty build folder on 8 threads (route 35 min, repair round 34 min) | run 11, ee04716 |
-| CI | 20 min | 11 min 46 s on a clean clone | 6737c6a |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks, from `make signoff` on a fresh clone of the release commit; `--release` passes on its build | run 12, 9bb223c |
+| rebuild wall time | none | 1 h 35 min from an empty build folder on 8 threads, alone on the machine (route 35 min, repair round 34 min); 2 h 11 min beside other runs for the release commit | run 11, ee04716; run 12, 9bb223c |
+| CI | 20 min | 13 min 2 s on a clean clone with an empty HOME, 13 steps | run 12, 9bb223c |
 
 ## Open items
 
@@ -70,8 +71,10 @@ The following were not met or not checked, and stay open.
   clock report, run 11), against the 30 ps of the timing budget. The window
   stage gate's registers lie above the balancing target and the line-buffer
   stage registers below it, where neither delay cells nor sizes reach
-  (runs/09_clock_plan.rst). The tree stage still inserts about 3,400 hold
-  buffers.
+  (runs/09_clock_plan.rst). The same balancing run again in the repair
+  round on extracted parasitics gave 38.1 and 36.9 ps before the reroute,
+  since its smallest delay cell gives 22 ps at SS (run 12, section 12.5).
+  The tree stage still inserts about 3,400 hold buffers.
 - The Liberty models hold one delay per clock-to-output arc, the late one,
   so the hold of a chip register behind an output port must be checked
   with the netlist and SPEF (integration notes, section 9).
@@ -83,7 +86,7 @@ The following were not met or not checked, and stay open.
   command does not let its bench reach inside the design. The gate-level
   runs do not check them.
 - The DRC deck ran on 47 of the die's 234 windows, as the sign-off command
-  samples them. The rtl check rests 22 of 22,010 compare points on random
+  samples them. The rtl check rests 24 of 22,010 compare points on random
   cycles instead of a proof.
 - One control mutant survives (`u_apb_regs.rst_delayed` inverted), which no
   reset of the specified minimum length can show at the ports in zero-delay
