@@ -333,12 +333,57 @@ result supply_layers [expr {"M8" in $supply_layers && "M9" in $supply_layers}] \
 
 # -------------------------------------------------------------------- scan ---
 
-# Loads of a net, followed through buffers and inverters
+# Hold buffers lie on the chains once the layout is repaired
+proc is_buffer {master} {
+    return [regexp {^(BUF|HB)} $master]
+}
+
+# Input of a cell that inverts one signal: an inverter, or a NAND2 or NOR2
+# with both inputs on one net, as spare gates are wired
+proc inverter_inputs {inst} {
+    set master [[$inst getMaster] getName]
+    if {[string match INV* $master]} {
+        return [list [$inst findITerm A]]
+    }
+    if {[regexp {^(NAND2|NOR2)x} $master]} {
+        set a [$inst findITerm A]
+        set b [$inst findITerm B]
+        if {[$a getNet] ne "NULL" && [$a getNet] eq [$b getNet]} {
+            return [list $a $b]
+        }
+    }
+    return {}
+}
+
+proc pin_key {iterm} {
+    return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+}
+
+proc driver_of {net} {
+    if {$net eq "NULL"} {
+        return ""
+    }
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getInst]
+        }
+    }
+    return ""
+}
+
+# Loads of a net, followed through buffers and inverters up to the next
+# scan inputs
 proc net_loads {net} {
+    global scan_inputs
     set loads {}
     set queue [list $net]
+    set seen  {}
     while {[llength $queue]} {
         set queue [lassign $queue current]
+        if {[dict exists $seen $current]} {
+            continue
+        }
+        dict set seen $current 1
         foreach bterm [$current getBTerms] {
             if {[$bterm getIoType] eq "OUTPUT"} {
                 lappend loads [list port [$bterm getName]]
@@ -348,9 +393,10 @@ proc net_loads {net} {
             if {[$iterm isOutputSignal]} {
                 continue
             }
-            set inst   [$iterm getInst]
-            set master [[$inst getMaster] getName]
-            if {[string match BUF* $master] || [string match INV* $master]} {
+            set inst [$iterm getInst]
+            if {[dict exists $scan_inputs [pin_key $iterm]]} {
+                lappend loads [list scan [dict get $scan_inputs [pin_key $iterm]]]
+            } elseif {[is_buffer [[$inst getMaster] getName]] || [llength [inverter_inputs $inst]]} {
                 foreach output [$inst getITerms] {
                     if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
                         lappend queue [$output getNet]
@@ -365,50 +411,135 @@ proc net_loads {net} {
 }
 
 # Port or instance that drives a pin, back through buffers, inverters and
-# clock gates
+# clock gates, with the number of inversions on the way
 proc source_of {iterm {through_gates 1}} {
+    set inversions 0
     for {set step 0} {$step < 100} {incr step} {
         set net [$iterm getNet]
         if {$net eq "NULL"} {
-            return {none {}}
+            return [list none {} $inversions]
         }
         foreach bterm [$net getBTerms] {
             if {[$bterm getIoType] eq "INPUT"} {
-                return [list port [$bterm getName]]
+                return [list port [$bterm getName] $inversions]
             }
         }
-        set driver ""
-        foreach candidate [$net getITerms] {
-            if {[$candidate isOutputSignal]} {
-                set driver [$candidate getInst]
-            }
-        }
+        set driver [driver_of $net]
         if {$driver eq ""} {
-            return {none {}}
+            return [list none {} $inversions]
         }
         set master [[$driver getMaster] getName]
-        if {[string match BUF* $master] || [string match INV* $master]} {
+        set inputs [inverter_inputs $driver]
+        if {[is_buffer $master]} {
             set iterm [$driver findITerm A]
+        } elseif {[llength $inputs]} {
+            set iterm [lindex $inputs 0]
+            incr inversions
         } elseif {$through_gates && [string match ICG* $master]} {
             set iterm [$driver findITerm CLK]
         } else {
-            return [list inst $driver]
+            return [list inst $driver $inversions]
         }
     }
-    return {none {}}
+    return [list none {} $inversions]
 }
 
-set scan_flops {}
-foreach inst [$block getInsts] {
-    if {[string match SDF* [[$inst getMaster] getName]]} {
-        dict set scan_flops $inst [lindex [source_of [$inst findITerm CLK]] 1]
+proc from_scan_enable {iterm inverted} {
+    lassign [source_of $iterm 0] kind source inversions
+    return [expr {$kind eq "port" && $source eq "scan_en" && $inversions % 2 == $inverted}]
+}
+
+# A plain flip-flop is a register when its clock pin is on a net that no tie
+# cell drives, as a spare's is
+proc clocked {inst} {
+    set net [[$inst findITerm CLK] getNet]
+    if {$net eq "NULL"} {
+        return 0
     }
+    set driver [driver_of $net]
+    return [expr {$driver eq "" || ![string match TIE* [[$driver getMaster] getName]]}]
+}
+
+# Scan multiplexer of gates ahead of a plain flip-flop: D straight from an
+# OAI22 with scan_en on one OR pair and ~scan_en on the other, whose second
+# pin takes the scan input through an inverter. D is then the scan input in
+# shift, so QN inverts it as an SDFH does.
+proc scan_mux {inst} {
+    set mux [dict create gate {} select {} select_n {} data {} scan_gate {}]
+    set gate [driver_of [[$inst findITerm D] getNet]]
+    if {$gate eq "" || ![string match OAI22* [[$gate getMaster] getName]]} {
+        return $mux
+    }
+    dict set mux gate $gate
+    set shift_pair ""
+    foreach {select data shift} {A1 A2 {B1 B2} A2 A1 {B1 B2} B1 B2 {A1 A2} B2 B1 {A1 A2}} {
+        if {[from_scan_enable [$gate findITerm $select] 0]} {
+            dict set mux select [$gate findITerm $select]
+            dict set mux data   [$gate findITerm $data]
+            set shift_pair $shift
+            break
+        }
+    }
+    foreach {select_n scan} [list {*}$shift_pair {*}[lreverse $shift_pair]] {
+        if {[from_scan_enable [$gate findITerm $select_n] 1]} {
+            dict set mux select_n [$gate findITerm $select_n]
+            set inverter [driver_of [[$gate findITerm $scan] getNet]]
+            if {$inverter ne "" && [llength [inverter_inputs $inverter]]} {
+                dict set mux scan_gate $inverter
+            }
+            break
+        }
+    }
+    return $mux
+}
+
+# Scan registers by clock domain, and the pins where each takes its scan input
+set scan_flops  {}
+set scan_inputs {}
+set muxes       {}
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[string match SDF* $master]} {
+        dict set scan_inputs [pin_key [$inst findITerm SI]] $inst
+    } elseif {[string match DFF* $master] && [clocked $inst]} {
+        set mux [scan_mux $inst]
+        dict set muxes $inst $mux
+        set inverter [dict get $mux scan_gate]
+        if {$inverter ne ""} {
+            foreach iterm [inverter_inputs $inverter] {
+                dict set scan_inputs [pin_key $iterm] $inst
+            }
+        }
+    } else {
+        continue
+    }
+    dict set scan_flops $inst [lindex [source_of [$inst findITerm CLK]] 1]
+}
+
+set chain_problems {}
+dict for {inst mux} $muxes {
+    set inverter [dict get $mux scan_gate]
+    if {$inverter eq ""} {
+        lappend chain_problems "[$inst getName] has no scan multiplexer on scan_en"
+        continue
+    }
+    puts [format "INFO %s %s on %s, scan multiplexer %s, scan input inverted by %s" \
+        [$inst getName] [[$inst getMaster] getName] [dict get $scan_flops $inst] \
+        [[dict get $mux gate] getName] [$inverter getName]]
 }
 
 # Synchronizer first stages
 set first_stage {}
 dict for {inst domain} $scan_flops {
-    lassign [source_of [$inst findITerm D] 0] kind source
+    if {[dict exists $muxes $inst]} {
+        set data [dict get $muxes $inst data]
+        if {$data eq ""} {
+            continue
+        }
+        lassign [source_of $data 0] kind source
+    } else {
+        lassign [source_of [$inst findITerm D] 0] kind source
+    }
     if {($kind eq "port" && $source in {rst_n presetn}) ||
         ($kind eq "inst" && [dict exists $scan_flops $source] &&
          [dict get $scan_flops $source] ne $domain)} {
@@ -416,7 +547,6 @@ dict for {inst domain} $scan_flops {
     }
 }
 
-set chain_problems {}
 set lengths   {}
 set visited   {}
 for {set chain 0} {$chain < $target_chains} {incr chain} {
@@ -431,18 +561,23 @@ for {set chain 0} {$chain < $target_chains} {incr chain} {
     set last    ""
     set ended   0
     while {$length <= [dict size $scan_flops]} {
-        set next ""
+        set next {}
         foreach load [net_loads $net] {
             lassign $load kind object
             if {$kind eq "port" && $object eq "scan_out\[$chain\]"} {
                 set ended 1
-            } elseif {$kind eq "pin" && [[$object getMTerm] getName] eq "SI"} {
-                set next [$object getInst]
+            } elseif {$kind eq "scan" && $object ni $next} {
+                lappend next $object
             }
+        }
+        if {[llength $next] > 1} {
+            lappend chain_problems "chain $chain forks after [expr {$last eq {} ? "scan_in\[$chain\]" : [$last getName]}]"
+            break
         }
         if {$next eq ""} {
             break
         }
+        set next [lindex $next 0]
         if {[dict exists $visited $next]} {
             lappend chain_problems "chain $chain reaches [$next getName] twice"
             break
@@ -451,7 +586,15 @@ for {set chain 0} {$chain < $target_chains} {incr chain} {
         lappend domains [dict get $scan_flops $next]
         incr length
         set last $next
-        set net [[$next findITerm QN] getNet]
+        set output [$next findITerm QN]
+        if {$output eq "NULL"} {
+            set output [$next findITerm Q]
+        }
+        set net [$output getNet]
+        if {$net eq "NULL"} {
+            lappend chain_problems "chain $chain stops at the open output of [$next getName]"
+            break
+        }
     }
     set domains [lsort -unique $domains]
     set want [expr {$chain in $scan_apb_chains ? "pclk" : "clk"}]
@@ -482,22 +625,31 @@ dict for {domain counts} $lengths {
 if {$scan_chains != $target_chains} {
     lappend chain_problems "scan_chains setting is $scan_chains"
 }
+set plain ""
+if {[dict size $muxes]} {
+    set plain ", [dict size $muxes] of them plain flip-flops behind a gate multiplexer"
+}
 result scan_chains [expr {[llength $chain_problems] == 0}] \
-    "$target_chains chains over [dict size $scan_flops] scan flops [join [lrange $chain_problems 0 5] {, }]"
+    "$target_chains chains over [dict size $scan_flops] scan flops$plain [join [lrange $chain_problems 0 5] {, }]"
 
-# Every scan flop and clock gate takes its test enable from scan_en
+# Every scan flop and clock gate takes its test enable from scan_en, and
+# every scan multiplexer scan_en and its complement
 set loose {}
 foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
     if {[string match SDF* $master] || [string match ICG* $master]} {
-        lassign [source_of [$inst findITerm SE] 0] kind source
-        if {$kind ne "port" || $source ne "scan_en"} {
+        if {![from_scan_enable [$inst findITerm SE] 0]} {
             lappend loose [$inst getName]
         }
     }
 }
+dict for {inst mux} $muxes {
+    if {[dict get $mux select] eq "" || [dict get $mux select_n] eq ""} {
+        lappend loose [$inst getName]
+    }
+}
 result scan_enable [expr {[llength $loose] == 0}] \
-    "[llength $loose] scan flops or clock gates without scan_en [join [lrange $loose 0 4] {, }]"
+    "[llength $loose] scan flops, clock gates or scan multiplexers without scan_en [join [lrange $loose 0 4] {, }]"
 
 puts "check_floorplan: $passes passed, $failures failed"
 exit [expr {$failures ? 1 : 0}]

@@ -11,16 +11,40 @@ set work  $::env(SCAN_WORK)
 
 # ------------------------------------------------------------ scan flops ---
 
+# Scan flip-flops, and plain flip-flops on a clock, which a change from
+# spare gates puts behind a scan multiplexer of gates. A spare flip-flop
+# whose clock pin is on a tie cell is no register.
+proc clocked {inst} {
+    set net [[$inst findITerm CLK] getNet]
+    if {$net eq "NULL"} {
+        return 0
+    }
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal] && [string match TIE* [[[$iterm getInst] getMaster] getName]]} {
+            return 0
+        }
+    }
+    return 1
+}
+
 set scan_flops 0
+set plain_flops 0
+set plain_names [open $work/plain_flops.txt w]
 foreach inst [$block getInsts] {
-    if {[string match SDF* [[$inst getMaster] getName]]} {
+    set master [[$inst getMaster] getName]
+    if {[string match SDF* $master]} {
         incr scan_flops
+    } elseif {[string match DFF* $master] && [clocked $inst]} {
+        incr scan_flops
+        incr plain_flops
+        puts $plain_names [string map {\\ ""} [$inst getName]]
     }
 }
+close $plain_names
 set channel [open $work/scan_flops.txt w]
 puts $channel $scan_flops
 close $channel
-puts "scan_shift: $scan_flops scan flops"
+puts "scan_shift: $scan_flops scan flops, $plain_flops of them plain flip-flops behind a gate multiplexer"
 
 # ------------------------------------------------------------- chain cut ---
 
