@@ -67,16 +67,40 @@ address         name      access fields
 0x00C           THR_CARR  RW     15:0 carrier energy threshold (reset 2048)
 0x010           UPDATE    W/RO   write 0 GO; read 0 PENDING
 0x014           STATUS    W1C/RO 0 FRAME_DONE (W1C), 1 MARKER_ERR (W1C),
-                                 2 CORE_RESET (RO), 3 PENDING (RO)
-0x018           IRQ_EN    RW     0 FRAME_DONE, 1 MARKER_ERR (reset 0)
+                                 2 CORE_RESET (RO), 3 PENDING (RO),
+                                 4 CORE_RESET_SEEN (W1C)
+0x018           IRQ_EN    RW     0 FRAME_DONE, 1 MARKER_ERR,
+                                 4 CORE_RESET_SEEN (reset 0)
 0x01C           DEPTH     RO     register file depth
 0x400 + 8e + 4h COEF      RO     readback of register file entry e, half h
 0x800 + 8w + 4h MAP       RO     readback of previous-frame map word w, half h
 =============== ========= ====== =====================================================
 
 CTRL, THR_GREEN and THR_CARR are shadow registers. The core uses them only
-after ``UPDATE.GO`` (specification, section 5). ``irq`` is high while any
-STATUS bit 1:0 is set together with its IRQ_EN bit.
+after ``UPDATE.GO`` (specification, section 5).
+
+``STATUS.CORE_RESET`` is the core reset level as the APB side sees it. It
+rises at the second ``pclk`` edge after the core's synchronized reset rises,
+which rises at the second ``clk`` edge after ``rst_n`` falls, and it falls in
+the same way after ``rst_n`` rises. ``STATUS.CORE_RESET_SEEN`` is set in every
+``pclk`` cycle in which CORE_RESET is set and holds until it is cleared, so a
+core reset that begins and ends between two reads of STATUS is still seen.
+A write of 1 to bit 4 clears it only in a cycle in which CORE_RESET is clear.
+``presetn`` clears it.
+
+``irq`` is high while a STATUS bit 1:0 is set together with the IRQ_EN bit of
+the same number, or while CORE_RESET_SEEN and ``IRQ_EN.CORE_RESET_SEEN`` are
+set and CORE_RESET is clear. It is a register. A write to STATUS or IRQ_EN
+takes effect on it at the edge that ends the access, for every bit. After a
+core reset, with CORE_RESET_SEEN and its enable set, ``irq`` rises at the end
+of the first cycle in which CORE_RESET reads 0. The interrupt therefore comes
+after the core reset has ended, and the handler's W1C of CORE_RESET_SEEN
+lowers it.
+
+CORE_RESET_SEEN and its enable come with release 1.1, made as a metal-only
+change on the release 1.0 layout from its spare gates. The RTL in ``rtl/``
+stays that of release 1.0, and the change is held as a patch in ``eco/``
+that the build applies to a copy.
 
 COEF half 0 reads {8'b0, red offset, red gain} and half 1 {8'b0, blue offset,
 blue gain}, gain in bits 11:0 and offset in bits 23:12. For e at or above
@@ -143,5 +167,46 @@ readback in flight                  readback, and takes the reset values at its 
 ``rst_n`` and a pixel transfer      ``pix_in_ready`` and ``pix_out_valid`` are low
                                     from the first cycle of the synchronized reset,
                                     so no beat is transferred. Beats in the
-                                    pipeline are lost.
+                                    pipeline are lost, and CORE_RESET_SEEN records
+                                    the reset.
+W1C of CORE_RESET_SEEN in the level The bit stays set. A write of 1 clears it only
+                                    in a cycle in which CORE_RESET is clear.
+``rst_n`` and STATUS or IRQ_EN      The access ends with no wait state and no
+                                    error, because neither register needs the
+                                    core. A read returns both bits as they stand
+                                    in its setup cycle, so CORE_RESET is set with
+                                    CORE_RESET_SEEN clear only in the first cycle
+                                    of the level. A write to IRQ_EN takes effect.
+                                    A W1C of CORE_RESET_SEEN made while the level
+                                    is seen is lost, so the bit reads 1 after the
+                                    reset.
+Core reset longer than the minimum  One interrupt, when IRQ_EN.CORE_RESET_SEEN is
+                                    set. ``irq`` stays low while the level is
+                                    seen, rises after the reset as section 2
+                                    gives, and stays high until the W1C of
+                                    CORE_RESET_SEEN.
+Release of the two resets           CORE_RESET_SEEN after power-up depends on the
+                                    order, as section 4 gives.
 =================================== ==============================================
+
+4 Resets
+========
+
+What each reset does alone, and its minimum length, is given in the
+specification, section 6.2. ``presetn`` returns every register to its reset
+value and clears ``irq``. A core reset alone sets CORE_RESET_SEEN and leaves
+IRQ_EN as it is.
+
+The value of CORE_RESET_SEEN after both resets depends on the order in which
+they are released, as given in the following table. In between the two
+bounds the synchronizers decide, so either value is possible, and this
+includes one shared power-on reset. Software clears the bit once after
+power-up.
+
+=========================================================== ===============
+release                                                     CORE_RESET_SEEN
+=========================================================== ===============
+``presetn`` two or more ``pclk`` cycles before ``rst_n``    1
+``rst_n`` more than two ``clk`` cycles before ``presetn``   0
+in between                                                  0 or 1
+=========================================================== ===============

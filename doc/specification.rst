@@ -454,6 +454,7 @@ reset       effect
             ``pix_out_valid`` are low. APB accesses that need the core end
             with ``apb_pslverr``. After release the core takes the hold
             register, then discards input up to the next ``sof``.
+            ``STATUS.CORE_RESET_SEEN`` is set (section 6.3).
 ``presetn`` APB registers return to their reset values and ``apb_pready``
             is low. The core keeps running with its configuration, and
             takes the reset values at its next frame start. Events of the
@@ -486,6 +487,37 @@ core reset can be lost. Events of one kind must be at least three ``pclk``
 cycles apart, which frames of at least four lines always are. APB outputs are
 registered, so a transfer is decoded in its setup cycle.
 
+6.3 Core reset status
+---------------------
+
+A core reset loses the beats in the pipeline, and ``STATUS.CORE_RESET`` shows
+it only while it lasts. A reset of the minimum length can begin and end
+between two reads of STATUS, so from release 1.1 ``STATUS.CORE_RESET_SEEN``
+keeps a record of it. The bit is a ``pclk`` flip-flop, cleared by ``presetn``,
+set in every cycle in which the synchronized core reset level
+(``core_reset_apb``) is high, and cleared by a write of 1 to STATUS bit 4 in a
+cycle in which that level is low. A write made while the level is high is
+lost, so the bit always reads 1 after a core reset.
+
+``IRQ_EN`` bit 4, a second flip-flop, enables its interrupt. The ``irq``
+register takes the frame-event terms as in release 1.0, ORed with the AND of
+CORE_RESET_SEEN, its enable and the inverted level. The bit and its enable
+enter with the values that the same edge writes, as the frame-event terms do,
+but the level enters as it stands. ``irq`` therefore rises at the end of the
+first cycle in which CORE_RESET reads 0, after the core reset has ended, and
+the handler's W1C lowers it. The bit samples the level that is already
+synchronized into ``pclk``, so it adds no port, crossing or timing budget.
+
+After power-up the bit is set when the core reset is still seen on ``pclk``
+once ``presetn`` has ended, and stays 0 when ``rst_n`` is released more than
+two ``clk`` cycles ahead of ``presetn`` (interface, section 4). Software clears
+it once after power-up.
+
+Release 1.1 is a metal-only change on the signed-off layout of release 1.0,
+built from the spare gates of section 13. The RTL and testbench in ``rtl/``
+and ``tb/`` stay those of release 1.0, so that make rebuilds its database, and
+the change is held as patches in ``eco/`` that make applies to a copy.
+
 7 Clock-domain crossings
 ========================
 
@@ -502,7 +534,9 @@ and is qualified by a synchronized toggle. Each crossing is bounded by
 The block has full scan, 16 chains stitched by placement after global
 placement, each in one clock domain and balanced within it. ``scan_en`` drives
 the test enable of every clock gate. In shift mode the SRAM chip enables are
-held off.
+held off. Release 1.1 adds two plain flip-flops to chain 0, each behind a scan
+multiplexer of spare gates selected by ``scan_en`` (integration notes,
+section 8).
 
 The scan ports are timed in both modes. In functional mode ``scan_in`` and
 ``scan_out`` have half the period of their chain's clock, 588 ps for chains 1
