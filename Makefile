@@ -274,11 +274,23 @@ clean:
 
 # ------------------------------------------------------------- sign-off ---
 
-# Rebuilds every stage that changed, the GDS and the views, then runs the
-# sign-off command and the own checks (scripts/signoff.sh)
-.PHONY: signoff figures_selftest clock_report_selftest
-signoff: all views
-	BUILD=$(BUILD) THREADS=$(THREADS) $(TIMED) scripts/signoff.sh
+# Rebuilds every stage that changed, the GDS and the views of release 1.0,
+# then the release 1.1 change and its views, and runs the sign-off command and
+# the own checks of both releases side by side (scripts/signoff.sh)
+.PHONY: signoff signoff_1_0 figures_selftest clock_report_selftest
+SIGNOFF_THREADS ?= 7
+
+signoff: all views metal_eco eco_views
+	@mkdir -p $(LOGS) $(ECO_LOGS)
+	@$(MAKE) --no-print-directory signoff_1_0 > $(LOGS)/signoff.log 2>&1 & first=$$!; \
+	$(MAKE) --no-print-directory eco_signoff > $(ECO_LOGS)/signoff.log 2>&1; second=$$?; \
+	wait $$first; first=$$?; \
+	echo "=== release 1.0"; tail -n 40 $(LOGS)/signoff.log; \
+	echo "=== release 1.1"; tail -n 50 $(ECO_LOGS)/signoff.log; \
+	test $$first -eq 0 && test $$second -eq 0
+
+signoff_1_0:
+	BUILD=$(BUILD) THREADS=$(SIGNOFF_THREADS) $(TIMED) scripts/signoff.sh
 
 # The own figures must fail on a bad input: an SLVT limit below the layout's
 # share, and a skew limit of 1 ps
@@ -331,3 +343,9 @@ ir_map:
 .PHONY: ci
 ci:
 	THREADS=$(THREADS) BUILD=$(BUILD) scripts/ci.sh
+
+# ----------------------------------------------------------- release 1.1 ---
+
+include eco/source.mk
+include eco/eco.mk
+include eco/views.mk

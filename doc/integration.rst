@@ -195,28 +195,40 @@ In scan shift ``test_mode`` and ``scan_en`` are high and both clocks run at
 and the chains were flushed with ``rst_n`` and ``presetn`` high. Chain k
 enters at ``scan_in[k]`` and leaves at ``scan_out[k]``. The library's scan
 flip-flops have only an inverted output, so a chain passes its data through
-inverted or true by the number of its inversions. The chains of run 11 are
-given in the following table.
+inverted or true by the number of its inversions. The chains of release 1.0
+(run 11) and of release 1.1 are given in the following table. In the flush of
+each release every chain shifts through in as many cycles as it has
+flip-flops.
 
-======== ======== ========= ==================== ===========
-chains   clock    length    shift cycles         output
-======== ======== ========= ==================== ===========
-0        pclk     134       134                  true
-1        clk      465       465                  inverted
-2        clk      464       464                  true
-3, 4     clk      465       465                  inverted
-5        clk      464       464                  true
-6, 7     clk      465       465                  inverted
-8        clk      464       464                  true
-9, 10    clk      465       465                  inverted
-11       clk      464       464                  true
-12, 13   clk      465       465                  inverted
-14       clk      464       464                  true
-15       clk      465       465                  inverted
-======== ======== ========= ==================== ===========
+======== ======== ============= ============= ===========
+chains   clock    length, 1.0   length, 1.1   output
+======== ======== ============= ============= ===========
+0        pclk     134           136           true
+1        clk      465           465           inverted
+2        clk      464           464           true
+3, 4     clk      465           465           inverted
+5        clk      464           464           true
+6, 7     clk      465           465           inverted
+8        clk      464           464           true
+9, 10    clk      465           465           inverted
+11       clk      464           464           true
+12, 13   clk      465           465           inverted
+14       clk      464           464           true
+15       clk      465           465           inverted
+======== ======== ============= ============= ===========
 
-The 16 chains hold 7,104 flip-flops, and a full load takes 465 shift cycles.
-The SRAM chip enables are held off in shift, and the SRAMs are in no chain.
+The 16 chains hold 7,104 flip-flops in release 1.0 and 7,106 in release 1.1,
+and a full load takes 465 shift cycles in both. The SRAM chip enables are
+held off in shift, and the SRAMs are in no chain.
+
+The two registers that release 1.1 adds (``STATUS.CORE_RESET_SEEN`` and its
+interrupt enable, ``IRQ_EN`` bit 4) are spare DFFHQNx1 flip-flops, which have
+no scan input. Each is a plain flip-flop behind a scan multiplexer of spare
+gates. An OAI22 drives its D, with ``scan_en`` and the inverted next state on
+one OR pair, and on the other the inverted ``scan_en`` and the inverted scan
+input, both from spare inverters. In shift the flip-flop thus passes its scan
+input inverted to QN, as the scan flip-flops do. Both are in chain 0 on
+``pclk``, ahead of the chain's scan flip-flop nearest the APB registers.
 
 9 Views
 =======
@@ -288,3 +300,76 @@ power, so chip signals run around the blocks or through the channel.
 Each instance is fed, clocked, reset and scanned as if it stood alone. The
 two draw twice the current of section 4, from grids that the chip joins
 above both.
+
+12 Timing models of release 1.1
+===============================
+
+Release 1.1 changes the metal of the release 1.0 layout and keeps its ports.
+``make eco_views`` writes the abstract, the timing models, the SPEF, the
+netlist and the SDC of both modes from the ECO database
+(``build/blois_mre_eco/8_metal_eco.odb``) into ``build/blois_mre_eco/views``,
+one OpenROAD session a corner as in section 9. ``make eco_views_commit``
+copies the abstract and the two models into ``views/1.1``. The GDS is the
+ECO database's own.
+
+OpenSTA's ``write_timing_model`` takes every derate out of the analysis while
+it builds a model, and builds each clock-to-output arc from the latest
+arrival only. The models of release 1.0 therefore hold no derate, and the FF
+model holds the late clock-to-output delay. For release 1.1 every setup, hold
+and clock-to-output value of the tool's model is measured again in the same
+session with the derates of the functional SDC in force (5%, and 10% on the
+SRAMs), and the FF model takes the earliest arrival. The delays that each
+model holds are given in the following table.
+
+===== ============================= =========================== =========================== ==================
+model clock-to-output arcs          setup arcs                  hold arcs                   serves at the chip
+===== ============================= =========================== =========================== ==================
+SS    latest arrival, late derate   late data, early clock      early data, late clock      setup
+FF    earliest arrival, early       late data, early clock      early data, late clock      hold
+      derate
+===== ============================= =========================== =========================== ==================
+
+Each setup or hold arc is the largest constraint over the endpoints of its
+pin, and leaves the clock uncertainty to the chip. A clock-to-output table
+passes through the measured arrival at the load of the block's SDC (20 fF on
+the pixel output and APB ports, 10 fF on the others), and follows the slope
+of the output driver's own table, without derate, at other loads. The arcs
+include the clock insertion delay and the block's derates, so the chip may
+exempt the model's cell from its own derates. Where it does not, the
+clock-to-output arcs are derated twice, which is pessimistic at both
+corners. The chip must time the models with a propagated clock, because with
+an ideal clock OpenSTA takes the clock tree delay of the model (section 5,
+without derate) off every arc. The early clock-to-output makes a setup check
+at FF through an output port optimistic, so setup is checked with the SS
+model.
+
+``make eco_views_compare`` reads each model in OpenSTA behind a wrapper at
+its own corner, with the SDC's load and a propagated clock, and compares one
+output and one input with the netlist and SPEF of the views under the
+functional SDC, without clock uncertainty. A figure passes within 2 ps.
+``make eco_views_compare_fails`` compares the FF model of release 1.0 in the
+same way and passes only if that model fails. The figures below come from
+the release 1.0 database (``build/blois_mre/7_eco.odb``), which stands in
+until the ECO database is read, and are given in ps in the following table.
+
+============= ================= ====================== ===== ======= ======= ======
+model         port              figure                 edge  flat    model   result
+============= ================= ====================== ===== ======= ======= ======
+1.1 SS        ``pix_out_valid`` late clock-to-output   rise  534.91  534.91  pass
+1.1 SS        ``pix_out_valid`` late clock-to-output   fall  523.73  523.73  pass
+1.1 SS        ``pix_in_valid``  setup                  rise   60.65   60.65  pass
+1.1 SS        ``pix_in_valid``  setup                  fall   90.92   90.92  pass
+1.1 FF        ``pix_out_valid`` early clock-to-output  rise  258.34  258.34  pass
+1.1 FF        ``pix_out_valid`` early clock-to-output  fall  256.10  256.10  pass
+1.1 FF        ``pix_in_valid``  hold                   rise   93.95   93.95  pass
+1.1 FF        ``pix_in_valid``  hold                   fall   97.97   97.97  pass
+1.0 FF        ``pix_out_valid`` early clock-to-output  rise  258.34  309.41  fail
+1.0 FF        ``pix_out_valid`` early clock-to-output  fall  256.10  305.29  fail
+1.0 FF        ``pix_in_valid``  hold                   rise   93.95   81.83  fail
+1.0 FF        ``pix_in_valid``  hold                   fall   97.97   85.54  fail
+============= ================= ====================== ===== ======= ======= ======
+
+The FF model of release 1.0 gives an output 49 to 51 ps later and a hold
+constraint 12 ps smaller than the netlist does, both in the direction that
+hides a hold miss at the chip. Only these two ports were compared; the other
+arcs are measured in the same way but not compared.

@@ -9,10 +9,20 @@ cd "$(dirname "$0")/.."
 
 BUILD=${BUILD:-build/blois_mre}
 THREADS=${THREADS:-8}
+# Release 1.0 by default. Release 1.1 names its configuration, its final
+# database (without the extension), its scan lengths and a key prefix for the
+# pending list, such as eco_.
+SIGNOFF_CONFIG=${SIGNOFF_CONFIG:-signoff/blois_mre.toml}
 SIGNOFF_OUT=${SIGNOFF_OUT:-build/signoff/blois_mre}
+FINAL=${FINAL:-$BUILD/7_eco}
+SCAN_LOG=${SCAN_LOG:-$BUILD/logs/3_place.log}
+KEY_PREFIX=${KEY_PREFIX:-}
+LIB_DIR=${LIB_DIR:-$BUILD/lib}
+# The 1.0 netlist, which the new bench runs of release 1.1 must fail
+BASE_NETLIST=${BASE_NETLIST:-build/blois_mre/7_eco.v}
 # Extra options of the sign-off command, such as --record
 SIGNOFF_ARGS=${SIGNOFF_ARGS:-}
-reports=$BUILD/reports
+reports=$(dirname "$FINAL")/reports
 mkdir -p "$reports"
 passed=0
 failed=0
@@ -27,7 +37,7 @@ pending_reason() {
 }
 
 step() {
-  local name=$1
+  local name=$KEY_PREFIX$1
   shift
   local start=$SECONDS
   local reason
@@ -45,31 +55,51 @@ step() {
   tail -n 12 "$reports/signoff_$name.txt"
 }
 
-for file in "$BUILD/7_eco.odb" "$BUILD/7_eco.gds" "$BUILD/7_eco.spef"; do
+for file in "$FINAL.odb" "$FINAL.gds" "$FINAL.spef" "$FINAL.v"; do
   test -f "$file" || { echo "FAIL setup: $file is missing"; exit 1; }
 done
 
 # The sign-off command runs beside the own checks, on what is left of the cores
-signoff run signoff/blois_mre.toml --out "$SIGNOFF_OUT" -j "$THREADS" $SIGNOFF_ARGS \
+signoff run "$SIGNOFF_CONFIG" --out "$SIGNOFF_OUT" -j "$THREADS" $SIGNOFF_ARGS \
   > "$reports/signoff_signoff.txt" 2>&1 &
 signoff_pid=$!
 signoff_start=$SECONDS
 
-step scan_check make scan_check BUILD="$BUILD" SCAN_DB="$BUILD/7_eco.odb"
-step x_check make x_check BUILD="$BUILD"
-step x_check_netlist make x_check_netlist BUILD="$BUILD" X_NETLIST="$BUILD/7_eco.v"
-step figures env FIGURES_DB="$BUILD/7_eco.odb" \
+step scan_check env BUILD="$BUILD" SCAN_DB="$FINAL.odb" SCAN_LOG="$SCAN_LOG" scripts/scan_shift.sh
+if [ -z "$KEY_PREFIX" ]; then
+  step x_check make x_check BUILD="$BUILD"
+fi
+step x_check_netlist make x_check_netlist BUILD="$BUILD" X_NETLIST="$FINAL.v"
+step figures env FIGURES_DB="$FINAL.odb" \
   openroad -no_splash -exit scripts/layout_figures.tcl
 for corner in SS TT FF; do
-  step "clock_$corner" env CLOCK_DB="$BUILD/7_eco.odb" CLOCK_SPEF="$BUILD/7_eco.spef" \
-    CLOCK_CORNER=$corner CLOCK_LIB_DIR="$BUILD/lib" \
+  step "clock_$corner" env CLOCK_DB="$FINAL.odb" CLOCK_SPEF="$FINAL.spef" \
+    CLOCK_CORNER=$corner CLOCK_LIB_DIR="$LIB_DIR" \
     openroad -no_splash -exit scripts/clock_report.tcl
 done
 
-# Each own check must fail on a bad input
-step figures_fails make figures_selftest BUILD="$BUILD"
-step clock_fails make clock_report_selftest BUILD="$BUILD"
-step x_check_netlist_fails make x_check_netlist_selftest BUILD="$BUILD" X_NETLIST="$BUILD/7_eco.v"
+# Release 1.1: the floorplan and scan targets, the register cones against
+# the patched synthesis, the new bench runs on the ECO netlist and the views
+# against the netlist. Each must fail on its bad input, the 1.0 netlist or RTL
+# among them.
+if [ -n "$KEY_PREFIX" ]; then
+  step check_floorplan make check_eco
+  step check_floorplan_fails make check_eco_selftest
+  step cones make eco_check
+  step cones_fails make eco_check_fails
+  step bench_netlist make eco_bench_netlist NETLIST="$FINAL.v"
+  step bench_netlist_fails make eco_bench_netlist NETLIST="$BASE_NETLIST" NETLIST_EXPECT=fail
+  step bench_rtl_fails make eco_bench_fails
+  step views_compare make eco_views_compare
+  step views_compare_fails make eco_views_compare_fails
+fi
+
+# Each own check must fail on a bad input, shown once on the 1.0 database
+if [ -z "$KEY_PREFIX" ]; then
+  step figures_fails make figures_selftest BUILD="$BUILD"
+  step clock_fails make clock_report_selftest BUILD="$BUILD"
+  step x_check_netlist_fails make x_check_netlist_selftest BUILD="$BUILD" X_NETLIST="$FINAL.v"
+fi
 
 wait "$signoff_pid"
 signoff_status=$?
