@@ -66,3 +66,40 @@ S5   medium   A marker error early in a later      Broken lines are completed wi
               ``eof``.                             and ``eos`` without ``eof`` on stripe 16
                                                    is an error that gets ``eof``.
 ==== ======== ==================================== ======================================== ==================================
+
+2 Change review of release 1.1
+==============================
+
+The change of release 1.1 (``STATUS.CORE_RESET_SEEN`` and its interrupt
+enable, made in metal from spare gates) was reviewed in the same way, from
+the requirements, the plan and the change's text. Its findings are given in
+the following table. Runs named ``seen_*`` are the short runs of
+``make eco_bench``, and run 13 is the record of the change.
+
+==== ======== ==================================== ======================================== ==================================
+id   severity failing case                         fix                                      covered by
+==== ======== ==================================== ======================================== ==================================
+C1   high     With one shared power-on reset the   The interface gives the value for each   ``seen_order`` with ``presetn``
+              bit can read 1 or 0 after power-up,  release order and the range in which     first, ``rst_n`` first and
+              so software cannot tell a lost frame either value is possible. Software      together, ``resets``
+              from power-up.                       clears the bit once after power-up.
+C2   high     During a core reset longer than the  The interrupt term is gated by           ``seen_irq``, ``reset_core``
+              minimum, an interrupt raised at once ``STATUS.CORE_RESET``: ``irq`` rises
+              is cleared by the handler while the  after the reset ends, once, and a W1C
+              level still sets the bit, so a       during the level is lost.
+              second interrupt follows.
+C3   medium   A W1C written in the cycle in which  The set wins: a write of 1 clears the    ``seen_w1c`` (every cycle around
+              the level sets the bit has no        bit only in a cycle in which             the fall of CORE_RESET),
+              defined outcome.                     CORE_RESET is clear.                     ``seen_access``
+C4   high     Rerouting only the changed nets and  Every signal net is rerouted on its      run 13 (``routing``, ``frozen``,
+              their neighbours stops with DRT-1231 guides, as in the 1.0 repair round.      ``slack`` of the 1.1 sign-off)
+              on an untouched pin of a long net.
+C5   high     The spare flip-flops have no scan    A scan multiplexer of spare gates on     scan flush (chain 0, 136 flops),
+              input, so full scan is lost and the  ``scan_en`` ahead of each, both on chain ``check_eco``,
+              chain checks miscount the flops.     0, and the checks count plain flops      ``check_eco_selftest``
+                                                   behind such a multiplexer.
+C6   medium   The FF timing model holds late       The 1.1 FF model holds early delays      ``eco_views_compare``, and
+              clock-to-output delays, 51 ps above  measured with the block's derates.       ``eco_views_compare_fails`` on
+              the netlist's earliest, so hold at                                            the 1.0 FF model
+              the chip is optimistic.
+==== ======== ==================================== ======================================== ==================================

@@ -255,13 +255,18 @@ file                        content
 
 Each timing model is written in a session with its own corner alone, from
 the functional constraints without a driving cell, so that the chip's own
-driver is counted once. They were written with the block's derates in force
-(5%, and 10% on the SRAMs), and their arcs include the clock insertion
-delay. Each clock-to-output arc holds one delay, the late one, so the hold
-of a chip register behind an output port is checked with the netlist and
-SPEF rather than with the model. That delay is also pessimistic: in the SS
-model of run 8, ``pix_out_valid`` read 549.4 ps at 20 fF and 521.9 ps on the
-netlist with its SPEF (not measured again for run 11). Every port has setup and hold arcs,
+driver is counted once. Their arcs include the clock insertion delay.
+``write_timing_model`` takes the derates off while it builds a model, so
+the release 1.0 models hold no OCV, although the session set the block's
+derates (found in run 13). Each clock-to-output arc holds one delay, the
+late one, so the hold of a chip register behind an output port is checked
+with the netlist and SPEF rather than with the model. That delay is also
+off at the SDC's load, which the tool counts twice: in the SS model of
+run 8, ``pix_out_valid`` read 549.4 ps at 20 fF and 521.9 ps on the netlist
+with its SPEF. Against the netlist of release 1.1 (run 13), whose ports
+time as 1.0's, the FF model's clock-to-output of ``pix_out_valid`` is 50 to
+51 ps above the earliest arrival and its hold arc of ``pix_in_valid`` 13 ps
+short (section 12). The models of release 1.1 correct both. Every port has setup and hold arcs,
 or clock-to-output arcs, against its clock, except the unused bits of
 section 3, ``test_mode`` and ``scan_en``, which are constant in functional
 mode, and the resets, which have a setup arc only.
@@ -349,27 +354,26 @@ output and one input with the netlist and SPEF of the views under the
 functional SDC, without clock uncertainty. A figure passes within 2 ps.
 ``make eco_views_compare_fails`` compares the FF model of release 1.0 in the
 same way and passes only if that model fails. The figures below come from
-the release 1.0 database (``build/blois_mre/7_eco.odb``), which stands in
-until the ECO database is read, and are given in ps in the following table.
+the ECO database of run 13 and are given in ps in the following table.
 
 ============= ================= ====================== ===== ======= ======= ======
 model         port              figure                 edge  flat    model   result
 ============= ================= ====================== ===== ======= ======= ======
-1.1 SS        ``pix_out_valid`` late clock-to-output   rise  534.91  534.91  pass
-1.1 SS        ``pix_out_valid`` late clock-to-output   fall  523.73  523.73  pass
-1.1 SS        ``pix_in_valid``  setup                  rise   60.65   60.65  pass
-1.1 SS        ``pix_in_valid``  setup                  fall   90.92   90.92  pass
-1.1 FF        ``pix_out_valid`` early clock-to-output  rise  258.34  258.34  pass
-1.1 FF        ``pix_out_valid`` early clock-to-output  fall  256.10  256.10  pass
-1.1 FF        ``pix_in_valid``  hold                   rise   93.95   93.95  pass
-1.1 FF        ``pix_in_valid``  hold                   fall   97.97   97.97  pass
-1.0 FF        ``pix_out_valid`` early clock-to-output  rise  258.34  309.41  fail
-1.0 FF        ``pix_out_valid`` early clock-to-output  fall  256.10  305.29  fail
-1.0 FF        ``pix_in_valid``  hold                   rise   93.95   81.83  fail
-1.0 FF        ``pix_in_valid``  hold                   fall   97.97   85.54  fail
+1.1 SS        ``pix_out_valid`` late clock-to-output   rise  533.67  533.67  pass
+1.1 SS        ``pix_out_valid`` late clock-to-output   fall  522.60  522.60  pass
+1.1 SS        ``pix_in_valid``  setup                  rise   58.94   58.94  pass
+1.1 SS        ``pix_in_valid``  setup                  fall   88.80   88.80  pass
+1.1 FF        ``pix_out_valid`` early clock-to-output  rise  257.95  257.95  pass
+1.1 FF        ``pix_out_valid`` early clock-to-output  fall  255.72  255.72  pass
+1.1 FF        ``pix_in_valid``  hold                   rise   95.03   95.03  pass
+1.1 FF        ``pix_in_valid``  hold                   fall   99.13   99.13  pass
+1.0 FF        ``pix_out_valid`` early clock-to-output  rise  257.95  309.41  fail
+1.0 FF        ``pix_out_valid`` early clock-to-output  fall  255.72  305.29  fail
+1.0 FF        ``pix_in_valid``  hold                   rise   95.03   81.83  fail
+1.0 FF        ``pix_in_valid``  hold                   fall   99.13   85.54  fail
 ============= ================= ====================== ===== ======= ======= ======
 
-The FF model of release 1.0 gives an output 49 to 51 ps later and a hold
-constraint 12 ps smaller than the netlist does, both in the direction that
+The FF model of release 1.0 gives an output 50 to 51 ps later and a hold
+constraint 13 ps smaller than the netlist does, both in the direction that
 hides a hold miss at the chip. Only these two ports were compared; the other
 arcs are measured in the same way but not compared.

@@ -839,3 +839,10 @@ a tie-low cell that holds every input of its spares, and one each of INVx2,
 BUFx4, NAND2x1, NOR2x1, AOI22x1, OAI22x1, XOR2x1 and DFFHQNx1, 384 spare
 cells in all. The spares are kept from repair by dont_touch; the spare
 flip-flop's clock is tied and is no sink of the clock tree.
+
+Release 1.1 (section 6.3) takes 20 spares from the four groups nearest the
+APB registers: both flip-flops, four each of AOI22, OAI22 and NOR2, three
+NAND2 and three INV, seven of them as inverters. Its stage finds them by
+query, takes each function from the nearest free spare of a fitting type,
+and reroutes every signal net on its guides, so no cell is added, moved or
+resized (run 13). The groups still hold 364 free spares.

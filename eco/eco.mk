@@ -69,8 +69,10 @@ $(ECO_FINAL).gds: $(ECO_FINAL).odb flow/lib/write_gds.py
 	$(ECO_TIMED) $(IMAGE_PYTHON) flow/lib/write_gds.py $(PLATFORM)/KLayout/asap7.lyt $(ECO_FINAL).def $@ \
 	    $(DESIGN) $(LEFS) $(CELL_GDS) > $(ECO_LOGS)/8_metal_eco_gds.log 2>&1
 
+# The spares that the change used are drawn in magenta
 $(ECO_BUILD)/reports/8_metal_eco.png: $(ECO_FINAL).odb
-	$(IMAGE_PYTHON) flow/lib/layout_image.py $(ECO_FINAL).def $@ $(LEFS) > $(ECO_LOGS)/8_metal_eco_image.log 2>&1
+	$(IMAGE_PYTHON) flow/lib/layout_image.py $(ECO_FINAL).def $@ --mark $(ECO_BUILD)/reports/spares_used.txt \
+	    $(LEFS) > $(ECO_LOGS)/8_metal_eco_image.log 2>&1
 
 # ---------------------------------------------------------------- checks ---
 

@@ -24,6 +24,16 @@ if lef_files[:1] == ["--units"]:
                 units[name.replace("\\", "")] = unit
     lef_files = lef_files[2:]
 
+# With --mark FILE the cells named in the file's first column are drawn in
+# magenta over the rest, such as the spares that a change has used
+marked = set()
+if lef_files[:1] == ["--mark"]:
+    with open(lef_files[1]) as mark_file:
+        for line in mark_file:
+            if line.strip() and not line.startswith("#"):
+                marked.add(line.split()[0].replace("\\", ""))
+    lef_files = lef_files[2:]
+
 # Unit groups of the key, along the data flow
 unit_groups = [
     ("stream_in",  "#000080", ["u_stream_in"]),
@@ -73,6 +83,7 @@ layers = {
     "clock": picture.layer(7, 0),
     "hold":  picture.layer(8, 0),
     "spare": picture.layer(9, 0),
+    "marked": picture.layer(10, 0),
     "macro": picture.layer(3, 0),
     "strap": picture.layer(4, 0),
     "pin":   picture.layer(5, 0),
@@ -92,6 +103,8 @@ for instance in top.each_inst():
     inst_name = str(instance.property("name") or "")
     if name.startswith("fakeram"):
         kind = "macro"
+    elif inst_name.replace("\\", "") in marked:
+        kind = "marked"
     elif units is not None:
         unit = units.get(inst_name.replace("\\", ""))
         if unit is None or unit not in group_of:
@@ -107,7 +120,11 @@ for instance in top.each_inst():
         kind = "hold"
     else:
         kind = "cell"
-    cell.shapes(layers[kind]).insert(sizes[name].transformed(instance.trans))
+    shape = sizes[name].transformed(instance.trans)
+    if kind == "marked":
+        # a few cells among thousands: drawn 1.5 um larger to be seen
+        shape = shape.enlarged(int(1.5 / picture.dbu), int(1.5 / picture.dbu))
+    cell.shapes(layers[kind]).insert(shape)
 for index in source.layer_indexes():
     name = source.get_info(index).name
     if name == "M9" and units is None:
@@ -137,6 +154,7 @@ styles = [
     ("spare", "#000000", 0),
     ("macro", "#a0a0a0", 0),
     ("pin",   "#a000a0", 0),
+    ("marked", "#ff00ff", 0),
     ("die",   "#000000", 1),
 ]
 if units is not None:
