@@ -98,7 +98,7 @@ eco_check_fails: $(ECO_FINAL).odb
 # Sign-off of the ECO database and the own checks on it
 eco_signoff: metal_eco
 	BUILD=$(ECO_BUILD) THREADS=$(SIGNOFF_THREADS) SIGNOFF_CONFIG=signoff/$(DESIGN)_eco.toml \
-	    SIGNOFF_OUT=build/signoff/$(DESIGN)_eco FINAL=$(ECO_FINAL) LIB_DIR=$(BUILD)/lib BASE_NETLIST=$(BUILD)/7_eco.v \
+	    SIGNOFF_OUT=build/signoff/$(DESIGN)_eco FINAL=$(ECO_FINAL) LIB_DIR=$(BUILD)/lib BASE_BUILD=$(BUILD) \
 	    SCAN_LOG=$(ECO_BUILD)/reports/scan_lengths.txt KEY_PREFIX=eco_ \
 	    $(ECO_TIMED) scripts/signoff.sh
 

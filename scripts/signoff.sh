@@ -18,8 +18,8 @@ FINAL=${FINAL:-$BUILD/7_eco}
 SCAN_LOG=${SCAN_LOG:-$BUILD/logs/3_place.log}
 KEY_PREFIX=${KEY_PREFIX:-}
 LIB_DIR=${LIB_DIR:-$BUILD/lib}
-# The 1.0 netlist, which the new bench runs of release 1.1 must fail
-BASE_NETLIST=${BASE_NETLIST:-build/blois_mre/7_eco.v}
+# The 1.0 build, whose netlist the new bench runs of release 1.1 must fail
+BASE_BUILD=${BASE_BUILD:-build/blois_mre}
 # Extra options of the sign-off command, such as --record
 SIGNOFF_ARGS=${SIGNOFF_ARGS:-}
 reports=$(dirname "$FINAL")/reports
@@ -82,16 +82,19 @@ done
 # the patched synthesis, the new bench runs on the ECO netlist and the views
 # against the netlist. Each must fail on its bad input, the 1.0 netlist or RTL
 # among them.
+# BUILD is this script's own folder, so each make names the 1.0 build that
+# the release 1.1 targets read.
 if [ -n "$KEY_PREFIX" ]; then
-  step check_floorplan make check_eco
-  step check_floorplan_fails make check_eco_selftest
-  step cones make eco_check
-  step cones_fails make eco_check_fails
-  step bench_netlist make eco_bench_netlist NETLIST="$FINAL.v"
-  step bench_netlist_fails make eco_bench_netlist NETLIST="$BASE_NETLIST" NETLIST_EXPECT=fail
-  step bench_rtl_fails make eco_bench_fails
-  step views_compare make eco_views_compare
-  step views_compare_fails make eco_views_compare_fails
+  base="BUILD=$BASE_BUILD"
+  step check_floorplan make check_eco "$base"
+  step check_floorplan_fails make check_eco_selftest "$base"
+  step cones make eco_check "$base"
+  step cones_fails make eco_check_fails "$base"
+  step bench_netlist make eco_bench_netlist "$base" NETLIST="$FINAL.v"
+  step bench_netlist_fails make eco_bench_netlist "$base" NETLIST="$BASE_BUILD/7_eco.v" NETLIST_EXPECT=fail
+  step bench_rtl_fails make eco_bench_fails "$base"
+  step views_compare make eco_views_compare "$base"
+  step views_compare_fails make eco_views_compare_fails "$base"
 fi
 
 # Each own check must fail on a bad input, shown once on the 1.0 database
