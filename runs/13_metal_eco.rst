@@ -196,4 +196,62 @@ steps in 767 s, the new step being lock, design and bench of the release
 13.7 Clean rebuild
 ==================
 
-To be filled from run 13b.
+``make signoff`` on a fresh clone of ``cf41fb9`` (run 13b) ran from 00:13
+UTC on cores 0 to 13, beside the CI run and the release sign-off of section
+13.6. It rebuilt release 1.0 with the DEF files of run 11 byte for byte
+(``5_route.def`` 23544eb6, ``6_final.def`` 9f7b8b4b, ``7_eco.def``
+d556b04c), made the change with the same 20 spares and wrote an
+``8_metal_eco.def`` equal to run 13a's (b4c84c73), and built both sets of
+views equal to the committed ones. In its sign-off phase the release 1.1
+steps of ``scripts/signoff.sh`` called make with ``BUILD`` taken from the
+environment, which there names the ECO folder, so ``check_eco`` and the
+cone compare looked for the 1.0 files in the wrong folder and failed. The
+run was stopped at 02:51, the script fixed (``d6ebc07``, no stage input
+changed), the clone brought to that commit and ``make signoff`` run again.
+It redid the patched synthesis (44 s, the same netlist) and both sign-offs
+and ended at 03:08 with exit status 0:
+
+::
+
+    SIGNOFF PASS blois_mre: 29 passed; not applicable: lock, frozen, antenna, levels, faults
+    SIGNOFF PASS blois_mre_eco: 30 passed; not applicable: lock, antenna, levels, faults
+
+The own checks reported 9 passed and 2 open for release 1.0 and 14 passed
+and 2 open for release 1.1, the open ones being the skew items of
+signoff/pending, and 0 failed. ``lock`` has nothing to judge in a clone
+without the locked folder beside it; it passed in the checkout (sections
+13.4 and 13.6). ``record`` compared 20 of 20 figures for each
+configuration, and every figure of sections 13.4 and 13.5 was read again
+from this run, so ``runs/signoff.csv`` stands as recorded. The stage times
+are given in the following table in s.
+
+=============================== ======= ====================================
+stage                           run 13b note
+=============================== ======= ====================================
+synthesis                       60
+floorplan                       45
+placement                       269
+clock tree                      370
+route                           2,654
+final and its GDS               135
+repair round and its GDS        2,481
+1.0 views                       123
+patched synthesis               50      44 in the second invocation
+cone compare                    1
+metal-only change               2,363   detailed route 35 min
+its GDS                         8
+1.1 views                       152
+both sign-offs and own checks   1,005   second invocation, side by side
+wall time                       9,741   00:13 to 02:39 and 02:51 to 03:08
+=============================== ======= ====================================
+
+13.8 Left as they are
+=====================
+
+The views script repeats the abstract writer of ``flow/blois_mre/handoff.tcl``
+and the stage repeats the neighbour search of ``flow/blois_mre/eco.tcl``,
+because both are stage inputs of release 1.0 and a shared procedure would
+change their hashes and rebuild the 1.0 database. The nine short bench runs
+of the new bit run in ``make eco_bench`` and on the netlists, but not as
+sign-off runs, which are limited to twelve. Only one input and one output of
+each 1.1 model were compared with the netlist.

@@ -42,4 +42,6 @@ run commit  DEPTH  stage reached WNS ps TNS ps hold ps overflow DRC   cells   ut
 13  51c41fb 12     ECO reroute   n/a    n/a    n/a     n/a      n/a   58,848  56.01    neighbours only: DRT-1231, all nets
 13  51c41fb 12     sign-off      8.8    0.0    9.1     0        0     58,848  56.01    release 1.1 PASS, 0 cells changed
 13  cf41fb9 12     CI job        n/a    n/a    n/a     n/a      n/a   n/a     n/a      12 min 47 s, 14 steps with 1.1's
+13  d6ebc07 12     sign-off      8.9    0.0    7.1     0        0     58,848  56.01    clean rebuild, 1.0 PASS
+13  d6ebc07 12     sign-off      8.8    0.0    9.1     0        0     58,848  56.01    clean rebuild, 1.1 PASS, same bytes
 === ======= ====== ============= ====== ====== ======= ======== ===== ======= ======== ==================================

@@ -24,9 +24,22 @@ of that build, documents and records). `make signoff` on a fresh clone of
 the release commit rebuilt every database byte for byte as run 11 and gave
 SIGNOFF PASS with 30 checks, and `signoff run signoff/blois_mre.toml
 --release` passed on that build (run 12, runs/12_release.rst). Later commits
-add records only. The project's own clock report misses the 30 ps skew of
+add release 1.1 beside it and leave every 1.0 stage input as it was. The project's own clock report misses the 30 ps skew of
 the timing budget at SS (43.9 ps) and TT (31.3 ps); both misses stand in
 signoff/pending and in the open items.
+
+**Release 1.1 is tag v1.1.** It adds `STATUS.CORE_RESET_SEEN` and its
+interrupt enable (interface, sections 2 to 4) to the release 1.0 layout as a
+metal-only change built from 20 of the block's spare gates. The RTL and
+scripts of release 1.0 are unchanged; the RTL and bench changes are patches
+in `eco/`, and `eco/metal_eco.tcl` makes the change on the rebuilt 1.0
+database. Its figures come from run 13b, `make signoff` on a fresh clone of
+commit cf41fb9, brought to d6ebc07 for its sign-off phase after a fix of
+the own-check driver. It rebuilt release 1.0 byte for byte, made the
+change, built both sets of views equal to the committed ones and gave
+SIGNOFF PASS for both configurations, with every own check passed or open
+(runs/13_metal_eco.rst). From d6ebc07 to the release only documents and
+records changed. Release 1.1 keeps the skew misses of 1.0 at SS and TT.
 
 **Outline at RTL freeze: die 171.99 x 122.85 um (21,129 um2), W/H 1.4000,
 core 169.83 x 120.69 um.** It is derived in the specification (section
@@ -61,7 +74,33 @@ recorded in runs/signoff.csv.
 | scan chains | 16, each in one domain | 16 chains, 7,104 flip-flops, each flushed on the final netlist | run 11, ee04716 |
 | sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks, from `make signoff` on a fresh clone of the release commit; `--release` passes on its build | run 12, 9bb223c |
 | rebuild wall time | none | 1 h 35 min from an empty build folder on 8 threads, alone on the machine (route 35 min, repair round 34 min); 2 h 11 min beside other runs for the release commit | run 11, ee04716; run 12, 9bb223c |
-| CI | 20 min | 13 min 2 s on a clean clone with an empty HOME, 13 steps | run 12, 9bb223c |
+| CI | 20 min | 12 min 47 s on a clean clone with an empty HOME, 14 steps with the release 1.1 function checks | run 13, cf41fb9 |
+
+## Release 1.1 against release 1.0
+
+The table gives the figures of the change's own targets and of every target
+that release 1.0 meets, for both releases. Release 1.0 is run 11 (ee04716)
+and release 1.1 run 13b (cf41fb9 and d6ebc07), both from `make signoff` on
+a fresh clone.
+
+| figure | target | release 1.0 | release 1.1 |
+|---|---|---|---|
+| cells added, removed, moved, resized | 0 | | 0, 0, 0, 0 (sign-off `frozen`, `goals`) |
+| base layers, ports, pins, pin order, outline, M8 and M9 | unchanged | | unchanged (sign-off `frozen`) |
+| spare cells used | from the spares only | | 20 of 384: 2 DFFHQNx1, 4 OAI22, 4 AOI22, 4 NOR2, 3 NAND2, 3 INV, 7 of them as inverters |
+| nets rerouted | none | | 55,434 routed again on their guides; 20,430 with other wires (sign-off) |
+| setup, func, SS / TT / FF | >= 0 | +8.9 / +304.9 / +372.9 ps | +8.8 / +306.1 / +374.9 ps |
+| setup, shift, SS / TT / FF | >= 0 | +322.9 / +576.9 / +721.9 ps | +320.3 / +574.4 / +719.5 ps |
+| hold, both modes, SS / TT / FF | >= 0 | +7.1 / +11.4 / +7.4 ps | +11.4 / +12.0 / +9.1 ps |
+| clock skew with the SRAMs, SS / TT / FF | 30 ps | 43.9 / 31.3 / 25.6 ps, **missed** at SS and TT | 42.7 / 30.7 / 25.7 ps, **missed** at SS and TT |
+| `pclk` skew, SS | 30 ps | 4.3 ps over 134 sinks | 6.2 ps over 136 sinks |
+| router violations, DRC markers judged | 0 | 0, 0 | 0, 0 |
+| static IR drop VDD / VSS at TT | 3% | 1.67% / 1.52%, estimate | 1.67% / 1.52%, estimate |
+| power on the workload, TT | none | 56.51 mW, estimate | 56.48 mW, estimate |
+| scan | 16 chains, each flushed | 7,104 flip-flops | 7,106 flip-flops; chain 0 136, both new registers shift |
+| FF timing model | hold at the chip | late clock-to-output, no derate | early clock-to-output with derates, within 2 ps of the netlist |
+| sign-off | SIGNOFF PASS | 30 checks | 30 checks (`signoff/blois_mre_eco.toml`), 31 with `--release`; 1.0's still passes on its own database |
+| rebuild wall time | none | 1 h 35 min alone (run 11) | 2 h 42 min for both releases beside other runs: 1.0 to its views 1 h 42 min, the change and its views 43 min, both sign-offs 17 min |
 
 ## Open items
 
@@ -75,9 +114,19 @@ The following were not met or not checked, and stay open.
   round on extracted parasitics gave 38.1 and 36.9 ps before the reroute,
   since its smallest delay cell gives 22 ps at SS (run 12, section 12.5).
   The tree stage still inserts about 3,400 hold buffers.
-- The Liberty models hold one delay per clock-to-output arc, the late one,
-  so the hold of a chip register behind an output port must be checked
-  with the netlist and SPEF (integration notes, section 9).
+- The Liberty models of release 1.0 hold one delay per clock-to-output arc,
+  the late one, and no derate, since `write_timing_model` takes the derates
+  off (found in run 13). Their FF model gives `pix_out_valid` 51 ps late
+  and the hold of `pix_in_valid` 13 ps short (integration notes, sections 9
+  and 12). They stay as released; the models of release 1.1 hold measured
+  delays with the derates, the FF model the early ones, but only one input
+  and one output of each were compared with the netlist.
+- Release 1.1's skew misses are those of 1.0 (42.7 ps at SS and 30.7 ps at
+  TT), since a metal-only change keeps the tree; both stand in
+  signoff/pending.
+- The nine short runs of the new bit run in `make eco_bench` and on the
+  netlists, while the sign-off bench has them only as checks inside the
+  `reset_core` and `resets` runs, since it takes twelve runs at most.
 - The stripe of 7,680 lines and the frame of 16 stripes (`tall_stripes`)
   run in CI, but the full frame of 16 stripes of 7,680 lines, which fills
   the tile map to word 255, runs only in `make longtest` (run 10, 7 min).
@@ -112,7 +161,8 @@ The following were not met or not checked, and stay open.
 | `scripts/` | the floorplan, scan, four-state, figure and clock checks, CI and sign-off steps |
 | `signoff/` | sign-off configuration and the locked limits |
 | `doc/` | specification, interface, integration notes (the macro's datasheet), design review |
-| `views/` | committed LEF abstract and SS and FF timing models, generated by `make views` |
+| `views/` | committed LEF abstract and SS and FF timing models, generated by `make views`; `views/1.1/` those of release 1.1, by `make eco_views` |
+| `eco/` | release 1.1: the RTL and bench patches, the ECO stage, the cone compare, the views script and their make files |
 | `runs/` | table of runs and a record of each run that decided something |
 
 ## Building
@@ -136,8 +186,11 @@ Verilator, Icarus Verilog, KLayout, gcc and make. The kit is read from
 | `make units_image` | placed cells by unit on `3_place`: unit of each cell, centroids and spreads, and the picture of the specification (section 10.3) |
 | `make unit_power` | power by unit and supply current at TT and SS on the activity of a sign-off run (`SIGNOFF_RUN`, default `build/signoff/blois_mre`) |
 | `make ir_map` | the static drop map of both rails from a sign-off run, `doc/images/blois_mre_ir.png` |
-| `make signoff` | every stage, the views, then `signoff run signoff/blois_mre.toml` beside the own checks: scan shift on the final netlist, four-state check on the RTL and on the final netlist (`make x_check_netlist`) with its failing copy, cell and SLVT figures, clock skew and insertion at SS, TT and FF (scripts/signoff.sh) |
-| `signoff run signoff/blois_mre.toml` | the whole sign-off on the databases as they stand |
+| `make signoff` | every stage, the views, the release 1.1 change and its views, then both sign-offs side by side, each beside its own checks (release 1.1 adds the floorplan and scan check, the cone compare, the new runs on the ECO netlist and the views compare, each with its failing input): scan shift on the final netlist, four-state check on the RTL and on the final netlist (`make x_check_netlist`) with its failing copy, cell and SLVT figures, clock skew and insertion at SS, TT and FF (scripts/signoff.sh) |
+| `make eco_src`, `eco_bench`, `eco_bench_fails` | release 1.1: the patched copy in `build/blois_mre_eco/src`, its bench with the nine short runs of the new bit, and those runs on the 1.0 RTL, where each must fail |
+| `make metal_eco` | release 1.1: patched synthesis, cone compare and the metal-only change on `7_eco.odb`, written as `build/blois_mre_eco/8_metal_eco` with its GDS |
+| `make eco_views`, `eco_views_commit`, `eco_views_compare` | release 1.1 views in `build/blois_mre_eco/views`, copied to `views/1.1/`, and compared with the netlist |
+| `signoff run signoff/blois_mre.toml` | the whole sign-off on the databases as they stand (`signoff/blois_mre_eco.toml` for release 1.1) |
 
 Every stage saves its database in `build/blois_mre/` and is redone when the
 content of its inputs changes. `THREADS` (8) is fixed so that runs repeat.
