@@ -193,11 +193,31 @@ x_check_netlist_selftest:
 
 # ------------------------------------------------------------- testbench ---
 
+# Runs of STATUS.CORE_RESET_SEEN alone, each on the one-frame case of the APB
+# test. The sign-off bench has the same checks inside its reset_core and
+# resets runs, because it takes twelve runs at most.
+STATUS_RUNS := "+test=seen_sticky +case=apb" \
+               "+test=seen_w1c +case=apb" \
+               "+test=seen_irq +case=apb" \
+               "+test=seen_presetn +case=apb" \
+               "+test=seen_readback +case=apb" \
+               "+test=seen_access +case=apb" \
+               "+test=seen_order +order=presetn_first +case=apb" \
+               "+test=seen_order +order=rst_n_first +case=apb" \
+               "+test=seen_order +order=together +case=apb"
+
 # The bench with the divider and register-file rules bound in, on the runs of
-# design.json and the stream case of the tallest stripe and the widest frame
-.PHONY: bench bench_assert_selftest longtest
+# design.json, the STATUS runs and the stream case of the tallest stripe and
+# the widest frame
+.PHONY: bench bench_assert_selftest bench_netlist longtest
 bench:
-	BUILD=$(BUILD) PYTHON=$(PYTHON) scripts/bench.sh --design "+test=stream +case=tall_stripes"
+	BUILD=$(BUILD) PYTHON=$(PYTHON) scripts/bench.sh --design $(STATUS_RUNS) "+test=stream +case=tall_stripes"
+
+# The STATUS runs on a netlist with the cell models
+NETLIST ?= $(BUILD)/7_eco.v
+
+bench_netlist:
+	BUILD=$(BUILD) PYTHON=$(PYTHON) NETLIST=$(NETLIST) scripts/bench_netlist.sh $(STATUS_RUNS)
 
 # Each rule and each stripe checksum must stop a run on a broken copy
 bench_assert_selftest:
@@ -274,22 +294,12 @@ clean:
 
 # ------------------------------------------------------------- sign-off ---
 
-# Rebuilds every stage that changed, the GDS and the views of release 1.0,
-# then the release 1.1 change and its views, and runs the sign-off command and
-# the own checks of both releases side by side (scripts/signoff.sh)
-.PHONY: signoff signoff_1_0 figures_selftest clock_report_selftest
+# Rebuilds every stage that changed, the GDS and the views, and runs the
+# sign-off command beside the own checks (scripts/signoff.sh)
+.PHONY: signoff figures_selftest clock_report_selftest
 SIGNOFF_THREADS ?= 7
 
-signoff: all views metal_eco eco_views
-	@mkdir -p $(LOGS) $(ECO_LOGS)
-	@$(MAKE) --no-print-directory signoff_1_0 > $(LOGS)/signoff.log 2>&1 & first=$$!; \
-	$(MAKE) --no-print-directory eco_signoff > $(ECO_LOGS)/signoff.log 2>&1; second=$$?; \
-	wait $$first; first=$$?; \
-	echo "=== release 1.0"; tail -n 40 $(LOGS)/signoff.log; \
-	echo "=== release 1.1"; tail -n 50 $(ECO_LOGS)/signoff.log; \
-	test $$first -eq 0 && test $$second -eq 0
-
-signoff_1_0:
+signoff: all views
 	BUILD=$(BUILD) THREADS=$(SIGNOFF_THREADS) $(TIMED) scripts/signoff.sh
 
 # The own figures must fail on a bad input: an SLVT limit below the layout's
@@ -343,9 +353,3 @@ ir_map:
 .PHONY: ci
 ci:
 	THREADS=$(THREADS) BUILD=$(BUILD) scripts/ci.sh
-
-# ----------------------------------------------------------- release 1.1 ---
-
-include eco/source.mk
-include eco/eco.mk
-include eco/views.mk

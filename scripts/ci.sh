@@ -38,14 +38,6 @@ signoff run signoff/blois_mre.toml --only lock,design,bench,coverage,mutants \
   --out build/signoff/ci_function -j 6 > "$function_log" 2>&1 &
 function_pid=$!
 
-# Release 1.1: the patched copy, and its lock, design and bench checks
-eco_log=build/ci_eco_function.log
-start_eco=$SECONDS
-{ make eco_src BUILD="$BUILD" && \
-  signoff run signoff/blois_mre_eco.toml --only lock,design,bench --out build/signoff/ci_eco_function -j 2; \
-} > "$eco_log" 2>&1 &
-eco_pid=$!
-
 # Own bench with the divider and register-file rules, the tall_stripes stream
 # and the failing copies, beside the flow. Its stream run is too long for the
 # sign-off bench list, whose runs gatesim and mutants repeat.
@@ -85,18 +77,6 @@ if [ "$function_status" -eq 0 ]; then
 else
   failed=$((failed + 1))
   echo "FAIL function $((SECONDS - start_function)) s" | tee -a "$times"
-fi
-
-# release 1.1 function checks
-wait "$eco_pid"
-eco_status=$?
-tail -6 "$eco_log"
-if [ "$eco_status" -eq 0 ] && tail -n 1 "$eco_log" | grep -q "^SIGNOFF PARTIAL"; then
-  passed=$((passed + 1))
-  echo "PASS eco_function $((SECONDS - start_eco)) s" | tee -a "$times"
-else
-  failed=$((failed + 1))
-  echo "FAIL eco_function $((SECONDS - start_eco)) s" | tee -a "$times"
 fi
 
 echo "total $SECONDS s" | tee -a "$times"

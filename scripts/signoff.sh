@@ -9,17 +9,11 @@ cd "$(dirname "$0")/.."
 
 BUILD=${BUILD:-build/blois_mre}
 THREADS=${THREADS:-8}
-# Release 1.0 by default. Release 1.1 names its configuration, its final
-# database (without the extension), its scan lengths and a key prefix for the
-# pending list, such as eco_.
 SIGNOFF_CONFIG=${SIGNOFF_CONFIG:-signoff/blois_mre.toml}
 SIGNOFF_OUT=${SIGNOFF_OUT:-build/signoff/blois_mre}
 FINAL=${FINAL:-$BUILD/7_eco}
 SCAN_LOG=${SCAN_LOG:-$BUILD/logs/3_place.log}
-KEY_PREFIX=${KEY_PREFIX:-}
 LIB_DIR=${LIB_DIR:-$BUILD/lib}
-# The 1.0 build, whose netlist the new bench runs of release 1.1 must fail
-BASE_BUILD=${BASE_BUILD:-build/blois_mre}
 # Extra options of the sign-off command, such as --record
 SIGNOFF_ARGS=${SIGNOFF_ARGS:-}
 reports=$(dirname "$FINAL")/reports
@@ -37,7 +31,7 @@ pending_reason() {
 }
 
 step() {
-  local name=$KEY_PREFIX$1
+  local name=$1
   shift
   local start=$SECONDS
   local reason
@@ -66,10 +60,9 @@ signoff_pid=$!
 signoff_start=$SECONDS
 
 step scan_check env BUILD="$BUILD" SCAN_DB="$FINAL.odb" SCAN_LOG="$SCAN_LOG" scripts/scan_shift.sh
-if [ -z "$KEY_PREFIX" ]; then
-  step x_check make x_check BUILD="$BUILD"
-fi
+step x_check make x_check BUILD="$BUILD"
 step x_check_netlist make x_check_netlist BUILD="$BUILD" X_NETLIST="$FINAL.v"
+step bench_netlist make bench_netlist BUILD="$BUILD" NETLIST="$FINAL.v"
 step figures env FIGURES_DB="$FINAL.odb" \
   openroad -no_splash -exit scripts/layout_figures.tcl
 for corner in SS TT FF; do
@@ -78,31 +71,10 @@ for corner in SS TT FF; do
     openroad -no_splash -exit scripts/clock_report.tcl
 done
 
-# Release 1.1: the floorplan and scan targets, the register cones against
-# the patched synthesis, the new bench runs on the ECO netlist and the views
-# against the netlist. Each must fail on its bad input, the 1.0 netlist or RTL
-# among them.
-# BUILD is this script's own folder, so each make names the 1.0 build that
-# the release 1.1 targets read.
-if [ -n "$KEY_PREFIX" ]; then
-  base="BUILD=$BASE_BUILD"
-  step check_floorplan make check_eco "$base"
-  step check_floorplan_fails make check_eco_selftest "$base"
-  step cones make eco_check "$base"
-  step cones_fails make eco_check_fails "$base"
-  step bench_netlist make eco_bench_netlist "$base" NETLIST="$FINAL.v"
-  step bench_netlist_fails make eco_bench_netlist "$base" NETLIST="$BASE_BUILD/7_eco.v" NETLIST_EXPECT=fail
-  step bench_rtl_fails make eco_bench_fails "$base"
-  step views_compare make eco_views_compare "$base"
-  step views_compare_fails make eco_views_compare_fails "$base"
-fi
-
-# Each own check must fail on a bad input, shown once on the 1.0 database
-if [ -z "$KEY_PREFIX" ]; then
-  step figures_fails make figures_selftest BUILD="$BUILD"
-  step clock_fails make clock_report_selftest BUILD="$BUILD"
-  step x_check_netlist_fails make x_check_netlist_selftest BUILD="$BUILD" X_NETLIST="$FINAL.v"
-fi
+# Each own check must fail on a bad input
+step figures_fails make figures_selftest BUILD="$BUILD"
+step clock_fails make clock_report_selftest BUILD="$BUILD"
+step x_check_netlist_fails make x_check_netlist_selftest BUILD="$BUILD" X_NETLIST="$FINAL.v"
 
 wait "$signoff_pid"
 signoff_status=$?

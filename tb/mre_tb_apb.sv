@@ -40,6 +40,7 @@ module mre_tb_apb (
   bit          result_error    = 1'b0;
   bit          result_aborted  = 1'b0;
   int          result_waits    = 0;
+  realtime     result_time     = 0.0;
 
   initial begin
     apb_psel    = 1'b0;
@@ -92,6 +93,7 @@ module mre_tb_apb (
             result_data   = apb_prdata;
             result_error  = apb_pslverr;
             result_waits  = waits;
+            result_time   = $realtime;
             apb_psel     <= 1'b0;
             apb_penable  <= 1'b0;
             served        = served + 1;

@@ -8,8 +8,8 @@ cd "$(dirname "$0")/.."
 PYTHON=${PYTHON:-python3}
 JOBS=${JOBS:-3}
 NETLIST=${NETLIST:?netlist}
-BENCH_SRC=${BENCH_SRC:-build/blois_mre_eco/src}
-BENCH_WORK=${BENCH_WORK:-build/blois_mre_eco/bench_netlist}
+BENCH_SRC=${BENCH_SRC:-.}
+BENCH_WORK=${BENCH_WORK:-${BUILD:-build/blois_mre}/bench_netlist}
 BENCH_PERIOD_NS=${BENCH_PERIOD_NS:-1.176}
 root=$PWD
 
