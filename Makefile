@@ -48,7 +48,6 @@ place:     $(BUILD)/3_place.odb $(BUILD)/reports/3_place.png
 cts:       $(BUILD)/4_cts.odb $(BUILD)/reports/4_cts.png
 route:     $(BUILD)/5_route.odb $(BUILD)/reports/5_route.png
 final:     $(BUILD)/6_final.odb $(BUILD)/6_final.gds $(BUILD)/reports/6_final.png
-views:     $(BUILD)/views/$(DESIGN)_ss.lib $(BUILD)/views/$(DESIGN)_ff.lib $(BUILD)/views/$(DESIGN)_shift.sdc
 eco:       $(BUILD)/7_eco.odb $(BUILD)/7_eco.gds $(BUILD)/reports/7_eco.png
 
 # ------------------------------------------------------------ hash stamps ---
@@ -72,7 +71,6 @@ $(eval $(call stamp,place,$(LIB_SCRIPTS) $(FLOW)/place.tcl $(FLOW)/scan.tcl $(FL
 $(eval $(call stamp,cts,$(LIB_SCRIPTS) $(FLOW)/cts.tcl $(SDC),$(BUILD)/3_place.odb,cts place))
 $(eval $(call stamp,route,$(LIB_SCRIPTS) $(FLOW)/route.tcl $(SDC),$(BUILD)/4_cts.odb,route cts place))
 $(eval $(call stamp,eco,$(LIB_SCRIPTS) $(FLOW)/eco.tcl $(SDC),$(BUILD)/6_final.odb,route cts place))
-$(eval $(call stamp,views,$(LIB_SCRIPTS) $(FLOW)/handoff.tcl $(SDC),$(BUILD)/7_eco.odb $(BUILD)/7_eco.gds,final))
 $(eval $(call stamp,final,$(LIB_SCRIPTS) $(FLOW)/final.tcl $(SDC),$(BUILD)/5_route.odb,final pdn))
 
 # -------------------------------------------------------- Liberty copies ---
@@ -265,24 +263,6 @@ $(BUILD)/%.gds: $(BUILD)/%.odb flow/lib/write_gds.py
 	$(TIMED) $(IMAGE_PYTHON) flow/lib/write_gds.py $(PLATFORM)/KLayout/asap7.lyt $(BUILD)/$*.def $@ \
 	    $(DESIGN) $(LEFS) $(CELL_GDS) > $(LOGS)/$*_gds.log 2>&1
 
-# One session a corner, so that each view holds its own corner's delays
-$(BUILD)/views/$(DESIGN)_ss.lib: $(STAMPS)/views.sha
-	VIEW_CORNER=slow $(TIMED) $(OPENROAD_RUN) -log $(LOGS)/7_views_ss.log $(FLOW)/handoff.tcl
-
-$(BUILD)/views/$(DESIGN)_ff.lib: $(STAMPS)/views.sha
-	VIEW_CORNER=fast $(TIMED) $(OPENROAD_RUN) -log $(LOGS)/7_views_ff.log $(FLOW)/handoff.tcl
-
-# The shift mode gets its own session, on the slow corner's extraction
-$(BUILD)/views/$(DESIGN)_shift.sdc: $(BUILD)/views/$(DESIGN)_ss.lib
-	VIEW_CORNER=slow VIEW_MODE=shift $(OPENROAD_RUN) -log $(LOGS)/7_views_shift.log $(FLOW)/handoff.tcl
-
-# The abstract and the timing models are committed under views/, and the
-# sign-off holds them equal to the ones just built
-VIEWS_COMMITTED := $(DESIGN).lef $(DESIGN)_ss.lib $(DESIGN)_ff.lib
-views_commit: views
-	@mkdir -p views
-	cp $(addprefix $(BUILD)/views/,$(VIEWS_COMMITTED)) views/
-
 # The round reroutes every signal net on its guides: with only the nets near
 # the changed cells the router stopped on an untouched pin (run 8)
 ECO_REROUTE ?= all
@@ -353,3 +333,7 @@ ir_map:
 .PHONY: ci
 ci:
 	THREADS=$(THREADS) BUILD=$(BUILD) scripts/ci.sh
+
+# ----------------------------------------------------------------- views ---
+
+include scripts/views.mk

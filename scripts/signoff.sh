@@ -71,7 +71,16 @@ for corner in SS TT FF; do
     openroad -no_splash -exit scripts/clock_report.tcl
 done
 
+# The views: every port of each model against the netlist, and the abstract
+# and every arc of both models against release 1.1's
+step views_compare make views_compare BUILD="$BUILD"
+step abstract_compare make abstract_compare BUILD="$BUILD"
+step models_compare make models_compare BUILD="$BUILD"
+
 # Each own check must fail on a bad input
+step views_compare_fails make views_compare_fails BUILD="$BUILD"
+step abstract_compare_fails make abstract_compare_fails BUILD="$BUILD"
+step models_compare_fails make models_compare_fails BUILD="$BUILD"
 step figures_fails make figures_selftest BUILD="$BUILD"
 step clock_fails make clock_report_selftest BUILD="$BUILD"
 step x_check_netlist_fails make x_check_netlist_selftest BUILD="$BUILD" X_NETLIST="$FINAL.v"
