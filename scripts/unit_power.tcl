@@ -78,9 +78,14 @@ proc group_of {inst} {
     switch -glob -- $master {
         TAPCELL* - FILLER* - DECAP* { return physical }
     }
+    # The builder's buffers and loads, the flow's delay and SRAM clock
+    # cells, and the clock gates
     switch -glob -- $name {
-        clkbuf* - clkload* { return clock_tree }
+        clkbuf* - clkload* - delaybuf* - clock_balance_* - *_clock_driver { return clock_tree }
         spare_*            { return spares }
+    }
+    if {[string match ICG* $master]} {
+        return clock_tree
     }
     if {[info exists owner($name)] && [info exists unit_of_instance($owner($name))]} {
         return $unit_of_instance($owner($name))

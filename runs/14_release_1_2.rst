@@ -1,0 +1,220 @@
+.. ===========================================================================
+.. 14_release_1_2.rst  Release 1.2: causes, floorplan, clock and hold
+.. ===========================================================================
+
+=====================================================
+Run 14: release 1.2, causes and first layout attempts
+=====================================================
+
+Release 1.2 is the next base-layer revision of the macro. It takes the
+function of release 1.1 into the RTL (``rtl/mre_apb_regs.sv``, commit
+1d59e48) with the bench of release 1.1 in ``tb/``, and is meant to recover
+the area and power that the release 1.0 clock tree and floorplan gave away
+on the same die, pins and port budgets. This record counts the causes on
+the routed release 1.1 database first, then gives each attempt with what it
+changed and what it gave.
+
+14.1 Causes on release 1.1
+==========================
+
+The counts were made on the database of run 13b (``8_metal_eco.odb`` with
+its SPEF, a fresh clone of d6ebc07) by ``scripts/hold_census.tcl``,
+``scripts/clock_census.tcl`` and ``scripts/unit_power.tcl`` (``make
+census`` and ``make unit_power`` run them on a build's final database).
+Each census script was seen to fail on a missing SPEF, on a database without
+hold cells and on stage logs that disagree with the database.
+
+Hold buffers
+------------
+
+Release 1.1 holds 3,432 hold buffers (3,431 HB4xp67 and one BUFx2), 3,372 of
+them from the tree stage, 58 from the route stage and 2 from the repair
+round. Each buffer is counted to the worst endpoint whose worst hold path
+passes it. The skew is the capture arrival less the launch arrival, the
+slack the worst hold slack at FF with the 8 ps uncertainty, and the bare
+slack the same less the delay of the hold cells on the path. The counts by
+endpoint are given in the following table.
+
+=============== ========= ======= ============ ============= ====== ====== ========= =========
+endpoint        endpoints buffers skew FF mean skew FF worst slack  bare   met bare  their
+                                  ps           ps            ps     ps     endpoints buffers
+=============== ========= ======= ============ ============= ====== ====== ========= =========
+scan input      2,827     2,691   0.3          24.3          42.8   4.8    2,081     1,975
+SRAM input      576       265     -1.9         13.2          42.3   -9.6   165       67
+register input  750       476     -0.3         17.2          40.2   8.0    631       381
+output port     0         0
+=============== ========= ======= ============ ============= ====== ====== ========= =========
+
+Shift paths from a flop's QN to the next flop's SI carry 78% of the buffers,
+and 2,423 buffers (71%) sit on endpoints that meet sign-off hold on the
+routed database without them. A typical shift path at FF has 30.5 ps from
+clock to QN, a hold check of 7.3 ps, 8 ps of uncertainty and 5.5 ps of skew
+after reconvergence, which leaves 9.7 ps. The tree stage repairs to a
+margin of 15 ps, and its one repair cell, HB4xp67, adds about 37 ps where
+most endpoints lack a few. The counts by the clock leaves of launch and
+capture are given in the following table.
+
+======================== ========= ======= ============= ====== =========
+leaves                   endpoints buffers skew FF worst bare   met bare
+                                           ps            ps     endpoints
+======================== ========= ======= ============= ====== =========
+same leaf net            133       108     0.7           19.1   133
+other leaf, same gate    1,397     1,233   16.3          10.2   1,375
+different gates          1,374     1,190   24.3          3.6    953
+ungated against gated    623       583     18.0          -2.7   247
+SRAM launch or capture   576       265     13.2          -9.6   165
+port                     50        53                    -11.6  4
+======================== ========= ======= ============= ====== =========
+
+The mean skew of every class lies within 2 ps of zero, so skew alone does
+not drive the count. The chain order does: shift paths cross from one leaf
+to another at most flops, since the chains were ordered by place alone, and
+each crossing takes the difference of two leaves into a path that has no
+logic to absorb it. The SRAM inputs, whose check is 50 ps, lack 9.6 ps on
+average.
+
+Clock arrivals
+--------------
+
+The late rising arrivals at SS of the ``clk`` groups that bound the skew
+are given in the following table (ps).
+
+================================== ===== ===== ===== =====
+group                              pins  least mean  most
+================================== ===== ===== ===== =====
+ungated registers                  1,983 301.6 315.8 330.1
+``u_linebuf.u_stage_gate``         205   294.5 307.6 315.1
+``u_lane0.u_stage_gate``           261   299.3 305.5 314.9
+``u_linebuf.u_capture_gate``       384   298.8 316.5 335.7
+``u_linebuf.u_word_gate``          64    310.2 321.1 335.5
+``u_row_delay.u_stage_gate``       1,489 301.3 313.1 328.4
+``u_window.u_stage_gate``          956   319.0 326.2 337.2
+SRAM clock pins                    8     309.9 315.4 320.1
+port registers                     165   302.2 320.2 326.6
+all, with the SRAM pins            6,978 294.5 316.7 337.2
+================================== ===== ===== ===== =====
+
+The skew is 42.7 ps at SS, 30.7 at TT and 25.7 at FF, with or without the
+SRAM pins, which lie inside the register range. Inside one leaf net the
+arrivals spread by 0.7 ps on average and 10.7 ps at most, while the means of
+the 768 leaf nets run from 296.1 to 337.1 ps with a standard deviation of
+8.0 ps. The tree stage had balanced the same leaves to 37.4 ps on placement
+parasitics (own report on ``4_cts.odb`` with placement estimates), so the
+leaves move apart in routing by more than the balancing step. The best
+window of 30 ps holds 6,656 of the 6,978 pins, and the other 322 lie on
+about a dozen leaf buffers.
+
+Power
+-----
+
+Power on the bench workload by unit is given in the following table (mW,
+``scripts/unit_power.tcl`` before its clock-tree group took in the delay
+cells, SRAM drivers and clock gates).
+
+================ ====== ====== ======
+group            cells  TT     SS
+================ ====== ====== ======
+line buffer and  5,900  26.38  25.94
+window
+regression       18,230 6.66   5.56
+dividers         8,642  2.30   1.97
+register file    2,563  0.39   0.35
+lanes            10,562 4.35   3.66
+tile map         1,379  9.02   9.00
+clock tree       1,561  5.29   4.31
+other            7,048  2.05   1.76
+total                   56.44  52.55
+================ ====== ====== ======
+
+The SRAMs take 32.44 mW of it, an estimate from the specification's SRAM
+power. The whole tree with its delay cells, SRAM drivers and clock gates
+takes 5.65 mW at TT, of which the 638 dummy loads of the tree builder
+(``clkload*``) take 0.95 mW. The hold buffers take 0.35 mW, so their cost
+is area and cell count rather than power.
+
+14.2 Floorplan
+==============
+
+Three regions for the dividers, with and without the register file, were
+judged at placement on the release 1.2 netlist. Each region is a group of
+the units' registers and the gates of their fan-in cones (the estimate of
+``scripts/units.tcl``), placed by ``flow/blois_mre/place.tcl`` from the
+settings ``place_region_units`` and ``place_region_box``. The global placer
+of this OpenROAD keeps every other cell out of a region, whatever its type,
+so an inclusive region acts as a fence (``GPL-0014`` reports a bin grid of
+its own for the region, and no other unit's cell was placed inside). The
+attempts are given in the following table, against the placement without a
+region. Wire length is the half-perimeter sum of all signal nets after
+detailed placement (``DPL-0022``), and setup the worst slack of the
+placement stage.
+
+=========================== ============== ========= ======= ======= ===========
+attempt                     box um         members   wire    setup   spread x of
+                                                     um      ps      dividers um
+=========================== ============== ========= ======= ======= ===========
+no region                                            202,671 +6.3    33 to 48
+dividers and register file  96.1 to 170.9, 1,464 um2 223,700 +8.6    13 to 20
+                            44.3 to 80.2   at 54.5%
+dividers                    114.5 to 170.9, 1,109 um2 215,652 -0.1   9 to 15
+                            47.0 to 80.2   at 59.1%
+dividers, larger box        96.1 to 170.9, 1,104 um2 218,359 +4.5    13 to 19
+                            44.3 to 80.2   at 41.1%
+=========================== ============== ========= ======= ======= ===========
+
+Every region brings the dividers together, and the first brings the
+register file within 25 to 33 um of the lanes (44 to 58 um without it), but
+each costs 6 to 10% of wire. Split by the unit that drives each net, the
+dividers' own nets keep their length in every attempt (``u_div0`` 10,541 um
+without a region, 10,284 to 10,893 um with one), while the register file's
+nets grow from 10,883 to between 13,352 and 21,194 um and the regression's
+from 53,849 to between 54,854 and 60,666 um. The file's read multiplexers
+count with the lanes and can't enter a fence round the file, so every read
+net crosses its edge, and a fence in the band between the regression and
+the lanes pushes the row delay and the regression round it (the row delay
+spreads 46 to 54 um in x instead of 34). A divider's registers fall into two
+clusters without a region: the recurrence (``remainder``, ``divisor``,
+``divisor3``, 364 flops of the four dividers) at x = 147 um, and the
+quotient, offset product and step count (332 flops) at x = 62 to 68 um
+beside the register file that they write. Between the two only the digit
+and the control cross, so the split costs little wire.
+The routed attempts therefore keep the placement without a region, and the
+divider and register-file spreads of the specification (section 10.3) stay
+as they are. The region code stays in the placement stage, off while
+``place_region_units`` is empty.
+
+14.3 Hold margin
+================
+
+The tree stage and the route stage repaired hold to 15 ps over the 8 ps of
+the SDC, and the repair round to 10 ps on extracted parasitics. The margin
+of each stage was measured against the routed figures of the release 1.0
+build under release 1.1 by ``scripts/hold_correlation.tcl``: the worst hold
+path of every endpoint as the tree stage saw it (``4_cts.odb`` on placement
+estimates, 12.15 ps worst at FF, as the stage reported), and as the routed
+database gives it (``7_eco.odb`` with its SPEF, 7.94 ps). The differences at
+FF, routed less estimate, are given in the following table (ps) for the
+14,788 endpoints whose worst path kept its cells.
+
+========================= ====== ====== ===== ====== ====== ======
+endpoints                 count  mean   sigma 0.1%   1%     worst
+========================= ====== ====== ===== ====== ====== ======
+estimated 15 to 20 ps     3,153  -0.15  0.98  -6.49  -2.47  -9.60
+estimated 20 to 25 ps     2,357  -0.19  1.40  -9.11  -4.55  -9.94
+scan input, hold cells    2,785  0.17   2.72  -11.22 -7.47  -12.64
+SRAM input, hold cells    508    1.35   4.37  -18.20 -12.50 -18.20
+register input, none      6,385  -0.27  2.43  -11.30 -8.06  -19.35
+all                       14,788 -0.07  2.47  -15.13 -7.77  -42.17
+========================= ====== ====== ===== ====== ====== ======
+
+The largest losses (the scan outputs, 42 ps) lie on endpoints with more than
+43 ps of slack and bound nothing. A tree-stage margin M in place of 15 ps
+moves each repaired endpoint down by 15 - M, so the least routed slack of a
+repaired endpoint, 11.77 ps, shows that 3.2 ps would have left none below
+zero at FF, and SS never binds (its least estimate was 22.5 ps). The route
+stage's own view on its guides lost at most 6.07 ps near its margin against
+the extracted final database. The tree stage and the route stage therefore
+repair to 8 ps (``cts_hold_margin``, ``route_hold_margin``), which covers
+the 0.1% loss of the endpoints near the margin, and the repair round keeps
+10 ps on the extracted parasitics as the last catch. The figures come from
+one placement and one tree, and the sign-off's own extraction read the worst
+FF hold 1.24 ps below the flow's.
