@@ -67,10 +67,10 @@ LIB_SCRIPTS := flow/lib/platform.tcl flow/lib/stage.tcl flow/lib/settings.tcl $(
 
 $(eval $(call stamp,synth,$(SYNTH_RTL) $(FLOW)/synth.tcl flow/lib/platform.tcl,$(BUILD)/lib/.done,synth))
 $(eval $(call stamp,floorplan,$(LIB_SCRIPTS) $(FLOW)/floorplan.tcl $(FLOW)/pdn.tcl $(FLOW)/scan.tcl,$(BUILD)/1_synth.v,floorplan pdn scan))
-$(eval $(call stamp,place,$(LIB_SCRIPTS) $(FLOW)/place.tcl $(FLOW)/scan.tcl $(FLOW)/spares.tcl $(SDC),$(BUILD)/2_floorplan.odb,place scan))
-$(eval $(call stamp,cts,$(LIB_SCRIPTS) $(FLOW)/cts.tcl $(SDC),$(BUILD)/3_place.odb,cts place))
+$(eval $(call stamp,place,$(LIB_SCRIPTS) $(FLOW)/place.tcl $(FLOW)/scan.tcl $(FLOW)/spares.tcl scripts/units.tcl $(SDC),$(BUILD)/2_floorplan.odb,place scan))
+$(eval $(call stamp,cts,$(LIB_SCRIPTS) $(FLOW)/cts.tcl $(FLOW)/scan.tcl $(SDC),$(BUILD)/3_place.odb,cts place))
 $(eval $(call stamp,route,$(LIB_SCRIPTS) $(FLOW)/route.tcl $(SDC),$(BUILD)/4_cts.odb,route cts place))
-$(eval $(call stamp,eco,$(LIB_SCRIPTS) $(FLOW)/eco.tcl $(SDC),$(BUILD)/6_final.odb,route cts place))
+$(eval $(call stamp,eco,$(LIB_SCRIPTS) $(FLOW)/eco.tcl $(FLOW)/scan.tcl $(SDC),$(BUILD)/6_final.odb,route cts place eco))
 $(eval $(call stamp,final,$(LIB_SCRIPTS) $(FLOW)/final.tcl $(SDC),$(BUILD)/5_route.odb,final pdn))
 
 # -------------------------------------------------------- Liberty copies ---
@@ -322,6 +322,21 @@ unit_power:
 	    sed -n '/^power on the workload/,$$p' $(LOGS)/unit_power_$$corner.log \
 	        | tee $(BUILD)/reports/unit_power_$$corner.txt; \
 	done
+
+# Hold buffers by endpoint, clock leaves and stage, and clock arrivals by
+# gate, SRAM and port registers, on the final database
+.PHONY: census
+census:
+	@mkdir -p $(BUILD)/reports
+	HOLD_DB=$(BUILD)/7_eco.odb HOLD_SPEF=$(BUILD)/7_eco.spef HOLD_LIB_DIR=$(BUILD)/lib HOLD_LOG_DIR=$(LOGS) \
+	    HOLD_OUTPUT=$(BUILD)/reports/hold_census.txt \
+	    $(OPENROAD) -no_splash -threads $(THREADS) -exit scripts/hold_census.tcl > $(LOGS)/hold_census.log 2>&1 \
+	    || { tail -n 5 $(LOGS)/hold_census.log; exit 1; }
+	ARRIVAL_DB=$(BUILD)/7_eco.odb ARRIVAL_SPEF=$(BUILD)/7_eco.spef ARRIVAL_LIB_DIR=$(BUILD)/lib \
+	    ARRIVAL_OUTPUT=$(BUILD)/reports/clock_census.txt \
+	    $(OPENROAD) -no_splash -threads $(THREADS) -exit scripts/clock_census.tcl > $(LOGS)/clock_census.log 2>&1 \
+	    || { tail -n 5 $(LOGS)/clock_census.log; exit 1; }
+	@cat $(BUILD)/reports/hold_census.txt $(BUILD)/reports/clock_census.txt
 
 # Drop map of both rails for the specification
 ir_map:
