@@ -97,10 +97,8 @@ of the first cycle in which CORE_RESET reads 0. The interrupt therefore comes
 after the core reset has ended, and the handler's W1C of CORE_RESET_SEEN
 lowers it.
 
-CORE_RESET_SEEN and its enable come with release 1.1, made as a metal-only
-change on the release 1.0 layout from its spare gates. The RTL in ``rtl/``
-stays that of release 1.0, and the change is held as a patch in ``eco/``
-that the build applies to a copy.
+CORE_RESET_SEEN and its enable came with release 1.1 as a metal-only change
+on the release 1.0 layout, and are part of the RTL from release 1.2.
 
 COEF half 0 reads {8'b0, red offset, red gain} and half 1 {8'b0, blue offset,
 blue gain}, gain in bits 11:0 and offset in bits 23:12. For e at or above

@@ -513,10 +513,9 @@ once ``presetn`` has ended, and stays 0 when ``rst_n`` is released more than
 two ``clk`` cycles ahead of ``presetn`` (interface, section 4). Software clears
 it once after power-up.
 
-Release 1.1 is a metal-only change on the signed-off layout of release 1.0,
-built from the spare gates of section 13. The RTL and testbench in ``rtl/``
-and ``tb/`` stay those of release 1.0, so that make rebuilds its database, and
-the change is held as patches in ``eco/`` that make applies to a copy.
+Release 1.1 made the bit as a metal-only change on the signed-off layout of
+release 1.0, built from the spare gates of section 13. From release 1.2 the
+bit and its enable are part of the RTL (``mre_apb_regs``).
 
 7 Clock-domain crossings
 ========================
@@ -531,12 +530,13 @@ and is qualified by a synchronized toggle. Each crossing is bounded by
 8 Test and clock gating
 =======================
 
-The block has full scan, 16 chains stitched by placement after global
-placement, each in one clock domain and balanced within it. ``scan_en`` drives
-the test enable of every clock gate. In shift mode the SRAM chip enables are
-held off. Release 1.1 adds two plain flip-flops to chain 0, each behind a scan
-multiplexer of spare gates selected by ``scan_en`` (integration notes,
-section 8).
+The block has full scan, 16 chains, each in one clock domain and balanced
+within it. The chains take their flops by place after global placement and
+are ordered again once the clock tree is built, so that each flop follows
+one of its own clock leaf wherever the leaf allows (section 12). ``scan_en``
+drives the test enable of every clock gate. In shift mode the SRAM chip
+enables are held off. The two registers of ``STATUS.CORE_RESET_SEEN`` and its
+enable are ordinary scan flip-flops of chain 0.
 
 The scan ports are timed in both modes. In functional mode ``scan_in`` and
 ``scan_out`` have half the period of their chain's clock, 588 ps for chains 1
@@ -840,9 +840,7 @@ BUFx4, NAND2x1, NOR2x1, AOI22x1, OAI22x1, XOR2x1 and DFFHQNx1, 384 spare
 cells in all. The spares are kept from repair by dont_touch; the spare
 flip-flop's clock is tied and is no sink of the clock tree.
 
-Release 1.1 (section 6.3) takes 20 spares from the four groups nearest the
-APB registers: both flip-flops, four each of AOI22, OAI22 and NOR2, three
-NAND2 and three INV, seven of them as inverters. Its stage finds them by
-query, takes each function from the nearest free spare of a fitting type,
-and reroutes every signal net on its guides, so no cell is added, moved or
-resized (run 13). The groups still hold 364 free spares.
+Release 1.1 (section 6.3) took 20 spares from the four groups nearest the
+APB registers, found by query, and rerouted every signal net on its guides,
+so that no cell was added, moved or resized (run 13). Release 1.2 places all
+48 groups again in full.

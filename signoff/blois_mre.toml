@@ -50,6 +50,26 @@ committed = "views/blois_mre_*.lib"
 built     = "build/blois_mre/views/blois_mre_*.lib"
 
 # ----------------------------------------------------------------------------
+# Release 1.2 against release 1.1
+# ----------------------------------------------------------------------------
+
+# Power and area that the 1.1 tree and floorplan gave away, on the bench
+# workload at TT: 56.48 mW and 7,822.87 um2 in release 1.1
+[[goal]]
+figure = "power_mw"
+max    = 55.0
+
+[[goal]]
+figure = "cell_area_um2"
+max    = 7720
+
+# Worst setup slack no worse than release 1.1's, +8.8 ps at SS in
+# functional mode
+[[goal]]
+figure = "setup_slack_ns"
+min    = 0.0088
+
+# ----------------------------------------------------------------------------
 # Scan
 # ----------------------------------------------------------------------------
 

@@ -98,6 +98,14 @@ set place_lvt_only       {*DFF*_ASAP7_75t_SL SDF*_ASAP7_75t_SL ICG*_ASAP7_75t_SL
 set place_setup_margin   0
 set place_slvt_limit_pct 28
 
+# Dividers and register file: one inclusive region in the east half, from
+# the top of the map SRAMs (43.1 um) to the regression band, west to the
+# middle of the first map SRAM. Their 1,500 um2 of cells fill it to about
+# the block's utilization (specification, section 10.3).
+set place_region_name    divider_region
+set place_region_units   {}
+set place_region_box     {114.48 46.98 170.91 80.19}
+
 # Spare gates: 8 x 6 groups over the core, each a tie-low cell and one of
 # each cell below, about 0.8% of the cells
 set place_spare_columns  8
@@ -110,7 +118,15 @@ set place_spare_cells    {INVx2_ASAP7_75t_L BUFx4_ASAP7_75t_L NAND2x1_ASAP7_75t_
 
 set cts_buffers          {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set cts_root_buffer      BUFx12_ASAP7_75t_L
-set cts_hold_margin      15
+
+# The builder's dummy loads even out the leaf loads before the balancing
+set cts_dummy_loads      1
+# Hold repair margins before routing, at FF over the 8 ps of the SDC. On the
+# routed release 1.1 build, endpoints estimated within 25 ps of the margin
+# lost at most 9.9 ps from the tree stage's view to the routed one, and
+# 8.8 ps at the 0.1% quantile; 3.2 ps of margin would have left none below
+# zero (run 14). The repair round catches the rest on extracted parasitics.
+set cts_hold_margin      8
 set cts_hold_cells       {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 
 # SRAM clock drivers: a buffer beside each pin, which loads 25 fF, fed from
@@ -120,6 +136,15 @@ set cts_sram_buffer      BUFx12_ASAP7_75t_L
 set cts_sram_trials      8
 set cts_sram_lead_min_ps 30
 set cts_sram_lead_max_ps 120
+
+# SRAM clock pins aim this much ahead of the registers, since their inputs
+# need 50 ps of hold and the balancing target is the latest register's
+set cts_sram_early_ps    12
+
+# Scan order after the tree: a change of leaf costs as much wire as this,
+# and each ps by which the next leaf is later as much again
+set cts_scan_leaf_change_um  4.0
+set cts_scan_late_um_per_ps  2.0
 
 # Balancing by measured arrival: the target is the arrival that this share
 # of register pins reaches. Delays are those measured at SS on this block,
@@ -138,9 +163,15 @@ set cts_trim_buffers     {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L 
 set cts_trim_slew_ps     65
 set cts_trim_passes      2
 
+# Repair round: clk leaves outside this window round the median leaf at SS
+# are sized again on the extracted parasitics
+set eco_clock_window_ps  24
+set eco_clock_passes     2
+
 # ------------------------------------------------------------------ routing ---
 
 set route_min_layer      M2
 set route_max_layer      M7
 set route_clock_min      M4
 set route_adjustment     0.25
+set route_hold_margin    8

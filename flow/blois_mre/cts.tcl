@@ -37,12 +37,17 @@ set_wire_rc -clock -layer M5
 
 # Root at the clk pin, in the middle of the south edge (floorplan). Level
 # balancing keeps the branches behind clock gates as deep as the free ones.
+set cts_options {}
+if {!$cts_dummy_loads} {
+    lappend cts_options -dont_use_dummy_load
+}
 clock_tree_synthesis \
     -root_buf                $cts_root_buffer \
     -buf_list                $cts_buffers \
     -sink_clustering_enable \
     -balance_levels \
-    -repair_clock_nets
+    -repair_clock_nets \
+    {*}$cts_options
 
 # Port budgets now count from the mean arrival at the registers
 set_propagated_clock [all_clocks]
@@ -258,6 +263,8 @@ foreach entry $sram_clock_pins {
         candidates $candidates best "" best_error 1e9 best_arrival 0]
 }
 
+detailed_placement
+
 # Each trial round connects every SRAM buffer to its next candidate. A late
 # pin counts three times an early one, since the balancing below can still
 # delay an early pin.
@@ -279,7 +286,8 @@ for {set trial 0} {$trial < $cts_sram_trials} {incr trial} {
             continue
         }
         set arrival [clock_arrival [dict get $entry pin]]
-        set miss [expr {$arrival <= $balance_target ? $balance_target - $arrival : 3 * ($arrival - $balance_target)}]
+        set goal    [expr {$balance_target - $cts_sram_early_ps}]
+        set miss    [expr {$arrival <= $goal ? $goal - $arrival : 3 * ($arrival - $goal)}]
         if {$miss < [dict get $entry best_error]} {
             dict set sram_buffers $inst_name best [lindex $candidate 1]
             dict set sram_buffers $inst_name best_error $miss
@@ -306,7 +314,11 @@ proc balance_round {root target delays step} {
     set tree [clock_tree $root]
     set lead {}
     foreach iterm [tree_sinks $tree ""] {
-        dict set lead $iterm [expr {max(0.0, $target - [clock_arrival $iterm])}]
+        set goal $target
+        if {[[[$iterm getInst] getMaster] isBlock]} {
+            set goal [expr {$target - $::cts_sram_early_ps}]
+        }
+        dict set lead $iterm [expr {max(0.0, $goal - [clock_arrival $iterm])}]
     }
     set inserted {}
     # The root buffer itself is never delayed
@@ -417,6 +429,9 @@ for {set round 1} {$round <= $cts_balance_rounds} {incr round} {
     set cells [balance_round $root $balance_target $delays $cts_balance_step_ps]
     lappend balance_cells {*}$cells
     if {[llength $cells] > 0} {
+        # Measured where legalization puts them: a delay cell moved away
+        # from its gate drives the wire to it with a weak output
+        detailed_placement
         estimate_parasitics -placement
         set delays [delay_update $balance_cells $delays]
     }
@@ -448,6 +463,7 @@ for {set round 1} {$round <= $cts_balance_rounds} {incr round} {
         }
         puts "clock plan: trimming pass $pass, [dict size $drivers] sink drivers, $resized resized"
     }
+    detailed_placement
 }
 
 estimate_parasitics -placement
@@ -459,6 +475,26 @@ set arrivals [lsort -real $arrivals]
 puts [format "clock plan: balanced, %.1f to %.1f ps at %d pins, target %.1f ps" \
     [lindex $arrivals 0] [lindex $arrivals end] [llength $arrivals] $balance_target]
 report_clock_skew
+
+# ------------------------------------------------------------ scan order ---
+
+# Chains keep their flops and are ordered again by clock leaf, so that most
+# shift paths stay on one leaf and need no hold delay
+source $flow_dir/scan.tcl
+estimate_parasitics -placement
+set leaf_sums {}
+foreach inst [$block getInsts] {
+    if {[string match SDF* [[$inst getMaster] getName]]} {
+        set clock_pin [$inst findITerm CLK]
+        dict lappend leaf_sums [[$clock_pin getNet] getName] [clock_arrival $clock_pin]
+    }
+}
+set leaf_arrival {}
+dict for {leaf values} $leaf_sums {
+    dict set leaf_arrival $leaf [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+}
+scan_restitch_chains $block [dict create pclk $scan_apb_chains clk $scan_core_chains] \
+    {rst_n presetn} $leaf_arrival $cts_scan_leaf_change_um $cts_scan_late_um_per_ps
 
 # ---------------------------------------------------------------- repair ---
 

@@ -18,6 +18,37 @@ set_dont_use $place_lvt_only
 # Synthesis buffers go, so that repair buffers from placed wires instead
 remove_buffers
 
+# ---------------------------------------------------- divider region ---
+
+# Flat synthesis keeps unit names on registers only, so each gate joins the
+# unit of the first register whose fan-in cone reaches it
+if {[llength $place_region_units] > 0} {
+    source $root_dir/scripts/units.tcl
+    unit_owners $block owner
+    set region [odb::dbRegion_create $block $place_region_name]
+    $region setRegionType INCLUSIVE
+    lassign $place_region_box x0 y0 x1 y1
+    odb::dbBox_create $region [ord::microns_to_dbu $x0] [ord::microns_to_dbu $y0] \
+        [ord::microns_to_dbu $x1] [ord::microns_to_dbu $y1]
+    set group [odb::dbGroup_create $region $place_region_name]
+    set region_area 0.0
+    set region_cells 0
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {![info exists owner($name)] || $owner($name) ni $place_region_units} {
+            continue
+        }
+        $group addInst $inst
+        set master [$inst getMaster]
+        set region_area [expr {$region_area + [ord::dbu_to_microns [$master getWidth]] * \
+                                              [ord::dbu_to_microns [$master getHeight]]}]
+        incr region_cells
+    }
+    set box_area [expr {($x1 - $x0) * ($y1 - $y0)}]
+    puts [format "Region %s: %d cells, %.1f um2 in %.1f um2 (%.1f%%)" $place_region_name \
+        $region_cells $region_area $box_area [expr {100.0 * $region_area / $box_area}]]
+}
+
 # ------------------------------------------------------- global placement ---
 
 global_placement -timing_driven -density $place_density

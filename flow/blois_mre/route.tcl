@@ -26,7 +26,7 @@ global_route -congestion_iterations 50 -congestion_report_file $report_dir/route
 estimate_parasitics -global_routing
 global_route -start_incremental
 repair_timing -setup -repair_tns 100
-repair_timing -hold -hold_margin $cts_hold_margin
+repair_timing -hold -hold_margin $route_hold_margin
 detailed_placement
 global_route -end_incremental
 

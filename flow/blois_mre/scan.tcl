@@ -81,9 +81,9 @@ proc scan_clock_port {iterm} {
             return $object
         }
         switch -glob -- [[$object getMaster] getName] {
-            ICG*        { set iterm [$object findITerm CLK] }
-            BUF* - INV* { set iterm [$object findITerm A] }
-            default     { return "" }
+            ICG*             { set iterm [$object findITerm CLK] }
+            BUF* - INV* - HB* { set iterm [$object findITerm A] }
+            default          { return "" }
         }
     }
     return ""
@@ -114,28 +114,11 @@ proc scan_position {inst} {
     return [list $x $y]
 }
 
-# ------------------------------------------------------------- stitching ---
+# ---------------------------------------------------- synchronizer pairs ---
 
-# Chains per clock domain, balanced by flop count, each cut from the domain's
-# flops in order of x and then ordered by nearest neighbour from its scan input
-proc scan_stitch_chains {block domain_chains async_ports} {
-    # Clock domain of every scan flop
-    set domain_of {}
-    set flops_of  {}
-    foreach inst [$block getInsts] {
-        if {![string match SDF* [[$inst getMaster] getName]]} {
-            continue
-        }
-        set port [scan_clock_port [$inst findITerm CLK]]
-        if {![dict exists $domain_chains $port]} {
-            error "scan: clock of [$inst getName] traces to '$port', not to a chain clock"
-        }
-        dict set domain_of $inst $port
-        dict lappend flops_of $port $inst
-    }
-
-    # Synchronizer first stages: data from another domain or an asynchronous
-    # port. Each is kept ahead of the flop it feeds, and never ends a chain.
+# Synchronizer first stages take data from another domain or an asynchronous
+# port. Each is kept ahead of the flop it feeds, and never ends a chain.
+proc scan_sync_pairs {domain_of async_ports} {
     set first_stage {}
     set follower    {}
     dict for {inst port} $domain_of {
@@ -153,6 +136,37 @@ proc scan_stitch_chains {block domain_chains async_ports} {
             dict set follower $source $inst
         }
     }
+    return [list $first_stage $follower]
+}
+
+# Clock domain of every scan flop
+proc scan_domains {block domain_chains} {
+    set domain_of {}
+    foreach inst [$block getInsts] {
+        if {![string match SDF* [[$inst getMaster] getName]]} {
+            continue
+        }
+        set port [scan_clock_port [$inst findITerm CLK]]
+        if {![dict exists $domain_chains $port]} {
+            error "scan: clock of [$inst getName] traces to '$port', not to a chain clock"
+        }
+        dict set domain_of $inst $port
+    }
+    return $domain_of
+}
+
+# ------------------------------------------------------------- stitching ---
+
+# Chains per clock domain, balanced by flop count, each cut from the domain's
+# flops in order of x and then ordered by nearest neighbour from its scan input
+proc scan_stitch_chains {block domain_chains async_ports} {
+    set domain_of [scan_domains $block $domain_chains]
+    set flops_of  {}
+    dict for {inst port} $domain_of {
+        dict lappend flops_of $port $inst
+    }
+
+    lassign [scan_sync_pairs $domain_of $async_ports] first_stage follower
     set followers [dict values $follower]
 
     dict for {port chains} $domain_chains {
@@ -275,4 +289,196 @@ proc scan_connect_chain {block chain group first_stage} {
         $tie_net rename "scan_tie_$chain"
     }
     puts "Scan: chain $chain has [llength $order] flops"
+}
+
+# ------------------------------------------------------------ restitching ---
+
+# SI pins and output ports that a net reaches through buffers
+proc scan_loads {net} {
+    set found {}
+    set queue [list $net]
+    while {[llength $queue]} {
+        set next {}
+        foreach current $queue {
+            foreach bterm [$current getBTerms] {
+                if {[$bterm getIoType] eq "OUTPUT"} {
+                    lappend found [list port $bterm]
+                }
+            }
+            foreach iterm [$current getITerms] {
+                if {[$iterm isOutputSignal]} {
+                    continue
+                }
+                set inst   [$iterm getInst]
+                set master [[$inst getMaster] getName]
+                if {[string match SDF* $master] && [[$iterm getMTerm] getName] eq "SI"} {
+                    lappend found [list si $iterm]
+                } elseif {[string match BUF* $master] && [[$inst findITerm Y] getNet] ne "NULL"} {
+                    lappend next [[$inst findITerm Y] getNet]
+                }
+            }
+        }
+        set queue $next
+    }
+    return $found
+}
+
+# The flops of one chain in shift order, from its scan input port
+proc scan_chain_order {block chain} {
+    set net   [[$block findBTerm "scan_in\[$chain\]"] getNet]
+    set order {}
+    while {1} {
+        set loads [scan_loads $net]
+        set si    [lsearch -all -inline -index 0 $loads si]
+        if {[llength $si] == 1} {
+            set inst [[lindex $si 0 1] getInst]
+            lappend order $inst
+            set net [[$inst findITerm QN] getNet]
+        } elseif {[llength $si] == 0 && [llength $loads] > 0} {
+            return $order
+        } else {
+            error "scan: chain $chain forks or ends without its scan output after [llength $order] flops"
+        }
+    }
+}
+
+# Buffers whose output drives nothing any more, and their nets
+proc scan_remove_dead_buffers {block candidates} {
+    set removed 0
+    while {[llength $candidates]} {
+        set next {}
+        foreach inst $candidates {
+            set output [[$inst findITerm Y] getNet]
+            if {$output ne "NULL" && ([llength [$output getITerms]] > 1 || [llength [$output getBTerms]] > 0)} {
+                continue
+            }
+            set input [[$inst findITerm A] getNet]
+            odb::dbInst_destroy $inst
+            if {$output ne "NULL"} {
+                odb::dbNet_destroy $output
+            }
+            incr removed
+            if {$input ne "NULL"} {
+                foreach iterm [$input getITerms] {
+                    if {[$iterm isOutputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+                        lappend next [$iterm getInst]
+                    }
+                }
+            }
+        }
+        set candidates $next
+    }
+    return $removed
+}
+
+# Each chain keeps its flops and is ordered again once the tree is built:
+# flops of one clock leaf follow each other, and a move to another leaf
+# costs distance, more so towards a later leaf, since there the shift path
+# needs hold delay. leaf_arrival holds the mean arrival of each leaf net.
+proc scan_restitch_chains {block domain_chains async_ports leaf_arrival switch_um late_um_per_ps} {
+    set domain_of [scan_domains $block $domain_chains]
+    lassign [scan_sync_pairs $domain_of $async_ports] first_stage follower
+    set followers [dict values $follower]
+    set switch_cost [ord::microns_to_dbu $switch_um]
+    set late_cost   [ord::microns_to_dbu $late_um_per_ps]
+
+    foreach chain [concat {*}[dict values $domain_chains]] {
+        set old_order [scan_chain_order $block $chain]
+        set head_net  [[[lindex $old_order 0] findITerm SI] getNet]
+
+        # Units of one flop, or a first stage with its follower
+        set units {}
+        foreach inst $old_order {
+            if {$inst in $followers} {
+                continue
+            }
+            set unit [list $inst]
+            if {[dict exists $follower $inst]} {
+                lappend unit [dict get $follower $inst]
+            }
+            set leaf [[[$inst findITerm CLK] getNet] getName]
+            lappend units [concat [scan_position $inst] [list $leaf $unit]]
+        }
+
+        # Nearest unit first, with the cost of a change of leaf
+        set box [[$block findBTerm "scan_in\[$chain\]"] getBBox]
+        set x   [expr {([$box xMin] + [$box xMax]) / 2}]
+        set y   [expr {([$box yMin] + [$box yMax]) / 2}]
+        set leaf ""
+        set arrival 0.0
+        set order {}
+        set changes 0
+        set late_changes 0
+        while {[llength $units]} {
+            set best 0
+            set best_cost inf
+            set position 0
+            foreach unit $units {
+                lassign $unit ux uy unit_leaf
+                set cost [expr {abs($ux - $x) + abs($uy - $y)}]
+                if {$leaf ne "" && $unit_leaf ne $leaf} {
+                    set later [expr {max(0.0, [dict get $leaf_arrival $unit_leaf] - $arrival)}]
+                    set cost  [expr {$cost + $switch_cost + $late_cost * $later}]
+                }
+                if {$cost < $best_cost} {
+                    set best_cost $cost
+                    set best $position
+                }
+                incr position
+            }
+            lassign [lindex $units $best] x y unit_leaf flops
+            set units [lreplace $units $best $best]
+            if {$leaf ne "" && $unit_leaf ne $leaf} {
+                incr changes
+                if {[dict get $leaf_arrival $unit_leaf] > $arrival + 2.0} {
+                    incr late_changes
+                }
+            }
+            set leaf $unit_leaf
+            set arrival [dict get $leaf_arrival $leaf]
+            lappend order {*}$flops
+            lassign [scan_position [lindex $flops end]] x y
+        }
+        if {[dict exists $first_stage [lindex $order end]] && [llength $order] > 1} {
+            set order [concat [lrange $order 0 end-2] [lindex $order end] [lindex $order end-1]]
+        }
+
+        # The scan output's load, a port buffer or the port itself
+        set out_term [$block findBTerm "scan_out\[$chain\]"]
+        lassign [scan_driver [$out_term getNet]] kind driver
+        set tail_buffers {}
+        set tail $out_term
+        while {$kind eq "inst" && [string match BUF* [[$driver getMaster] getName]]} {
+            set tail [$driver findITerm A]
+            lassign [scan_driver [$tail getNet]] kind driver
+        }
+
+        # Rewire, then drop the buffers that only served the old order
+        set dead {}
+        set net $head_net
+        foreach inst $order {
+            set si [$inst findITerm SI]
+            set old [$si getNet]
+            if {$old ne $net} {
+                $si disconnect
+                $si connect $net
+                lassign [scan_driver $old] kind driver
+                if {$kind eq "inst" && [string match BUF* [[$driver getMaster] getName]]} {
+                    lappend dead $driver
+                }
+            }
+            set net [[$inst findITerm QN] getNet]
+        }
+        set old [$tail getNet]
+        if {$old ne $net} {
+            $tail disconnect
+            $tail connect $net
+            lassign [scan_driver $old] kind driver
+            if {$kind eq "inst" && [string match BUF* [[$driver getMaster] getName]]} {
+                lappend dead $driver
+            }
+        }
+        set removed [scan_remove_dead_buffers $block $dead]
+        puts "Scan: chain $chain ordered again, [llength $order] flops, $changes changes of leaf, $late_changes to a later leaf, $removed buffers removed"
+    }
 }

@@ -5,7 +5,7 @@
 # Usage: tclsh settings.tcl CONFIG STAGE...
 # Settings without a stage prefix belong to every stage.
 
-set stage_prefixes {synth floorplan pdn scan place cts route final check}
+set stage_prefixes {synth floorplan pdn scan place cts route final eco check}
 
 lassign $argv config_file
 set stages [lrange $argv 1 end]
