@@ -70,7 +70,7 @@ $(eval $(call stamp,floorplan,$(LIB_SCRIPTS) $(FLOW)/floorplan.tcl $(FLOW)/pdn.t
 $(eval $(call stamp,place,$(LIB_SCRIPTS) $(FLOW)/place.tcl $(FLOW)/scan.tcl $(FLOW)/spares.tcl scripts/units.tcl $(SDC),$(BUILD)/2_floorplan.odb,place scan))
 $(eval $(call stamp,cts,$(LIB_SCRIPTS) $(FLOW)/cts.tcl $(FLOW)/scan.tcl $(SDC),$(BUILD)/3_place.odb,cts place))
 $(eval $(call stamp,route,$(LIB_SCRIPTS) $(FLOW)/route.tcl $(SDC),$(BUILD)/4_cts.odb,route cts place))
-$(eval $(call stamp,eco,$(LIB_SCRIPTS) $(FLOW)/eco.tcl $(FLOW)/scan.tcl $(SDC),$(BUILD)/6_final.odb,route cts place eco))
+$(eval $(call stamp,eco,$(LIB_SCRIPTS) $(FLOW)/eco.tcl $(FLOW)/clock_trim.tcl $(SDC),$(BUILD)/6_final.odb,route cts place eco))
 $(eval $(call stamp,final,$(LIB_SCRIPTS) $(FLOW)/final.tcl $(SDC),$(BUILD)/5_route.odb,final pdn))
 
 # -------------------------------------------------------- Liberty copies ---

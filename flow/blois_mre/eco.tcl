@@ -3,7 +3,7 @@
 # =============================================================================
 
 source [file join [file dirname [info script]] setup.tcl]
-source $flow_dir/scan.tcl
+source $flow_dir/clock_trim.tcl
 
 read_db $build_dir/6_final.odb
 set ::clock_tree_built 1
@@ -62,87 +62,11 @@ foreach net [$block getNets] {
 
 # ------------------------------------------------------------ clock trim ---
 
-# The tree stage balances on placement parasitics, and its leaves of clk came
-# out of routing with means 8 ps apart (standard deviation, release 1.1). On
-# the extracted parasitics each leaf buffer whose sinks leave the window
-# round the median leaf takes the size that brings them nearest it.
-proc leaf_figures {net} {
-    set least 1e9
-    set most  -1e9
-    set sum   0.0
-    set count 0
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-            continue
-        }
-        set master [[$iterm getInst] getMaster]
-        if {![regexp {DFF|^SDF} [$master getName]] && ![$master isBlock]} {
-            continue
-        }
-        set pin [sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
-        set arrival [get_property $pin arrival_max_rise]
-        set least [expr {min($least, $arrival)}]
-        set most  [expr {max($most, $arrival)}]
-        set sum   [expr {$sum + $arrival}]
-        incr count
-    }
-    return [list $count $least $most [expr {$count ? $sum / $count : 0.0}]]
-}
-
-set leaves {}
-foreach net [$block getNets] {
-    if {[$net getSigType] ne "CLOCK"} {
-        continue
-    }
-    set driver ""
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-            set driver [$iterm getInst]
-        }
-    }
-    if {$driver eq "" || [lsearch $sizes [[$driver getMaster] getName]] < 0 ||
-        [scan_clock_port [$driver findITerm A]] ne "clk"} {
-        continue
-    }
-    lassign [leaf_figures $net] count least most mean
-    if {$count > 0} {
-        lappend leaves [list $mean $driver $net]
-    }
-}
-set leaves [lsort -real -index 0 $leaves]
-set centre [lindex $leaves [expr {[llength $leaves] / 2}] 0]
-set low    [expr {$centre - $eco_clock_window_ps / 2.0}]
-set high   [expr {$centre + $eco_clock_window_ps / 2.0}]
-puts [format "ECO: %d clk leaves, means %.1f to %.1f ps, window %.1f to %.1f ps" [llength $leaves] \
-    [lindex $leaves 0 0] [lindex $leaves end 0] $low $high]
-
-for {set pass 1} {$pass <= $eco_clock_passes} {incr pass} {
-    set trimmed 0
-    foreach entry $leaves {
-        lassign $entry mean driver net
-        lassign [leaf_figures $net] count least most mean
-        if {$least >= $low && $most <= $high} {
-            continue
-        }
-        set best [[$driver getMaster] getName]
-        set best_miss [expr {max(0.0, $low - $least) + max(0.0, $most - $high)}]
-        set start $best
-        foreach master $sizes {
-            $driver swapMaster [[ord::get_db] findMaster $master]
-            lassign [leaf_figures $net] count least most mean
-            set miss [expr {max(0.0, $low - $least) + max(0.0, $most - $high)}]
-            if {$miss < $best_miss - 0.5} {
-                set best $master
-                set best_miss $miss
-            }
-        }
-        $driver swapMaster [[ord::get_db] findMaster $best]
-        if {$best ne $start} {
-            incr trimmed
-        }
-    }
-    puts "ECO: clock trim pass $pass, $trimmed leaf buffers resized"
-}
+# The tree stage balances on placement parasitics, from which the routed
+# arrivals of clk came out 25 ps earlier on average and up to 17 ps apart
+# between gated branches (run 14). On the extracted parasitics every tree
+# buffer whose sinks leave the window round the median sink is sized again.
+trim_clock [$block findNet clk] $sizes $eco_clock_window_ps $cts_trim_slew_ps $eco_clock_passes ECO
 
 # Slew and load limits, which the route stage does not repair
 repair_design
