@@ -218,3 +218,169 @@ the 0.1% loss of the endpoints near the margin, and the repair round keeps
 10 ps on the extracted parasitics as the last catch. The figures come from
 one placement and one tree, and the sign-off's own extraction read the worst
 FF hold 1.24 ps below the flow's.
+
+14.4 Clock tree and scan order
+==============================
+
+Every attempt starts from the placement without a region (build of commit
+1d59e48, 50,722 cells, setup +6.3 ps at placement) and runs the stages by
+hand in a build folder of its own at 8 threads. The tree stage of the
+attempts orders the chains again by clock leaf once the tree is built
+(``scan_restitch_chains`` in ``flow/blois_mre/scan.tcl``): each chain keeps
+its flops and its ends, a change of leaf costs 4 um of wire and each ps by
+which the next leaf is later 2 um more, and a synchronizer's first stage
+stays ahead of its follower. It also aims the SRAM clock pins 12 ps ahead of
+the balancing target, and legalizes the delay cells before each measurement,
+since a delay cell that legalization moved away from its gate drove the
+wire to it with a 102 ps slew (``clock_balance_6`` ahead of
+``u_tile_acc.g_tile[3]``, 64 ps of delay in the first try). The attempts
+are given in the following table; skew is the own clock report at SS, on
+placement estimates for the tree stage and on the extracted parasitics
+after it.
+
+======= ================================== ============ ===== ===== =====
+attempt change                             hold buffers skew  skew  skew
+                                           tree stage   tree  final after
+                                                        stage       repair
+======= ================================== ============ ===== ===== =====
+1.0     (run 11)                           3,372        37.4  43.9  43.9
+A1      chains by leaf, SRAM pins early    1,854        70.4
+A2      as A1, without the dummy loads     1,839        88.7
+A       as A1, legalized delay cells       1,912        38.4  58.0  55.1
+B       as A, hold margins of 8 ps         1,003        38.4  59.6
+C       as B, buffers sized on global-     stopped
+        route parasitics in the route
+        stage
+======= ================================== ============ ===== ===== =====
+
+Ordering the chains by leaf took the tree stage's hold buffers from 3,372
+to 1,912 at the old margin, with 68 to 134 changes of leaf in each core
+chain of 465 flops, 7 to 23 of them to a later leaf. Without the builder's
+dummy loads (``-dont_use_dummy_load``, A2) the balancing ended at 310.0 to
+371.4 ps against A1's 333.0 to 376.1 ps, and 18 ps worse after the stage's
+repair, so the loads stay.
+
+The routed skew of A and B, 58 ps, is far from the 38.4 ps that the tree
+stage measured. Leaf by leaf, the routed arrival of A lies 25.0 ps before
+the placement estimate on average with a standard deviation of 4.3 ps, and
+the offset follows the gated branch: -30.0 ps for the 150 leaves of
+``u_row_delay.stage_clk``, -28.9 ps for ``u_linebuf.capture_clk``, -21.7 ps
+for ``u_window.stage_clk`` and -12.7 ps for ``u_linebuf.stage_clk``. The
+placement estimate takes every clock wire at the M5 values, which the long
+trunks of some gated branches do not follow, so the balancing of the tree
+stage can't be better than these offsets. The tree is therefore sized
+again where its arrivals are known.
+
+In the repair round of A, each clk leaf buffer whose sinks left a window of
+24 ps round the median leaf took the size that brought them nearest it (91
+resized), but the round ended at 55.1 ps at SS, 51.1 at TT and 51.6 at FF,
+since whole branches lay outside the window and a leaf can't move them.
+The sizing was then taken from the root down (``trim_clock`` in
+``flow/blois_mre/clock_trim.tcl``): every tree buffer whose sinks leave the
+window is sized, the branch before its leaves. On the extracted parasitics
+of A's final database it brought 304.9 to 362.9 ps to 313.9 to 338.3 ps at
+SS with 29 buffers resized, in 85 s. In the route stage of C on
+global-route parasitics the same sizing went wrong (344.7 to 396.7 ps
+became 252.2 to 350.6 ps after 575 resizes), since the estimate of a net
+whose driver changed no longer follows its route inside an incremental
+global route, so C was stopped and the sizing stays in the repair round.
+
+The sign-off command's own figures of A (``--only power,clocks,slack,placement``
+on its repaired database) are given in the following table against release
+1.1.
+
+=============================== =========== =========
+figure                          release 1.1 attempt A
+=============================== =========== =========
+power at TT, mW                 56.48       56.62
+clock tree power at TT, mW      5.65        5.93
+cell area, um2                  7,822.87    7,703.31
+placed cells                    55,877      54,537
+setup slack, ps                 +8.8        +34.1
+hold slack, ps                  +9.1        +6.9
+port-register arrival SS, ps    294.6       304.5
+port-register arrival TT, ps    217.1       224.4
+port-register arrival FF, ps    173.0       178.6
+clock skew at the registers, ps 37.2        48.7
+=============================== =========== =========
+
+The clock check failed on 9 sinks of ``u_tile_acc.g_tile[3]`` at TT (62.1
+ps of slew against 60 ps), whose leaf buffer the leaf sizing had made
+smaller without a slew bound. The sizing from the root down keeps the slew
+at the loads of each buffer it sizes within 65 ps at SS.
+
+Power recovery by ``repair_timing -recover_power 100 -setup_margin 10`` was
+tried on A's final database with its SPEF: outside an incremental global
+route it stopped with a segmentation fault in
+``grt::GlobalRouter::addDirtyNet``, and inside one it resized 527 cells in
+87 s for 0.1% of cell area and no change in the reported power at three
+digits, while the worst setup slack fell from 29.4 to 16.1 ps. It is not
+used.
+
+14.5 Attempt B after the repair round
+=====================================
+
+B's repair round (commit 188affc) sized 35 buffers from the root down on
+the extracted parasitics of its final database, in two passes:
+
+::
+
+    ECO: 6978 clk pins, 305.1 to 364.8 ps, window 314.1 to 338.1 ps
+    ECO: pass 1, 29 buffers resized, 313.0 to 345.3 ps
+    ECO: pass 2, 6 buffers resized, 313.6 to 342.8 ps
+    [INFO RSZ-0032] Inserted 170 hold buffers.
+    ECO: 203 cells changed, 44445 nets near them, 51761 nets rerouted
+
+The clock nets of unchanged buffers kept their wires, so the arrivals moved
+little in the reroute. The figures of B against release 1.1 are given in
+the following table: the own clock report and the censuses on B's repaired
+database with its SPEF, and the sign-off command's ``placement``,
+``electrical``, ``slack``, ``clocks`` and ``power`` checks on it, all of
+which passed. The other checks of the sign-off were not run on B.
+
+===================================== ============ ============ ============
+figure                                target       release 1.1  attempt B
+===================================== ============ ============ ============
+clk skew SS / TT / FF, ps             30           42.7 / 30.7  26.4 / 23.6
+                                                   / 25.7       / 24.9
+pclk skew SS, ps                      30           6.2          3.4
+clk insertion SS / TT / FF, ps                     337.2 /      338.9 /
+                                                   248.3 / 198.1 251.4 / 203.6
+port-register arrival clk SS / TT /   within 10 of 294.6 /      303.2 /
+FF, ps (sign-off)                     1.1's        217.1 / 173.0 222.8 / 176.9
+port-register arrival pclk SS / TT /  within 10 of 72.4 / 53.7  71.5 / 53.0
+FF, ps (sign-off)                     1.1's        / 43.2       / 42.7
+hold buffers                          1,700        3,432        1,200
+  on scan inputs                                   2,691        490
+  on SRAM inputs                                   265          239
+  on register inputs                               476          471
+placed cells                          54,400       55,877       53,683
+cell area, um2                        7,720        7,822.87     7,610.25
+power at TT, mW                       55.0         56.48        56.35
+clock tree power at TT, mW                         5.65         5.75
+setup, func SS, ps                    +8.8         +8.8         +21.4
+setup, shift SS, ps                   >= 0         +320.3       +418.7
+hold, func FF / SS, ps                >= 0         +9.1 / +11.4 +3.7 / +13.4
+===================================== ============ ============ ============
+
+B meets the skew, hold-buffer, cell, area and setup targets and misses the
+power goal by 1.35 mW. The tree takes 5.75 mW, of which the builder's
+leaves of about 9 sinks (936 buffers) and its 665 dummy loads are most, so
+the next attempts work on the tree's size: D leaves out the dummy loads,
+which the sizing of the repair round may now make up for, and E clusters
+30 register sinks a leaf, which cut the builder's buffers to 402 and its
+dummy loads to 143 in a trial of the builder alone on B's placement.
+
+B's views were written by ``flow/blois_mre/handoff.tcl`` from its repaired
+database and compared with those of release 1.1. The abstract is equal in
+every check (``scripts/compare_abstract.py``: size, the order and shapes of
+all 198 pins, the 28 supply shapes and the 7 obstructions), since the
+floorplan places the pins from the same constraints. The timing models are
+not held within 10 ps (``scripts/compare_models.py``): at SS 527 of 2,708
+values lie outside, the largest on the APB inputs (the setup of
+``apb_paddr[7]`` 202 ps smaller, in a 5 ns budget) and on the scan ports
+(178 ps), and the pixel ports move by up to 29.4 ps (``pix_in``) and
+27.0 ps (``pix_out``); at FF 249 values lie outside, up to 93 ps on the APB
+inputs and 20.8 ps on the pixel outputs. A new placement and repair give
+each port path another buffer chain, so release 1.2 is not a timing
+drop-in for 1.1 as it stands.
