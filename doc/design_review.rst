@@ -74,7 +74,8 @@ The change of release 1.1 (``STATUS.CORE_RESET_SEEN`` and its interrupt
 enable, made in metal from spare gates) was reviewed in the same way, from
 the requirements, the plan and the change's text. Its findings are given in
 the following table. Runs named ``seen_*`` are the short runs of
-``make eco_bench``, and run 13 is the record of the change.
+``make bench`` (``make eco_bench`` in release 1.1), and run 13 is the
+record of the change.
 
 ==== ======== ==================================== ======================================== ==================================
 id   severity failing case                         fix                                      covered by
@@ -102,4 +103,39 @@ C6   medium   The FF timing model holds late       The 1.1 FF model holds early 
               clock-to-output delays, 51 ps above  measured with the block's derates.       ``eco_views_compare_fails`` on
               the netlist's earliest, so hold at                                            the 1.0 FF model
               the chip is optimistic.
+==== ======== ==================================== ======================================== ==================================
+
+3 Change review of release 1.2
+==============================
+
+Release 1.2 rebuilds the layout with the function of release 1.1 in the
+RTL, a tree sized again after routing, chains ordered by clock leaf and
+lower hold margins. Its findings are given in the following table. Run 14
+is the record of the change, and attempt B the build whose figures stand.
+
+==== ======== ==================================== ======================================== ==================================
+id   severity failing case                         fix                                      covered by
+==== ======== ==================================== ======================================== ==================================
+D1   high     Ordering a chain again after the     Each chain keeps its flops, its ends and scan flush of attempt B (16
+              tree can end it on a synchronizer's  its domain, and a first stage stays      chains, 7,106 flops),
+              first stage or join two domains.     ahead of its follower.                   ``check_floorplan`` on B; the
+                                                                                            ``crossings`` check runs in the
+                                                                                            release run
+D2   high     Hold margins of 8 ps before routing  The margins come from the routed         sign-off ``slack`` on attempt B
+              can leave endpoints below zero       figures of release 1.1 (3.2 ps would     (FF +3.7 ps, SS +13.4 ps)
+              after routing.                       have sufficed), and the repair round
+                                                   keeps 10 ps on extracted parasitics.
+D3   high     Sizing tree buffers after routing    Clock nets of unchanged buffers keep     own clock report on B (26.4,
+              and rerouting every net moves the    their wires, and only the nets of        23.6, 24.9 ps), sign-off
+              arrivals again.                      resized buffers are routed again.        ``clocks`` on B
+D4   medium   A resized tree buffer changes the    The sizing runs before the round's       sign-off ``slack`` on attempt B
+              launch and capture of paths that     setup and hold repair.
+              earlier stages repaired.
+D5   high     A new placement changes every port   The abstract is compared with release    ``abstract_compare`` (equal) and
+              path, so the chip's timing against   1.1's in full, and every arc of the      ``models_compare`` (fails, up to
+              release 1.1's models no longer       models within 10 ps; arcs outside are    202 ps) on B, signoff/pending
+              holds.                               listed and 1.2 is not a timing drop-in.
+D6   medium   A tree of another depth moves the    The window of the sizing is centred on   sign-off ``clocks`` figures of B
+              mean arrival at the port registers,  the median sink, and the arrivals are    (within 8.6 ps of release 1.1 at
+              which the chip balances against.     held within 10 ps of release 1.1's.      SS, TT and FF)
 ==== ======== ==================================== ======================================== ==================================

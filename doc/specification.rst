@@ -827,8 +827,25 @@ with placement parasitics and brought towards a target arrival, the one that
   measured delay from its input to the mean of its sinks brings that mean
   nearest the target, within 65 ps of slew at the sinks.
 
-Hold repair may use the delay cells HB1 to HB4, each of which gives the
-delay of several buffers.
+The SRAM pins aim 12 ps ahead of the target, since their inputs need 50 ps
+of hold, and each delay cell is legalized before it is measured.
+
+The placement estimate takes every clock wire at the values of M5, while the
+routed trunks of some gated branches do not follow them: in release 1.2 the
+routed arrivals lay 25 ps before the estimate on average and 13 to 30 ps
+before it by branch (run 14). The repair round therefore sizes the tree
+again on the extracted parasitics of the final database. Every tree buffer
+whose sinks leave a window of 24 ps round the median sink at SS takes, of
+BUFx2 to BUFx16f, the size that brings its least and most sink nearest the
+window, with at most 65 ps of slew at its loads, from the root down, so
+that a whole branch moves before its leaves. Clock nets whose buffers keep
+their size keep their wires in the reroute of the round.
+
+Once the tree is built, each scan chain keeps its flops and is ordered again
+by clock leaf (section 8), so that most shift paths run between flops of
+one leaf. Hold is repaired to 8 ps over the SDC's uncertainty in the tree
+and route stages, and to 10 ps in the repair round. Hold repair may use the
+delay cells HB1 to HB4, each of which gives the delay of several buffers.
 
 13 Spare gates
 ==============

@@ -384,3 +384,10 @@ values lie outside, the largest on the APB inputs (the setup of
 inputs and 20.8 ps on the pixel outputs. A new placement and repair give
 each port path another buffer chain, so release 1.2 is not a timing
 drop-in for 1.1 as it stands.
+
+On B's repaired database the scan flush of ``scripts/scan_shift.sh`` passed
+on all 16 chains (7,106 scan flops, 136 in chain 0 on ``pclk``, 721 shift
+cycles), with the two registers of ``STATUS.CORE_RESET_SEEN`` as ordinary
+scan flops, and ``scripts/check_floorplan.tcl`` passed every check (54.97%
+of the core after repair, 16 chains, every scan flop and clock gate on
+``scan_en``).
