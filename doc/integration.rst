@@ -377,3 +377,22 @@ The FF model of release 1.0 gives an output 50 to 51 ps later and a hold
 constraint 13 ps smaller than the netlist does, both in the direction that
 hides a hold miss at the chip. Only these two ports were compared; the other
 arcs are measured in the same way but not compared.
+
+13 Timing models of release 1.2
+===============================
+
+Release 1.2 is built again from the RTL on the same die, pins and supply
+pins. ``make views`` writes its views in the way of section 12, one session
+a corner, and ``make views_compare`` compares every port of each model with
+the netlist and its SPEF. On attempt B of run 14 the abstract equals release
+1.1's in every pin, shape and obstruction, and the port-register arrivals of
+``clk`` and ``pclk`` lie within 8.6 ps of release 1.1's at SS, TT and FF.
+The arcs of the models do not: at SS the pixel ports move by up to 29.4 ps,
+the scan ports by up to 178 ps and the APB inputs by up to 202 ps (their
+setup constraints shrink), and at FF by up to 20.8, 72.8 and 93.3 ps.
+Release 1.2 is therefore not a timing drop-in for release 1.1. A chip that
+takes it must run again its timing of the pixel input and output interfaces
+against the neighbouring blocks at SS and FF, its hold at FF on the pixel
+and APB interfaces, its scan shift timing, and the balancing of its clock
+tree against the block's port-register arrival. These figures will be given
+again from the release run.
