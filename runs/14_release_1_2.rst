@@ -391,3 +391,27 @@ cycles), with the two registers of ``STATUS.CORE_RESET_SEEN`` as ordinary
 scan flops, and ``scripts/check_floorplan.tcl`` passed every check (54.97%
 of the core after repair, 16 chains, every scan flop and clock gate on
 ``scan_en``).
+
+14.6 Attempts D and E on the size of the tree
+=============================================
+
+D is B without the builder's dummy loads (``cts_dummy_loads`` 0), run from
+B's placement through every stage. The tree stage balanced to 311.9 to
+366.2 ps on placement estimates and inserted 981 hold buffers, the routed
+tree spread 287.5 to 358.1 ps at SS, and the sizing of the repair round
+reached only 304.2 to 354.2 ps, since the early branches lie further below
+the window than the smallest buffer reaches. D ends at 51.3, 37.1 and
+29.0 ps of skew at SS, TT and FF (own clock report) with 1,201 hold buffers
+and 52,978 cells, and the sign-off command's ``power`` check gives 54.79 mW
+at TT, of which 4.19 mW in the tree (B: 56.35 and 5.75 mW). The dummy
+loads therefore cost 1.56 mW, more than the power goal lacks, but without
+them the routed tree needs delay where sizing can't give it.
+
+E is B with 30 register sinks a leaf (``-sink_clustering_size 30``), which
+cut the builder's tree buffers from 936 to 402 and its dummy loads from 665
+to 143. Its tree stage balanced to 307.6 to 351.5 ps at a target of
+332.0 ps, 21 ps below B's, and inserted 706 hold buffers, and its repair
+round sized the routed tree from 280.9 to 324.1 ps to 286.9 to 313.8 ps at
+SS with 24 buffers. Its centre lies about 25 ps below B's, so E's
+port-register arrival would fall outside 10 ps of release 1.1's unless the
+tree is lengthened at its root.

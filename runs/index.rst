@@ -44,4 +44,11 @@ run commit  DEPTH  stage reached WNS ps TNS ps hold ps overflow DRC   cells   ut
 13  cf41fb9 12     CI job        n/a    n/a    n/a     n/a      n/a   n/a     n/a      12 min 47 s, 14 steps with 1.1's
 13  d6ebc07 12     sign-off      8.9    0.0    7.1     0        0     58,848  56.01    clean rebuild, 1.0 PASS
 13  d6ebc07 12     sign-off      8.8    0.0    9.1     0        0     58,848  56.01    clean rebuild, 1.1 PASS, same bytes
+14  1d59e48 12     placement     6.3    0.0    -9.3    n/a      n/a   53,693  53.28    release 1.2 netlist, no region
+14  1d59e48 12     placement     8.6    0.0    -9.3    n/a      n/a   53,676  53.29    dividers and file fenced, +10% wire
+14  1d59e48 12     placement     -0.1   -0.1   -9.3    n/a      n/a   n/a     n/a      dividers fenced, +6% wire
+14  92653f4 12     repair round  34.1   0.0    6.9     0        n/a   57,508  n/a      attempt A: skew 55.1 ps, 56.62 mW
+14  188affc 12     repair round  21.4   0.0    3.7     0        n/a   56,654  54.97    attempt B: skew 26.4 ps, 56.35 mW
+14  188affc 12     repair round  22.3   0.0    2.3     0        n/a   55,949  n/a      attempt D, no dummy loads: 51.3 ps, 54.79 mW
+14  47132e5 12     CI job        n/a    n/a    n/a     n/a      n/a   n/a     n/a      9 min 30 s, 13 steps, empty HOME
 === ======= ====== ============= ====== ====== ======= ======== ===== ======= ======== ==================================

@@ -84,7 +84,7 @@ recorded in runs/signoff.csv.
 | scan chains | 16, each in one domain | 16 chains, 7,104 flip-flops, each flushed on the final netlist | run 11, ee04716 |
 | sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks, from `make signoff` on a fresh clone of the release commit; `--release` passes on its build | run 12, 9bb223c |
 | rebuild wall time | none | 1 h 35 min from an empty build folder on 8 threads, alone on the machine (route 35 min, repair round 34 min); 2 h 11 min beside other runs for the release commit | run 11, ee04716; run 12, 9bb223c |
-| CI | 20 min | 12 min 47 s on a clean clone with an empty HOME, 14 steps with the release 1.1 function checks | run 13, cf41fb9 |
+| CI | 20 min | 9 min 30 s on a clean clone with an empty HOME, 13 steps, the STATUS runs in the bench step | run 14, 47132e5 |
 
 ## Release 1.1 against release 1.0
 
