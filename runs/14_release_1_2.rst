@@ -385,6 +385,13 @@ inputs and 20.8 ps on the pixel outputs. A new placement and repair give
 each port path another buffer chain, so release 1.2 is not a timing
 drop-in for 1.1 as it stands.
 
+.. figure:: ../doc/images/blois_mre_1_2.png
+
+   Attempt B after the repair round, drawn by ``flow/lib/layout_image.py``
+   from its ``7_eco.def``: SRAMs in grey, logic in blue, flip-flops and
+   clock gates in green, hold cells in orange, clock buffers in red and the
+   spare groups in black.
+
 On B's repaired database the scan flush of ``scripts/scan_shift.sh`` passed
 on all 16 chains (7,106 scan flops, 136 in chain 0 on ``pclk``, 721 shift
 cycles), with the two registers of ``STATUS.CORE_RESET_SEEN`` as ordinary
