@@ -422,3 +422,25 @@ round sized the routed tree from 280.9 to 324.1 ps to 286.9 to 313.8 ps at
 SS with 24 buffers. Its centre lies about 25 ps below B's, so E's
 port-register arrival would fall outside 10 ps of release 1.1's unless the
 tree is lengthened at its root.
+
+E's repaired database ends with 30.0, 25.8 and 26.2 ps of skew at SS, TT
+and FF (own clock report), 976 hold buffers and 52,314 cells, and the
+sign-off command's ``power`` check gives 53.91 mW at TT, 3.23 mW of it in
+the tree, which meets the goal of 55.0 mW. Its ``clocks`` check failed on
+two counts, both to be mended in the next attempt:
+
+::
+
+    fail slew/func/TT: 66.421 ps (at most 60), u_linebuf.read_high[84]$_DFF_P_/CLK; 6 of 7106 pins over
+
+* six sinks of a leaf of 30 sinks reach 66.4 ps of slew at TT, above the
+  75 ps at SS at which the repair round gives a clock driver a larger size,
+  and
+* the mean arrival at the port registers is 282.6, 207.1 and 164.4 ps at
+  SS, TT and FF, 12.0, 10.0 and 8.6 ps below release 1.1's, where it must
+  stay within 10 ps, since the shorter leaves took 21 ps out of the tree.
+
+E's flow stays in the record and not on the main branch, whose flow is B's.
+The next attempt is E with a delay at the root of the tree that brings the
+port-register arrival back to release 1.1's, and with the repair round's
+clock slew bound lowered to hold 60 ps at TT.

@@ -50,5 +50,6 @@ run commit  DEPTH  stage reached WNS ps TNS ps hold ps overflow DRC   cells   ut
 14  92653f4 12     repair round  34.1   0.0    6.9     0        n/a   57,508  n/a      attempt A: skew 55.1 ps, 56.62 mW
 14  188affc 12     repair round  21.4   0.0    3.7     0        n/a   56,654  54.97    attempt B: skew 26.4 ps, 56.35 mW
 14  188affc 12     repair round  22.3   0.0    2.3     0        n/a   55,949  n/a      attempt D, no dummy loads: 51.3 ps, 54.79 mW
+14  188affc 12     repair round  24.2   0.0    9.4     0        n/a   55,285  n/a      attempt E, 30 sinks a leaf: 30.0 ps, 53.91 mW
 14  47132e5 12     CI job        n/a    n/a    n/a     n/a      n/a   n/a     n/a      9 min 30 s, 13 steps, empty HOME
 === ======= ====== ============= ====== ====== ======= ======== ===== ======= ======== ==================================

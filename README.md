@@ -137,9 +137,13 @@ were not run.
 | timing model arcs against 1.1 | within 10 ps | | **missed**: up to 202 ps (APB), 29.4 ps (pixel ports) at SS |
 
 Release 1.2 is therefore not a timing drop-in for release 1.1 as it
-stands, and its power goal is missed by 1.35 mW. Two further attempts
-on the size of the tree (no dummy loads, and 30 sinks a leaf) were
-started in run 14.
+stands, and its power goal is missed by 1.35 mW. Two further attempts on
+the size of the tree were made in run 14. Without the builder's dummy
+loads (D) power fell to 54.79 mW but the skew rose to 51.3 ps at SS. With
+30 sinks a leaf (E) power fell to 53.91 mW at 30.0 ps of skew, but the
+port-register arrival of `clk` fell 12.0 ps below release 1.1's at SS and
+six sinks exceed the clock slew limit at TT, so the main branch keeps B's
+flow.
 
 ## Open items
 
