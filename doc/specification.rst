@@ -535,7 +535,14 @@ within it. The chains take their flops by place after global placement and
 are ordered again once the clock tree is built, so that each flop follows
 one of its own clock leaf wherever the leaf allows (section 12). ``scan_en``
 drives the test enable of every clock gate. In shift mode the SRAM chip
-enables are held off. The two registers of ``STATUS.CORE_RESET_SEEN`` and its
+enables are held off.
+
+Each SRAM has a clock gate of its own in its wrapper, enabled by its chip
+enable, because the SRAM's Liberty view charges 1.345 pJ to its clock pin
+on every edge, enabled or not. The chip enable still drives the SRAM, which
+therefore sees exactly the enabled edges that it saw without the gate. The
+line buffers are enabled in 52.7% of the cycles of the power workload and the
+map SRAMs in 0.2% (section 11.1). The two registers of ``STATUS.CORE_RESET_SEEN`` and its
 enable are ordinary scan flip-flops of chain 0.
 
 The scan ports are timed in both modes. In functional mode ``scan_in`` and
@@ -813,12 +820,14 @@ and above. The register-file entry gates, the row-delay gates and the map
 gates are leaves of the same tree. ``pclk`` has its own small tree from its
 south-edge pin. In shift mode both clocks run at 10 ns through the same trees.
 
-The SRAM clock pins are taken off ``clk`` before the tree is built, so that
-the builder does not give them a macro tree of their own. Each SRAM clock pin
-loads 25 fF, as much as 50 flip-flops, so each gets a BUFx12 of its own
-placed beside the pin. Its input is joined to the ungated net of ``clk`` that
-brings the pin nearest the balancing target, of the eight nearest nets whose
-loads lead the target by 30 to 120 ps, each tried in turn.
+The SRAM clock gates are taken off ``clk`` before the tree is built, so that
+the builder does not give the SRAMs a macro tree of their own. Each SRAM
+clock pin loads 25 fF, as much as 50 flip-flops, so its gate is sized to
+ICGx4 and placed beside the pin. The gate's clock input is joined to the
+ungated net of ``clk`` that brings the pin nearest the balancing target, of
+the eight nearest nets whose loads lead the target by 70 to 160 ps, each
+tried in turn. The gate takes 60 to 65 ps from its clock input to the pin at
+SS.
 
 The builder balances the branches behind clock gates against the free ones
 only by their number of levels. After it, every arrival is measured at SS
@@ -831,7 +840,8 @@ with placement parasitics and brought towards a target arrival, the one that
   round, and
 * every buffer that drives sinks takes, of BUFx2 to BUFx16f, the size whose
   measured delay from its input to the mean of its sinks brings that mean
-  nearest the target, within 65 ps of slew at the sinks.
+  nearest the target, within 65 ps of slew at the sinks, and each SRAM clock
+  gate likewise takes one of ICGx2 to ICGx5.
 
 The SRAM pins aim 12 ps ahead of the target, since their inputs need 50 ps
 of hold, and each delay cell is legalized before it is measured.

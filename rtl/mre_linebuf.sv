@@ -99,57 +99,63 @@ module mre_linebuf (
   assign ram_ce = {6{adv & !scan_en}} & ({6{access_read}} | ({6{access_write}} & access_slot));
 
   mre_sram_128x64 u_lb0 (
-    .clk   (clk),
-    .ce    (ram_ce[0]),
-    .we    (access_write),
-    .addr  (access_address),
-    .wdata (write_data),
-    .rdata (ram_rdata[0])
+    .clk     (clk),
+    .scan_en (scan_en),
+    .ce      (ram_ce[0]),
+    .we      (access_write),
+    .addr    (access_address),
+    .wdata   (write_data),
+    .rdata   (ram_rdata[0])
   );
 
   mre_sram_128x64 u_lb1 (
-    .clk   (clk),
-    .ce    (ram_ce[1]),
-    .we    (access_write),
-    .addr  (access_address),
-    .wdata (write_data),
-    .rdata (ram_rdata[1])
+    .clk     (clk),
+    .scan_en (scan_en),
+    .ce      (ram_ce[1]),
+    .we      (access_write),
+    .addr    (access_address),
+    .wdata   (write_data),
+    .rdata   (ram_rdata[1])
   );
 
   mre_sram_128x64 u_lb2 (
-    .clk   (clk),
-    .ce    (ram_ce[2]),
-    .we    (access_write),
-    .addr  (access_address),
-    .wdata (write_data),
-    .rdata (ram_rdata[2])
+    .clk     (clk),
+    .scan_en (scan_en),
+    .ce      (ram_ce[2]),
+    .we      (access_write),
+    .addr    (access_address),
+    .wdata   (write_data),
+    .rdata   (ram_rdata[2])
   );
 
   mre_sram_128x64 u_lb3 (
-    .clk   (clk),
-    .ce    (ram_ce[3]),
-    .we    (access_write),
-    .addr  (access_address),
-    .wdata (write_data),
-    .rdata (ram_rdata[3])
+    .clk     (clk),
+    .scan_en (scan_en),
+    .ce      (ram_ce[3]),
+    .we      (access_write),
+    .addr    (access_address),
+    .wdata   (write_data),
+    .rdata   (ram_rdata[3])
   );
 
   mre_sram_128x64 u_lb4 (
-    .clk   (clk),
-    .ce    (ram_ce[4]),
-    .we    (access_write),
-    .addr  (access_address),
-    .wdata (write_data),
-    .rdata (ram_rdata[4])
+    .clk     (clk),
+    .scan_en (scan_en),
+    .ce      (ram_ce[4]),
+    .we      (access_write),
+    .addr    (access_address),
+    .wdata   (write_data),
+    .rdata   (ram_rdata[4])
   );
 
   mre_sram_128x64 u_lb5 (
-    .clk   (clk),
-    .ce    (ram_ce[5]),
-    .we    (access_write),
-    .addr  (access_address),
-    .wdata (write_data),
-    .rdata (ram_rdata[5])
+    .clk     (clk),
+    .scan_en (scan_en),
+    .ce      (ram_ce[5]),
+    .we      (access_write),
+    .addr    (access_address),
+    .wdata   (write_data),
+    .rdata   (ram_rdata[5])
   );
 
   // ------------------------------------------------------------ read data

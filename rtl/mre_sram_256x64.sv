@@ -4,6 +4,7 @@
 
 module mre_sram_256x64 (
   input  logic        clk,
+  input  logic        scan_en,
   input  logic        ce,
   input  logic        we,
   input  logic [7:0]  addr,
@@ -11,8 +12,19 @@ module mre_sram_256x64 (
   output logic [63:0] rdata
 );
 
-  fakeram_256x64 u_mem (
+  logic sram_clk;
+
+  // The macro draws its clock pin energy on every edge, enabled or not, so
+  // its clock runs only in cycles that access it
+  mre_clk_gate u_clk_gate (
     .clk     (clk),
+    .enable  (ce),
+    .scan_en (scan_en),
+    .gclk    (sram_clk)
+  );
+
+  fakeram_256x64 u_mem (
+    .clk     (sram_clk),
     .ce_in   (ce),
     .we_in   (we),
     .addr_in (addr),

@@ -145,21 +145,23 @@ module mre_tile_map (
   end
 
   mre_sram_256x64 u_map0 (
-    .clk   (clk),
-    .ce    (map_ce[0]),
-    .we    (map_we[0]),
-    .addr  (map_addr[0]),
-    .wdata (map_wdata),
-    .rdata (map_rdata[0])
+    .clk     (clk),
+    .scan_en (scan_en),
+    .ce      (map_ce[0]),
+    .we      (map_we[0]),
+    .addr    (map_addr[0]),
+    .wdata   (map_wdata),
+    .rdata   (map_rdata[0])
   );
 
   mre_sram_256x64 u_map1 (
-    .clk   (clk),
-    .ce    (map_ce[1]),
-    .we    (map_we[1]),
-    .addr  (map_addr[1]),
-    .wdata (map_wdata),
-    .rdata (map_rdata[1])
+    .clk     (clk),
+    .scan_en (scan_en),
+    .ce      (map_ce[1]),
+    .we      (map_we[1]),
+    .addr    (map_addr[1]),
+    .wdata   (map_wdata),
+    .rdata   (map_rdata[1])
   );
 
   // ------------------------------------------------------------- read data --

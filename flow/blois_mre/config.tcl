@@ -129,13 +129,14 @@ set cts_dummy_loads      1
 set cts_hold_margin      8
 set cts_hold_cells       {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 
-# SRAM clock drivers: a buffer beside each pin, which loads 25 fF, fed from
-# the ungated net that brings the pin nearest the balancing target, of the
-# nearest candidates whose loads lead the target by the given range
-set cts_sram_buffer      BUFx12_ASAP7_75t_L
+# SRAM clock gates: each beside its pin, which loads 25 fF, fed from the
+# ungated net that brings the pin nearest the balancing target, of the
+# nearest candidates whose loads lead the target by the given range. The
+# gate takes 60 to 65 ps from CLK to the pin at SS.
+set cts_sram_gate        ICGx4_ASAP7_75t_L
 set cts_sram_trials      8
-set cts_sram_lead_min_ps 30
-set cts_sram_lead_max_ps 120
+set cts_sram_lead_min_ps 70
+set cts_sram_lead_max_ps 160
 
 # SRAM clock pins aim this much ahead of the registers, since their inputs
 # need 50 ps of hold and the balancing target is the latest register's
@@ -160,6 +161,7 @@ set cts_balance_delays   {BUFx2_ASAP7_75t_L 25 HB1xp67_ASAP7_75t_L 30 HB2xp67_AS
 # at SS kept within the sign-off limit at TT
 set cts_trim_buffers     {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L
                           BUFx10_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set cts_trim_gates       {ICGx2_ASAP7_75t_L ICGx3_ASAP7_75t_L ICGx4_ASAP7_75t_L ICGx5_ASAP7_75t_L}
 set cts_trim_slew_ps     65
 set cts_trim_passes      2
 

@@ -16,17 +16,25 @@ unset_dont_use $cts_hold_cells
 # ------------------------------------------------------------ clock plan ---
 
 # The tree builder puts macros on a tree of their own, which clocked the
-# SRAMs about 150 ps before the registers. Their clock pins leave the net
-# here and join the register tree once it is built.
+# SRAMs about 150 ps before the registers. The clock gate of each SRAM
+# leaves the net here and joins the register tree once it is built.
 set block [ord::get_db_block]
-set sram_clock_pins {}
+set sram_gates {}
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} {
         continue
     }
-    set iterm [$inst findITerm clk]
-    lappend sram_clock_pins [list [$inst getName] [[$iterm getNet] getName]]
-    $iterm disconnect
+    set gate ""
+    foreach iterm [[[$inst findITerm clk] getNet] getITerms] {
+        if {[$iterm isOutputSignal] && [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+            set gate [$iterm getInst]
+        }
+    }
+    if {$gate eq ""} {
+        error "no clock gate drives the clock pin of [$inst getName]"
+    }
+    lappend sram_gates [list [$inst getName] [$gate getName]]
+    [$gate findITerm CLK] disconnect
 }
 
 # ------------------------------------------------------------------ tree ---
@@ -202,7 +210,7 @@ dict for {name node} [dict get $tree nodes] {
 }
 puts "clock plan: [llength $removed] late delay buffers of the builder removed"
 
-# Each SRAM gets a buffer of its own beside its clock pin, fed from the
+# Each SRAM's clock gate stands beside its clock pin, fed from the
 # ungated tree net whose trial arrival at the pin comes nearest the target
 # from below. Hung on a leaf net, the pins came 32 to 43 ps late (run 8).
 set feeds [list $root]
@@ -217,31 +225,28 @@ dict for {name node} [dict get $tree nodes] {
         lappend feeds [dict get $node output]
     }
 }
-set sram_buffers {}
-foreach entry $sram_clock_pins {
-    lassign $entry inst_name root_name
+set sram_drivers {}
+foreach entry $sram_gates {
+    lassign $entry inst_name gate_name
     set macro  [$block findInst $inst_name]
     set iterm  [$macro findITerm clk]
     lassign [$iterm getAvgXY] ok px py
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $cts_sram_buffer] ${inst_name}_clock_driver]
-    set wire   [odb::dbNet_create $block ${inst_name}_clock]
-    $wire setSigType CLOCK
-    $iterm connect $wire
-    [$buffer findITerm Y] connect $wire
+    set gate   [$block findInst $gate_name]
+    $gate swapMaster [[ord::get_db] findMaster $cts_sram_gate]
 
     # Beside the pin, just outside the halo on the pin side
     set box [$macro getBBox]
     set gap [ord::microns_to_dbu [expr {$floorplan_halo_pin_side + 0.5}]]
     if {abs($px - [$box xMin]) < abs($px - [$box xMax])} {
-        set bx [expr {[$box xMin] - $gap - [[$buffer getMaster] getWidth]}]
+        set bx [expr {[$box xMin] - $gap - [[$gate getMaster] getWidth]}]
     } else {
         set bx [expr {[$box xMax] + $gap}]
     }
-    $buffer setLocation $bx $py
-    $buffer setPlacementStatus PLACED
+    $gate setLocation $bx $py
+    $gate setPlacementStatus PLACED
 
     # Candidate feeds: ungated nets whose loads lead the target by about a
-    # buffer and a short wire, nearest first
+    # gate and a short wire, nearest first
     set candidates {}
     foreach net $feeds {
         foreach load [$net getITerms] {
@@ -259,19 +264,19 @@ foreach entry $sram_clock_pins {
     if {[llength $candidates] == 0} {
         error "no ungated clock net to feed $inst_name"
     }
-    dict set sram_buffers $inst_name [dict create buffer $buffer pin $iterm \
+    dict set sram_drivers $inst_name [dict create gate $gate pin $iterm \
         candidates $candidates best "" best_error 1e9 best_arrival 0]
 }
 
 detailed_placement
 
-# Each trial round connects every SRAM buffer to its next candidate. A late
-# pin counts three times an early one, since the balancing below can still
-# delay an early pin.
+# Each trial round connects every SRAM clock gate to its next candidate. A
+# late pin counts three times an early one, since the balancing below can
+# still delay an early pin.
 for {set trial 0} {$trial < $cts_sram_trials} {incr trial} {
-    dict for {inst_name entry} $sram_buffers {
+    dict for {inst_name entry} $sram_drivers {
         set candidate [lindex [dict get $entry candidates] $trial]
-        set input [[dict get $entry buffer] findITerm A]
+        set input [[dict get $entry gate] findITerm CLK]
         if {$candidate ne ""} {
             if {[$input getNet] ne "NULL"} {
                 $input disconnect
@@ -280,7 +285,7 @@ for {set trial 0} {$trial < $cts_sram_trials} {incr trial} {
         }
     }
     estimate_parasitics -placement
-    dict for {inst_name entry} $sram_buffers {
+    dict for {inst_name entry} $sram_drivers {
         set candidate [lindex [dict get $entry candidates] $trial]
         if {$candidate eq ""} {
             continue
@@ -289,14 +294,14 @@ for {set trial 0} {$trial < $cts_sram_trials} {incr trial} {
         set goal    [expr {$balance_target - $cts_sram_early_ps}]
         set miss    [expr {$arrival <= $goal ? $goal - $arrival : 3 * ($arrival - $goal)}]
         if {$miss < [dict get $entry best_error]} {
-            dict set sram_buffers $inst_name best [lindex $candidate 1]
-            dict set sram_buffers $inst_name best_error $miss
-            dict set sram_buffers $inst_name best_arrival $arrival
+            dict set sram_drivers $inst_name best [lindex $candidate 1]
+            dict set sram_drivers $inst_name best_error $miss
+            dict set sram_drivers $inst_name best_arrival $arrival
         }
     }
 }
-dict for {inst_name entry} $sram_buffers {
-    set input [[dict get $entry buffer] findITerm A]
+dict for {inst_name entry} $sram_drivers {
+    set input [[dict get $entry gate] findITerm CLK]
     $input disconnect
     $input connect [dict get $entry best]
     puts [format "clock plan: %s fed from %s, %.1f ps at its pin" \
@@ -381,7 +386,7 @@ proc delay_update {cells delays} {
 # ---------------------------------------------------------------- trimming ---
 
 # Delay cells come in steps of 25 ps or more. The finer step is the size of
-# each buffer that drives sinks. One trial a size gives every such buffer
+# each buffer or SRAM clock gate that drives sinks. One trial a size gives every such buffer
 # that size and measures the delay from its input to the mean of its sinks
 # and the slew there. Each pass then takes the arrival at every buffer's
 # input as it stands and picks the size that brings its sinks nearest the
@@ -400,21 +405,37 @@ proc sink_stats {iterms} {
 set tree    [clock_tree $root]
 set drivers {}
 dict for {name node} [dict get $tree nodes] {
-    set inst [dict get $node inst]
-    if {[string match BUF* [[$inst getMaster] getName]] && [dict exists $tree sinks $name] &&
-        [llength [tree_children $tree $name]] == 0} {
-        dict set drivers $name [dict create inst $inst input [dict get $node input] \
-            sinks [dict get $tree sinks $name] original [[$inst getMaster] getName] sizes {}]
+    set inst   [dict get $node inst]
+    set master [[$inst getMaster] getName]
+    if {![dict exists $tree sinks $name] || [llength [tree_children $tree $name]] > 0} {
+        continue
     }
+    set sinks [dict get $tree sinks $name]
+    set goal  $balance_target
+    if {[string match BUF* $master]} {
+        set masters $cts_trim_buffers
+    } elseif {[llength $sinks] == 1 && [[[[lindex $sinks 0] getInst] getMaster] isBlock]} {
+        set masters $cts_trim_gates
+        set goal    [expr {$balance_target - $cts_sram_early_ps}]
+    } else {
+        continue
+    }
+    dict set drivers $name [dict create inst $inst input [dict get $node input] \
+        sinks $sinks goal $goal original $master masters $masters sizes {}]
 }
-foreach master $cts_trim_buffers {
+set trials [expr {max([llength $cts_trim_buffers], [llength $cts_trim_gates])}]
+for {set trial 0} {$trial < $trials} {incr trial} {
     dict for {name entry} $drivers {
-        [dict get $entry inst] swapMaster [[ord::get_db] findMaster $master]
+        set master [lindex [dict get $entry masters] $trial]
+        if {$master ne ""} {
+            [dict get $entry inst] swapMaster [[ord::get_db] findMaster $master]
+        }
     }
     estimate_parasitics -placement
     dict for {name entry} $drivers {
+        set master [lindex [dict get $entry masters] $trial]
         lassign [sink_stats [dict get $entry sinks]] mean slew
-        if {$slew <= $cts_trim_slew_ps} {
+        if {$master ne "" && $slew <= $cts_trim_slew_ps} {
             dict set drivers $name sizes $master [expr {$mean - [clock_arrival [dict get $entry input]]}]
         }
     }
@@ -444,13 +465,14 @@ for {set round 1} {$round <= $cts_balance_rounds} {incr round} {
             set inst    [dict get $entry inst]
             set current [[$inst getMaster] getName]
             set input   [clock_arrival [dict get $entry input]]
+            set goal    [dict get $entry goal]
             set best    $current
             set best_miss 1e9
             if {[dict exists $entry sizes $current]} {
-                set best_miss [expr {abs($input + [dict get $entry sizes $current] - $balance_target) - 1.0}]
+                set best_miss [expr {abs($input + [dict get $entry sizes $current] - $goal) - 1.0}]
             }
             dict for {master delay} [dict get $entry sizes] {
-                set miss [expr {abs($input + $delay - $balance_target)}]
+                set miss [expr {abs($input + $delay - $goal)}]
                 if {$miss < $best_miss} {
                     set best $master
                     set best_miss $miss
