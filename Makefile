@@ -217,6 +217,15 @@ NETLIST ?= $(BUILD)/7_eco.v
 bench_netlist:
 	BUILD=$(BUILD) PYTHON=$(PYTHON) NETLIST=$(NETLIST) scripts/bench_netlist.sh $(STATUS_RUNS)
 
+# Clock-gated SRAM wrappers against those of release 1.1, by k-induction,
+# and broken copies of the gated wrappers, which must fail the same proof
+.PHONY: prove prove_selftest
+prove:
+	BUILD=$(BUILD) formal/run.sh
+
+prove_selftest:
+	BUILD=$(BUILD) formal/run.sh --selftest
+
 # Each rule and each stripe checksum must stop a run on a broken copy
 bench_assert_selftest:
 	BUILD=$(BUILD) PYTHON=$(PYTHON) scripts/bench_selftest.sh

@@ -58,6 +58,8 @@ step x_check make x_check BUILD="$BUILD"
 step x_check_fails make x_check_selftest BUILD="$BUILD"
 step scan_check make scan_check BUILD="$BUILD"
 step scan_check_fails make scan_check_selftest BUILD="$BUILD"
+step prove make prove BUILD="$BUILD"
+step prove_fails make prove_selftest BUILD="$BUILD"
 step early bash -c "signoff run signoff/blois_mre.toml --early $BUILD/3_place.odb --out build/signoff/ci_early > build/ci_early.log 2>&1; status=\$?; tail -25 build/ci_early.log; test \$status -eq 0"
 
 # own bench

@@ -63,6 +63,7 @@ step scan_check env BUILD="$BUILD" SCAN_DB="$FINAL.odb" SCAN_LOG="$SCAN_LOG" scr
 step x_check make x_check BUILD="$BUILD"
 step x_check_netlist make x_check_netlist BUILD="$BUILD" X_NETLIST="$FINAL.v"
 step bench_netlist make bench_netlist BUILD="$BUILD" NETLIST="$FINAL.v"
+step prove make prove BUILD="$BUILD"
 step figures env FIGURES_DB="$FINAL.odb" \
   openroad -no_splash -exit scripts/layout_figures.tcl
 for corner in SS TT FF; do
@@ -84,6 +85,7 @@ step models_compare_fails make models_compare_fails BUILD="$BUILD"
 step figures_fails make figures_selftest BUILD="$BUILD"
 step clock_fails make clock_report_selftest BUILD="$BUILD"
 step x_check_netlist_fails make x_check_netlist_selftest BUILD="$BUILD" X_NETLIST="$FINAL.v"
+step prove_fails make prove_selftest BUILD="$BUILD"
 
 wait "$signoff_pid"
 signoff_status=$?
