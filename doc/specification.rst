@@ -818,7 +818,9 @@ views and the specification's SRAM power, so they are estimates.
 with BUFx4 to BUFx12 LVT buffers and wires estimated on M5, and routed on M4
 and above. The register-file entry gates, the row-delay gates and the map
 gates are leaves of the same tree. ``pclk`` has its own small tree from its
-south-edge pin. In shift mode both clocks run at 10 ns through the same trees.
+south-edge pin: a root buffer and one level of leaf buffers, since a middle
+level that the builder may add would put the port registers 16 ps later at
+SS. In shift mode both clocks run at 10 ns through the same trees.
 
 The SRAM clock gates are taken off ``clk`` before the tree is built, so that
 the builder does not give the SRAMs a macro tree of their own. Each SRAM
@@ -843,8 +845,10 @@ with placement parasitics and brought towards a target arrival, the one that
   nearest the target, within 65 ps of slew at the sinks, and each SRAM clock
   gate likewise takes one of ICGx2 to ICGx5.
 
-The SRAM pins aim 12 ps ahead of the target, since their inputs need 50 ps
-of hold, and each delay cell is legalized before it is measured.
+The SRAM pins aim at the target, and each delay cell is legalized before it
+is measured. Behind their gates the routed SRAM pins come 20 to 30 ps before
+the tree stage's estimate, against 23 ps for the registers on average, so
+they end among the early sinks, which their 50 ps of input hold needs.
 
 The placement estimate takes every clock wire at the values of M5, while the
 routed trunks of some gated branches do not follow them: in release 1.2 the

@@ -138,9 +138,11 @@ set cts_sram_trials      8
 set cts_sram_lead_min_ps 70
 set cts_sram_lead_max_ps 160
 
-# SRAM clock pins aim this much ahead of the registers, since their inputs
-# need 50 ps of hold and the balancing target is the latest register's
-set cts_sram_early_ps    12
+# SRAM clock pins aim this much ahead of the registers' target. Behind
+# their gates the routed pins came 20 to 30 ps before the tree stage's
+# estimate, against 23 ps for the registers on average, so an aim of 12 ps
+# left them the earliest sinks, 21 ps before the registers' mean (run 14).
+set cts_sram_early_ps    0
 
 # Scan order after the tree: a change of leaf costs as much wire as this,
 # and each ps by which the next leaf is later as much again

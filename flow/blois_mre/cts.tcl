@@ -57,6 +57,51 @@ clock_tree_synthesis \
     -repair_clock_nets \
     {*}$cts_options
 
+# ------------------------------------------------------------------ pclk ---
+
+# pclk has 136 sinks within about 25 x 8 um. The builder gave it a middle
+# level of buffers in one build, 16 ps later at SS than the two levels of
+# release 1.1, and the chip balances its tree against that arrival (run 14).
+# A buffer under the root that drives only tree buffers leaves the tree.
+set block [ord::get_db_block]
+set pclk_root ""
+foreach iterm [[$block findNet pclk] getITerms] {
+    if {[$iterm isInputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+        set pclk_root [$iterm getInst]
+    }
+}
+set pclk_trunk [[$pclk_root findITerm Y] getNet]
+set pclk_removed 0
+foreach iterm [$pclk_trunk getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isOutputSignal] || ![string match BUF* [[$inst getMaster] getName]]} {
+        continue
+    }
+    set output [[$inst findITerm Y] getNet]
+    set loads  {}
+    set middle 1
+    foreach load [$output getITerms] {
+        if {[$load getInst] eq $inst} {
+            continue
+        }
+        lappend loads $load
+        if {![string match BUF* [[[$load getInst] getMaster] getName]]} {
+            set middle 0
+        }
+    }
+    if {!$middle || [llength $loads] == 0} {
+        continue
+    }
+    foreach load $loads {
+        $load disconnect
+        $load connect $pclk_trunk
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output
+    incr pclk_removed
+}
+puts "clock plan: $pclk_removed middle buffers of pclk removed"
+
 # Port budgets now count from the mean arrival at the registers
 set_propagated_clock [all_clocks]
 set ::clock_tree_built 1
