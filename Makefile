@@ -337,7 +337,7 @@ unit_power:
 .PHONY: census
 census:
 	@mkdir -p $(BUILD)/reports
-	HOLD_DB=$(BUILD)/7_eco.odb HOLD_SPEF=$(BUILD)/7_eco.spef HOLD_LIB_DIR=$(BUILD)/lib HOLD_LOG_DIR=$(LOGS) \
+	HOLD_DB=$(BUILD)/7_eco.odb HOLD_SPEF=$(BUILD)/7_eco.spef HOLD_LIB_DIR=$(BUILD)/lib HOLD_LOG_DIR=$(LOGS) HOLD_DEF_DIR=$(BUILD) \
 	    HOLD_OUTPUT=$(BUILD)/reports/hold_census.txt \
 	    $(OPENROAD) -no_splash -threads $(THREADS) -exit scripts/hold_census.tcl > $(LOGS)/hold_census.log 2>&1 \
 	    || { tail -n 5 $(LOGS)/hold_census.log; exit 1; }

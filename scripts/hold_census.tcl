@@ -2,8 +2,9 @@
 # hold_census.tcl  Hold buffers by endpoint, clock leaves and stage
 # ============================================================================
 
-# HOLD_DB, HOLD_SPEF, HOLD_LIB_DIR (the Liberty copies), HOLD_LOG_DIR (the
-# stage logs of the build that repaired hold) and HOLD_OUTPUT
+# HOLD_DB, HOLD_SPEF, HOLD_LIB_DIR (the Liberty copies), HOLD_LOG_DIR and
+# HOLD_DEF_DIR (the stage logs and DEFs of the build that repaired hold) and
+# HOLD_OUTPUT
 set root_dir [file normalize [file join [file dirname [info script]] ..]]
 if {![info exists ::env(THREADS)]} {
     set ::env(THREADS) 1
@@ -290,21 +291,27 @@ foreach kind $kinds {
 # ------------------------------------------------------------------ stages ---
 
 # The block keeps one counter for new instance names, so the numbers of the
-# hold buffers rise from stage to stage. Each stage log gives its count.
+# hold buffers rise from stage to stage. Each stage's DEF gives the count up
+# to that stage. The stage log's own count is shown beside it, since a
+# repair can insert a few hold cells that its summary line leaves out.
 set first 0
 emit ""
 emit "buffers by the stage that inserted them"
-emit [format "%-10s %8s %10s %10s %s" stage buffers first last [join [lmap kind $kinds {format %16s $kind}] ""]]
-foreach {stage log} {cts 4_cts.log route 5_route.log eco 7_eco.log} {
-    if {![file readable $::env(HOLD_LOG_DIR)/$log]} {
-        fail "stages: $log is missing in $::env(HOLD_LOG_DIR)"
+emit [format "%-10s %8s %8s %10s %10s %s" stage buffers log first last [join [lmap kind $kinds {format %16s $kind}] ""]]
+foreach {stage log def} {cts 4_cts.log 4_cts.def route 5_route.log 5_route.def eco 7_eco.log 7_eco.def} {
+    foreach {folder file} [list $::env(HOLD_LOG_DIR) $log $::env(HOLD_DEF_DIR) $def] {
+        if {![file readable $folder/$file]} {
+            fail "stages: $file is missing in $folder"
+        }
     }
     set channel [open $::env(HOLD_LOG_DIR)/$log r]
-    set count 0
+    set logged 0
     foreach {line inserted} [regexp -all -inline {Inserted (\d+) hold buffers} [read $channel]] {
-        incr count $inserted
+        incr logged $inserted
     }
     close $channel
+    set total [exec grep -c -E {^ +- hold[0-9]+ } $::env(HOLD_DEF_DIR)/$def]
+    set count [expr {$total - $first}]
     set group [lrange $buffers $first [expr {$first + $count - 1}]]
     set counts {}
     foreach kind $kinds {
@@ -316,10 +323,10 @@ foreach {stage log} {cts 4_cts.log route 5_route.log eco 7_eco.log} {
         }
         lappend counts [format %16d $in_kind]
     }
-    emit [format "%-10s %8d %10s %10s %s" $stage $count hold[lindex $group 0 0] hold[lindex $group end 0] [join $counts ""]]
+    emit [format "%-10s %8d %8d %10s %10s %s" $stage $count $logged hold[lindex $group 0 0] hold[lindex $group end 0] [join $counts ""]]
     incr first $count
 }
 if {$first != [llength $buffers]} {
-    fail "stages: the logs count $first hold buffers, the database holds [llength $buffers]"
+    fail "stages: the stage DEFs count $first hold buffers, the database holds [llength $buffers]"
 }
 close $output
