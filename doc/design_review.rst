@@ -144,4 +144,18 @@ D7   medium   The self-test of the arc compare     The moved copy is compared wi
               once the releases differ the moved                                            arc)
               arc can't show alone and the test
               fails whatever the checker does.
+D8   high     The SRAM takes its inputs at the     The gate's latch is open only while      ``make prove`` (k-induction, both
+              gated edge, so a gate that opens on  ``clk`` is low, the chip enable comes    sizes), ``make prove_selftest``
+              the wrong cycle drops or adds an     from registers of ``clk`` and its path   (4 broken copies fail), sign-off
+              access.                              to the gate is timed, and the wrapper is ``slack`` of the release run
+                                                   proved equal to release 1.1's for every
+                                                   input timing.
+D9   high     The gate takes 60 to 65 ps from its  Feeds lead the target by 70 to 160 ps,   tree stage log of the release run
+              clock input to the SRAM pin at SS,   and trimming sizes each gate from ICGx2  (pins at 320.1 to 339.3 ps,
+              so a gate fed like the release 1.2   to ICGx5.                                target 349.1), own clock report
+              buffer put one pin 57 ps late at the
+              tree stage (``u_lb2``, 394.7 ps).
+D10  medium   In shift mode SE opens the gate on   The chip enables are held off in shift   ``make prove`` (free
+              every edge.                          mode, so the SRAM keeps its words and    ``scan_en``), scan flush of the
+                                                   its output.                              release run
 ==== ======== ==================================== ======================================== ==================================

@@ -677,3 +677,122 @@ judge. The own steps gave 16 passed, ``models_compare`` open and the
 sign-off step failed on the OPEN verdict; ``models_compare_fails`` now
 passes. Release 1.2 is therefore rebuilt exactly from its commit, and is
 not signed off against its power goal.
+
+14.11 SRAM clock pin energy
+===========================
+
+The power report of the release run splits its 56.35 mW at TT into 32.45 mW
+of SRAMs, 9.53 mW of combinational cells, 8.62 mW of flip-flops and
+5.75 mW of clock tree. Of the SRAMs' power, 13.0 mW is the specification's
+figure and 1.03 mW their leakage. The other 18.41 mW is the internal power
+of their clock pins: the Liberty view of each SRAM charges 1.345 pJ to
+``clk`` on every rise and every fall, with no condition on the chip enable,
+which is 2.29 mW a macro at 850 MHz. ``ce_in`` costs 0.013 pJ a change. The
+workload's activity (the sign-off's ``activity`` step) has the chip enables
+high in these shares of the cycles:
+
+============================ ========= =============== ==================
+SRAMs                        count     ``ce_in`` high  clock pin power
+============================ ========= =============== ==================
+line buffers (128 x 64)      6         52.7%           13.83 mW
+tile map (256 x 64)          2         0.17%           4.58 mW
+============================ ========= =============== ==================
+
+The tree can't recover this, since the tree of release 1.2 takes 5.75 mW in
+all, and the smaller trees of attempts D to G gained at most 2.4 mW and
+missed the skew or the clock slew. A clock gate in front of each SRAM,
+enabled by its chip enable, stops the pin in the other cycles. On the shares
+above that saves about 6.5 mW on the line buffers and 4.6 mW on the map, or
+11 mW in all, less the gates' own clock power. The SRAM still takes its
+chip enable, so it sees exactly the enabled edges that it saw without the
+gate.
+
+The change is one ``mre_clk_gate`` in each SRAM wrapper
+(``rtl/mre_sram_128x64.sv`` and ``rtl/mre_sram_256x64.sv``, commit 3b5b164),
+enabled by ``ce`` with SE on ``scan_en``, and the wrappers' new ``scan_en``
+port joined in ``rtl/mre_linebuf.sv`` and ``rtl/mre_tile_map.sv``. No port
+of the block changes. ``make bench`` passed its 22 runs on it.
+
+Each new wrapper is proved equal to its release 1.1 version by
+``formal/run.sh`` (``make prove``): a miter of both wrappers with the real
+macro models and the cell models' clock gate (a latch open while ``clk`` is
+low that holds ENA or SE, and an AND gate), all inputs and the clock free in
+every step (sby with ``multiclock on``). One word at a free address, fixed
+for the trace, stands for the array: it must be equal in both copies at
+every step, and the read data must be equal while the last read was of that
+word. Both sizes pass by k-induction at depth 3 in 4 s (smtbmc with yices).
+Induction over the whole array did not finish in five minutes at 128 words.
+``make prove_selftest`` runs the proof on a copy whose gate opens on ``we``
+and on a copy with SE and ``ce_in`` tied high, and all four copies fail
+with a counterexample at step 1. The proof is zero-delay: the gate's setup
+and hold are the timing checks of the sign-off. The unit files differ from
+release 1.1 only by the new port connection, and no proof was run on them
+as a whole.
+
+14.12 Attempt H: the first build with SRAM clock gates
+=======================================================
+
+Attempt H is ``make all views`` at 8 threads on a fresh clone of commit
+3b5b164, followed by ``scripts/signoff.sh`` at 6 threads. At the tree stage
+the first feeds, 30 to 120 ps ahead of the target as for release 1.2's
+buffers, put ``u_lb2``'s pin 57 ps late, since the gate takes 60 to 65 ps
+where a BUFx12 took about 25:
+
+::
+
+    clock plan: u_linebuf.u_lb2.u_mem fed from clknet_leaf_75_clk_regs, 394.7 ps at its pin
+    clock plan: balanced, 315.2 to 384.2 ps at 6978 pins, target 349.1 ps
+
+With feeds 70 to 160 ps ahead the pins came at 320.1 to 339.3 ps and the
+tree balanced to 325.2 to 359.9 ps, the configuration of 3b5b164. The
+sign-off passed every check but ``rebuilt``, ``record`` and ``goals``, which
+failed as they must on a build whose views and record are not yet
+committed and whose power row no longer fails:
+
+::
+
+    FAIL  goals        5 of 6 items passed
+          pending/power_mw: nothing fails under the pending row blois_mre:goals:power_mw: remove the row
+    FAIL  record       18 of 20 items passed
+          power_mw: 44.723, recorded as 56.35 (within 1.13)
+          timed_endpoints: 28935, recorded as 29815 (within 596)
+
+Power at TT fell by 11.63 mW, to 44.72 mW: the SRAMs by 11.06 mW (32.45
+to 21.39) and the tree, gates included, by 0.55 mW (5.75 to 5.20). ``make unit_power`` gives 44.68 mW at TT and
+40.93 mW at SS, with the line buffers and window at 19.68 mW (26.18) and
+the tile map at 4.41 mW (8.98). The 880 fewer timed endpoints are the SRAM
+pins in shift mode: there ``scan_en`` holds each gate's enable at 0 and its
+test enable at 1, and the sign-off's timer then sees no clock at the SRAM
+(``register`` rows of ``shift/SS/sta.tsv`` with ``clocked`` 0, against 1
+in functional mode). The chip enables are held off in shift mode, so no
+shift path starts or ends at an SRAM, but those checks are not made.
+
+Two figures missed their targets:
+
+====================================== ============= ============= ==============
+figure                                 release 1.1   attempt H     target
+====================================== ============= ============= ==============
+clk skew SS / TT / FF, ps              42.7 / 30.7 / 31.7 / 25.9 /  30
+                                       25.7          23.2
+pclk port-register arrival SS / TT /   72.4 / 53.7 / 87.4 / 65.0 /  within 10 of
+FF, ps                                 43.2          52.3          release 1.1
+clk port-register arrival, ps          294.6 / 217.1 299.4 / 219.1  within 10 of
+                                       / 173.0       / 173.4       release 1.1
+====================================== ============= ============= ==============
+
+At SS the earliest sink was ``u_map1``'s clock pin at 300.9 ps, with
+``u_lb1`` and ``u_lb4`` at 305.3 and the registers' mean at 321.8. Against
+the tree stage's estimate the SRAM pins came 20 to 30 ps earlier after
+routing, and the registers 23 ps on average, on top of the 12 ps by which
+the pins were aimed early. The repair round could not move them: each gate
+is fed from a trunk net that also feeds registers, and the smaller gates
+that would slow the pin exceed 65 ps of slew at SS. The builder had also
+given ``pclk`` a middle level of eight buffers under its root (release
+1.2 had none), which put its sinks 16 ps later at SS in the own report
+(94.0 against 78.0 ps). Commit 9f4d65b therefore aims the SRAM pins at the
+target, and removes a buffer under the ``pclk`` root that drives only tree
+buffers. The hold census of H gave 1,022 hold buffers (838 tree, 25 route,
+159 repair round), of which 437 on scan inputs, 210 on SRAM inputs and 375
+on register inputs; its repair round's log reported 156 of the 159, which
+made the census fail on its total until it took the counts from each
+stage's DEF.
