@@ -109,10 +109,10 @@ C6   medium   The FF timing model holds late       The 1.1 FF model holds early 
 ==============================
 
 Release 1.2 rebuilds the layout with the function of release 1.1 in the
-RTL, a tree sized again after routing, chains ordered by clock leaf and
-lower hold margins. Its findings are given in the following table. Run 14
-is the record of the change; its release run, whose databases have the same
-bytes as attempt B's, is the build whose figures stand.
+RTL, a clock gate in front of each SRAM, a tree sized again after routing,
+chains ordered by clock leaf and lower hold margins. Its findings are given
+in the following table. Run 14 is the record of the change; the release run
+of section 14.13 is the build whose figures stand.
 
 ==== ======== ==================================== ======================================== ==================================
 id   severity failing case                         fix                                      covered by
@@ -122,21 +122,21 @@ D1   high     Ordering a chain again after the     Each chain keeps its flops, i
               first stage or join two domains.     ahead of its follower.                   ``check_floorplan`` on B, sign-off
                                                                                             ``crossings`` of the release run
 D2   high     Hold margins of 8 ps before routing  The margins come from the routed figures sign-off ``slack`` of the release
-              can leave endpoints below zero after of release 1.1 (3.2 ps would have        run (FF +3.7 ps, SS +13.4 ps)
+              can leave endpoints below zero after of release 1.1 (3.2 ps would have        run (FF +8.1 ps, SS +17.4 ps)
               routing.                             sufficed), and the repair round keeps 10
                                                    ps on extracted parasitics.
 D3   high     Sizing tree buffers after routing    Clock nets of unchanged buffers keep     own clock report of the release
-              and rerouting every net moves the    their wires, and only the nets of        run (26.4, 23.6, 24.9 ps),
+              and rerouting every net moves the    their wires, and only the nets of        run (27.7, 25.3, 25.3 ps),
               arrivals again.                      resized buffers are routed again.        sign-off ``clocks``
 D4   medium   A resized tree buffer changes the    The sizing runs before the round's setup sign-off ``slack`` of the release
               launch and capture of paths that     and hold repair.                         run
               earlier stages repaired.
 D5   high     A new placement changes every port   The abstract is compared with release    ``abstract_compare`` (equal) and
               path, so the chip's timing against   1.1's in full, and every arc of the      ``models_compare`` (fails, up to
-              release 1.1's models no longer       models within 10 ps; arcs outside are    202 ps) of the release run,
+              release 1.1's models no longer       models within 10 ps; arcs outside are    232 ps) of the release run,
               holds.                               listed and 1.2 is not a timing drop-in.  signoff/pending
 D6   medium   A tree of another depth moves the    The window of the sizing is centred on   sign-off ``clocks`` figures of the
-              mean arrival at the port registers,  the median sink, and the arrivals are    release run (within 8.6 ps of
+              mean arrival at the port registers,  the median sink, and the arrivals are    release run (within 2.2 ps of
               which the chip balances against.     held within 10 ps of release 1.1's.      release 1.1 at SS, TT and FF)
 D7   medium   The self-test of the arc compare     The moved copy is compared with the      ``models_compare_fails`` on the
               moved one arc of the new model and   model it was made from.                  release run's views (1 of 2,708
@@ -150,11 +150,12 @@ D8   high     The SRAM takes its inputs at the     The gate's latch is open only
               access.                              to the gate is timed, and the wrapper is ``slack`` of the release run
                                                    proved equal to release 1.1's for every
                                                    input timing.
-D9   high     The gate takes 60 to 65 ps from its  Feeds lead the target by 70 to 160 ps,   tree stage log of the release run
-              clock input to the SRAM pin at SS,   and trimming sizes each gate from ICGx2  (pins at 320.1 to 339.3 ps,
-              so a gate fed like the release 1.2   to ICGx5.                                target 349.1), own clock report
-              buffer put one pin 57 ps late at the
-              tree stage (``u_lb2``, 394.7 ps).
+D9   high     The gate takes 60 to 65 ps from its  Feeds lead the target by 70 to 160 ps,   own clock report of the release
+              clock input to the SRAM pin at SS,   trimming sizes each gate from ICGx2 to   run (27.7, 25.3, 25.3 ps, SRAM
+              so a gate fed like the release 1.2   ICGx5, and the pins aim at the target,   pins inside the register range),
+              buffer put one pin 57 ps late at the since with 12 ps of lead they routed as  run 14, 14.12 and 14.13
+              tree stage (``u_lb2``, 394.7 ps).    the earliest sinks (31.7 ps at SS in
+                                                   attempt H).
 D10  medium   In shift mode SE opens the gate on   The chip enables are held off in shift   ``make prove`` (free
               every edge.                          mode, so the SRAM keeps its words and    ``scan_en``), scan flush of the
                                                    its output.                              release run

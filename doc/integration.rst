@@ -108,10 +108,11 @@ SS     0.63 V  52.6          83.5
 
 The specification limits the static drop to 3% of the supply on each rail,
 for the chip grid and the block together. Fed ideally at its M9 pins, the
-block itself drops 1.67% (11.7 mV) on ``VDD`` and 1.52% (10.7 mV) on ``VSS``
-at TT (specification, section 11.1). The chip grid must therefore keep the
-drop to the block's M9 pins within 1.33% (9.3 mV) on ``VDD`` and 1.48%
-(10.4 mV) on ``VSS`` at TT.
+block of release 1.2 itself drops 1.23% (8.6 mV) on ``VDD`` and 1.13%
+(7.9 mV) on ``VSS`` at TT (sign-off ``ir`` of the release run of run 14).
+The chip grid must therefore keep the drop to the block's M9 pins within
+1.77% (12.4 mV) on ``VDD`` and 1.87% (13.1 mV) on ``VSS`` at TT. Release
+1.0 and 1.1 dropped 1.67% and 1.52%, which left 1.33% and 1.48%.
 
 5 Clocks
 ========
@@ -120,19 +121,20 @@ drop to the block's M9 pins within 1.33% (9.3 mV) on ``VDD`` and 1.48%
 inside the block. The chip must not time them together, and gives each its
 own tree. The block's trees start at its clock pins, so the chip's tree sees
 each clock pin as one sink whose registers lie behind an insertion delay. The
-insertion delay and skew of release 1.2 (release run of run 14) are given in
-the following table, in ps, with the mean of release 1.1 (run 13b) beside it.
+insertion delay and skew of release 1.2 (release run of run 14, d041638) are
+given in the following table, in ps, with the mean of release 1.1 (run 13b)
+beside it.
 
 ========== ======= =============== ================ =================== =====
 clock      corner  mean at port    release 1.1      model min to max    skew
                    registers
 ========== ======= =============== ================ =================== =====
-``clk``    SS      303.2           294.6            256.7 to 299.5      26.4
-``clk``    TT      222.8           217.1            not modelled        23.6
-``clk``    FF      176.9           173.0            153.5 to 184.9      24.9
-``pclk``   SS      71.5            72.4             60.1 to 68.2        3.4
-``pclk``   TT      53.0            53.7             not modelled        3.4
-``pclk``   FF      42.7            43.2             36.4 to 41.9        3.5
+``clk``    SS      294.7           294.6            249.6 to 293.3      27.7
+``clk``    TT      215.6           217.1            not modelled        25.3
+``clk``    FF      170.8           173.0            146.9 to 178.7      25.3
+``pclk``   SS      72.8            72.4             61.2 to 71.0        5.4
+``pclk``   TT      53.8            53.7             not modelled        4.9
+``pclk``   FF      43.2            43.2             37.0 to 43.6        4.7
 ========== ======= =============== ================ =================== =====
 
 The mean at the port registers is the sign-off's figure, with a BUFx4 driving
@@ -140,15 +142,15 @@ the clock pin and the 5% derates in force. It is the clock edge that the port
 budgets of section 6 count from, and the figure to balance the chip's tree
 against. The model columns give the rising ``min_clock_tree_path`` and
 ``max_clock_tree_path`` arcs of the Liberty models, from an ideal edge at the
-pin without derate, and they include the SRAM clock pins, which are the
-latest. The skew is the spread of rising arrivals at every register and SRAM
-clock pin (own clock report). It is within the 30 ps of the timing budget
+pin without derate, and they include the SRAM clock pins. The skew is the
+spread of rising arrivals at every register and SRAM clock pin (own clock
+report). It is within the 30 ps of the timing budget
 (specification, section 9) at every corner; in releases 1.0 and 1.1 it was
 not at SS and TT (43.9 and 31.3 ps in release 1.0, 42.7 and 30.7 ps in 1.1).
-The mean at the port registers of release 1.2 lies within 8.6 ps of release
-1.1's at every corner, inside the 10 ps that the release held it to, but it
-is later at ``clk``, and the chip's balancing against it is one of the
-checks that section 13 asks to run again.
+The mean at the port registers of release 1.2 lies within 2.2 ps of release
+1.1's at every corner, inside the 10 ps that the release held it to. The
+chip's balancing against it is still one of the checks that section 13 asks
+to run again, since the models' arcs moved.
 
 6 Port budgets
 ==============
@@ -390,16 +392,15 @@ arcs are measured in the same way but not compared.
 Release 1.2 is built again from the RTL on the same die, pins and supply
 pins. ``make views`` writes its views in the way of section 12, one session
 a corner, and ``make views_compare`` compares every port of each model with
-the netlist and its SPEF. On the release run of run 14 the abstract equals
-release 1.1's in every pin, shape and obstruction, and the port-register arrivals of
-``clk`` and ``pclk`` lie within 8.6 ps of release 1.1's at SS, TT and FF.
-The arcs of the models do not: at SS the pixel ports move by up to 29.4 ps,
-the scan ports by up to 178 ps and the APB inputs by up to 202 ps (their
-setup constraints shrink), and at FF by up to 20.8, 72.8 and 93.3 ps.
-Release 1.2 is therefore not a timing drop-in for release 1.1. A chip that
-takes it must run again its timing of the pixel input and output interfaces
-against the neighbouring blocks at SS and FF, its hold at FF on the pixel
-and APB interfaces, its scan shift timing, and the balancing of its clock
-tree against the block's port-register arrival. The release run's views are
-the same bytes as attempt B's, and its ``models_compare`` gives 527 of 2,708
-values outside 10 ps at SS and 249 at FF.
+the netlist and its SPEF. On the release run of run 14 (d041638) the
+abstract equals release 1.1's in every pin, shape and obstruction, and the
+port-register arrivals of ``clk`` and ``pclk`` lie within 2.2 ps of release
+1.1's at SS, TT and FF. The arcs of the models do not: at SS the pixel ports
+move by up to 38.8 ps, the scan ports by up to 172 ps and the APB inputs by
+up to 232 ps (their setup constraints shrink), and at FF by up to 29.8,
+67.1 and 105 ps. ``models_compare`` gives 644 of 2,708 values outside 10 ps
+at SS and 349 at FF. Release 1.2 is therefore not a timing drop-in for
+release 1.1. A chip that takes it must run again its timing of the pixel
+input and output interfaces against the neighbouring blocks at SS and FF,
+its hold at FF on the pixel and APB interfaces, its scan shift timing, and
+the balancing of its clock tree against the block's port-register arrival.

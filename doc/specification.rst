@@ -645,7 +645,7 @@ and on M4 on the west and east edges.
 10.3 Placement by unit
 ----------------------
 
-Release 1.2 (release run of run 14) placed the units as given in the
+Release 1.2 (release run of run 14, d041638) placed the units as given in the
 following table, measured on its placed database (``make units_image``),
 with the spread in x of run 11 (release 1.0) beside it. Each standard cell
 is counted with the unit of the first register whose fan-in cone reaches
@@ -658,24 +658,24 @@ positions. Cells spread evenly over the whole core would have a spread of
 unit             cells  centroid x centroid y spread x  spread y  spread x
                                                                   run 11
 ================ ====== ========== ========== ========= ========= ==========
-``u_stream_in``  148    4.6        62.1       4.2       2.9       4.9
-``u_ctrl``       609    24.3       66.7       9.9       10.1      7.8
-``u_detect``     1,200  15.2       85.5       13.5      8.5       14.3
-``u_window``     2,849  55.5       98.9       28.0      8.3       28.5
-``u_linebuf``    2,060  52.9       99.2       37.8      13.0      38.5
-``u_regress``    17,824 94.3       80.0       34.1      11.5      34.8
-``u_div0``       3,310  120.0      64.6       36.6      11.3      38.8
-``u_div1``       1,666  107.5      57.8       47.6      11.1      49.6
-``u_div2``       1,934  116.4      55.1       38.0      7.2       38.2
-``u_div3``       1,645  119.7      54.0       32.9      8.0       36.3
-``u_coef_rf``    2,210  61.8       26.8       12.6      9.6       12.4
-``u_row_delay``  3,286  73.6       56.4       33.7      12.5      36.2
-``u_lane0``      3,168  119.3      32.3       39.7      9.2       28.2
-``u_lane1``      3,177  106.0      27.8       29.7      8.0       43.0
-``u_tile_acc``   632    91.3       14.5       19.6      7.4       21.0
-``u_tile_map``   471    89.8       29.3       41.6      12.9      16.9
-``u_stream_out`` 110    160.1      53.8       12.6      1.1       13.1
-``u_apb_regs``   1,062  79.5       13.4       18.3      10.1      18.2
+``u_stream_in``  145    5.0        61.7       5.1       2.3       4.9
+``u_ctrl``       609    27.8       65.8       8.1       9.6       7.8
+``u_detect``     1,210  15.7       86.2       13.5      8.4       14.3
+``u_window``     2,861  55.2       99.0       27.8      7.9       28.5
+``u_linebuf``    2,100  53.4       99.1       37.4      13.1      38.5
+``u_regress``    17,911 93.9       79.4       33.0      12.1      34.8
+``u_div0``       3,333  125.4      61.6       32.0      11.3      38.8
+``u_div1``       1,620  119.8      54.8       36.4      9.9       49.6
+``u_div2``       1,966  107.0      59.6       44.7      11.2      38.2
+``u_div3``       1,581  108.0      57.8       44.5      12.7      36.3
+``u_coef_rf``    2,210  58.8       26.0       13.5      8.6       12.4
+``u_row_delay``  3,281  75.4       56.6       33.8      13.3      36.2
+``u_lane0``      3,225  114.4      33.2       38.5      9.6       28.2
+``u_lane1``      3,158  106.4      28.3       32.7      7.7       43.0
+``u_tile_acc``   632    93.6       16.2       18.4      7.8       21.0
+``u_tile_map``   482    89.8       30.1       39.5      11.9      16.9
+``u_stream_out`` 112    159.6      55.0       21.4      2.0       13.1
+``u_apb_regs``   1,066  79.1       13.6       19.5      8.9       18.2
 ================ ====== ========== ========== ========= ========= ==========
 
 Most units sit along the data flow. The input buffer and the control are at
@@ -688,13 +688,13 @@ delay spreads between the window and the lanes, as its data does.
 
 The dividers are stretched across the block, and the register file sits
 apart from the units that it serves. A divider's recurrence registers
-gather in the east (x = 147 um) and its quotient, offset and step registers
-in the middle (x = 62 to 68 um) beside the register file that they write,
-so its spread in x comes near that of an even spread over the core (32.9 to
-47.6 um, 36.3 to 49.6 um in run 11). The register file is compact but lies
-in the south-west, 44 to 58 um west of the lanes that read it; its read
+gather in the east and its quotient, offset and step registers towards the
+middle, beside the register file that they write,
+so its spread in x comes near that of an even spread over the core (32.0 to
+44.7 um, 36.3 to 49.6 um in run 11). The register file is compact but lies
+in the south-west, 48 to 56 um west of the lanes that read it; its read
 multiplexers, which the estimate counts with the lanes, gather round it, and
-lane 0 now spreads 39.7 um in x where lane 1 spread 43.0 um in run 11. An
+lane 0 now spreads 38.5 um in x where lane 1 spread 43.0 um in run 11. An
 inclusive region for the dividers and the register file in the east half,
 between the regression band and the map SRAMs, was tried at placement in
 run 14 (section 14.2 of its record): the global placer of this OpenROAD

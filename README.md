@@ -15,32 +15,27 @@ line-buffer SRAMs along the north edge and the two tile-map SRAMs on the
 south edge in grey, logic in blue, flip-flops and clock gates in green, hold
 cells in orange, clock buffers in red and the spare-gate groups in black, with
 fill and taps left out. It was drawn by `flow/lib/layout_image.py` from the
-`7_eco.def` of attempt B of run 14, which has the same bytes as that of the
-release run.
+`7_eco.def` of the release run of run 14 (section 14.13).
 
-**Release 1.2 is commit 8174267 (tag v1.2), and it is not signed off
-against its power goal.** It is the next base-layer revision of the same
-macro: the function of release 1.1 in the RTL (`rtl/mre_apb_regs.sv`), the
-bench of release 1.1 in `tb/`, a clock tree sized again on the extracted
-parasitics, scan chains ordered by clock leaf and hold margins taken from
-routed figures (runs/14_release_1_2.rst). Its figures come from the release
-run of run 14: `make all views` on a fresh clone of the flow of attempt B
-at 8 threads, which rebuilt every database from the tree stage to the repair
-round with the same bytes as attempt B, then `make views_commit` and `make
-signoff` with `--record`. The sign-off gave SIGNOFF OPEN: 27 checks passed,
-and the `goals` check is open on power, 56.35 mW at TT against the goal of
-55.0 mW (signoff/pending), and `signoff run signoff/blois_mre.toml
---release` fails on it. Three attempts on a smaller clock tree met that
-goal but missed the clock skew or slew targets that the release meets. The
-figures that the release is held to against 1.1 (skew at each corner, hold
-buffers, power, cell area and setup at SS) are no worse than 1.1's, and
-every target that 1.1 meets is still met. Its timing
-models differ from 1.1's by up to 202 ps, so it is not a timing drop-in for
-1.1 (integration notes, section 13). `make signoff` on a fresh clone of the
-release commit rebuilt every database with the same bytes as the release
-run, held the committed views equal to the rebuilt ones and gave the same
-verdict, SIGNOFF OPEN with 28 checks passed and `record` among them, in
-1 h 49 min (run 14, section 14.10).
+**Release 1.2 is commit d041638 (tag v1.2), signed off with SIGNOFF PASS.**
+It is the next base-layer revision of the same macro: the function of
+release 1.1 in the RTL (`rtl/mre_apb_regs.sv`), the bench of release 1.1 in
+`tb/`, a clock gate in front of each SRAM enabled by its chip enable, a
+clock tree sized again on the extracted parasitics, scan chains ordered by
+clock leaf and hold margins taken from routed figures
+(runs/14_release_1_2.rst). The SRAM clock gates are the only RTL change
+beyond 1.1's function, and each gated wrapper is proved equal to its 1.1
+version by k-induction (`make prove`, `formal/run.sh`). Its figures come
+from the release run of run 14: `make all views` on a fresh clone of
+9f4d65b at 8 threads, then `make views_commit` and `make signoff` with
+`--record`, which gave SIGNOFF PASS with 28 checks, the goals of power,
+cell area and setup among them. Power on the bench workload is 44.85 mW at
+TT against the goal of 55.0 mW. Its timing models differ from 1.1's by up
+to 232 ps, so it is not a timing drop-in for 1.1 (integration notes,
+section 13), while its abstract, pins and port-register arrivals stay those
+of 1.1. The first release run of 1.2 (commit 8174267, now tag v1.2-rc1)
+went out without the SRAM clock gates and missed the power goal with
+56.35 mW (run 14, sections 14.9 and 14.10).
 
 **Release 1.1 is tag v1.1.** It adds `STATUS.CORE_RESET_SEEN` and its
 interrupt enable (interface, sections 2 to 4) to the release 1.0 layout as a
@@ -63,7 +58,7 @@ of the timing budget at SS (43.9 ps) and TT (31.3 ps). Its layout is drawn
 in doc/images/blois_mre_final.png.
 
 Releases 1.0 and 1.1 are rebuilt from their tags: `make signoff` on a fresh
-clone of v1.0 or v1.1. In a clone with no locked limits folder beside it,
+clone of v1.0 or v1.1. The first release run of 1.2 is tag v1.2-rc1. In a clone with no locked limits folder beside it,
 the sign-off's `lock` item has nothing to judge. Beside the locked folder it
 now fails for both tags, since the locked bench is that of release 1.1.
 
@@ -76,34 +71,34 @@ datasheet.
 
 The table gives each target of the specification for the three releases:
 release 1.0 from run 11 (ee04716), release 1.1 from run 13b (cf41fb9 and
-d6ebc07) and release 1.2 from the release run of run 14 (8174267), unless a
+d6ebc07) and release 1.2 from the release run of run 14 (d041638), unless a
 cell names another run. Sign-off figures come from each `make signoff`, and
 those of release 1.2 are recorded in runs/signoff.csv. Skew and insertion
 come from the own clock report, with the SRAM clock pins.
 
 | target | specification | release 1.0 | release 1.1 | release 1.2 |
 |---|---|---|---|---|
-| setup, func, SS / TT / FF, at 1,176 ps, 5% OCV, 30 ps uncertainty | >= 0 | +8.9 / +304.9 / +372.9 ps | +8.8 / +306.1 / +374.9 ps | +21.4 / +295.6 / +365.4 ps |
-| setup, shift, SS / TT / FF | >= 0 | +322.9 / +576.9 / +721.9 ps | +320.3 / +574.4 / +719.5 ps | +418.7 / +638.6 / +762.1 ps |
-| hold, both modes, SS / TT / FF, 8 ps uncertainty | >= 0 | +7.1 / +11.4 / +7.4 ps | +11.4 / +12.0 / +9.1 ps | +13.4 / +7.2 / +3.7 ps |
+| setup, func, SS / TT / FF, at 1,176 ps, 5% OCV, 30 ps uncertainty | >= 0 | +8.9 / +304.9 / +372.9 ps | +8.8 / +306.1 / +374.9 ps | +18.9 / +287.0 / +361.7 ps |
+| setup, shift, SS / TT / FF | >= 0 | +322.9 / +576.9 / +721.9 ps | +320.3 / +574.4 / +719.5 ps | +354.9 / +590.5 / +724.1 ps |
+| hold, both modes, SS / TT / FF, 8 ps uncertainty | >= 0 | +7.1 / +11.4 / +7.4 ps | +11.4 / +12.0 / +9.1 ps | +17.4 / +14.9 / +8.1 ps |
 | throughput | 2,000 px per kcycle | 2,000 | 2,000 | 2,000 |
-| placed cells, without taps, fill and SRAMs | about 51,000; 54,400 for 1.2 | 55,877 | 55,877, the cells of 1.0 (20 spares used) | 53,683 |
-| hold cells | 1,700 for 1.2 | 3,432 | 3,432 | 1,200 |
+| placed cells, without taps, fill and SRAMs | about 51,000; 54,400 for 1.2 | 55,877 | 55,877, the cells of 1.0 (20 spares used) | 53,624 |
+| hold cells | 1,700 for 1.2 | 3,432 | 3,432 | 1,105 |
 | register file depth | 12 to 24 | 12, the depth nearest 51,000 placed cells (run 1) | 12 | 12 |
-| utilization on the fixed outline | 56% | 56.01% | 56.01% | 54.97% |
+| utilization on the fixed outline | 56% | 56.01% | 56.01% | 54.84% |
 | die width / height, area | 1.4, at most 21,208.6 um2 | 1.4000, 21,129 um2 | 1.4000, 21,129 um2 | 1.4000, 21,129 um2 |
-| cell area | 7,720 um2 for 1.2 | 7,822.87 um2 | 7,822.87 um2 | 7,610.25 um2 |
+| cell area | 7,720 um2 for 1.2 | 7,822.87 um2 | 7,822.87 um2 | 7,581.83 um2 |
 | SLVT share | at most 28% of cells | 0.25% | 0.25%, the cells of 1.0 | 0.25% |
 | signal layers | M1 to M7 | M7 top | M7 top | M7 top |
-| router violations, DRC | 0, no class beyond a stock block's | 0, 0 judged (19,834 stock-block markers) | 0, 0 judged | 0, 0 judged (19,655 stock-block markers) |
-| static IR drop VDD / VSS at TT | at most 3% | 1.67% / 1.52%, estimate | 1.67% / 1.52%, estimate | 1.84% / 1.52%, estimate |
-| power on the bench workload, TT | 55.0 mW for 1.2 | 56.51 mW, estimate | 56.48 mW, estimate | 56.35 mW, estimate: **missed** |
-| clock skew, SS / TT / FF | 30 ps (timing budget) | 43.9 / 31.3 / 25.6 ps: **missed** at SS and TT | 42.7 / 30.7 / 25.7 ps: **missed** at SS and TT | 26.4 / 23.6 / 24.9 ps |
-| `pclk` skew, SS | 30 ps | 4.3 ps | 6.2 ps | 3.4 ps |
-| clock insertion, SS / TT / FF (latest pin) | none | 338.2 / 248.9 / 198.6 ps | 337.2 / 248.3 / 198.1 ps | 338.9 / 251.4 / 203.6 ps |
-| mean `clk` arrival at the port registers, SS / TT / FF | within 10 ps of 1.1's for 1.2 | 294.2 / 216.8 / 172.8 ps (own report) | 294.6 / 217.1 / 173.0 ps (sign-off) | 303.2 / 222.8 / 176.9 ps (sign-off) |
+| router violations, DRC | 0, no class beyond a stock block's | 0, 0 judged (19,834 stock-block markers) | 0, 0 judged | 0, 0 judged (19,563 stock-block markers) |
+| static IR drop VDD / VSS at TT | at most 3% | 1.67% / 1.52%, estimate | 1.67% / 1.52%, estimate | 1.23% / 1.13%, estimate |
+| power on the bench workload, TT | 55.0 mW for 1.2 | 56.51 mW, estimate | 56.48 mW, estimate | 44.85 mW, estimate |
+| clock skew, SS / TT / FF | 30 ps (timing budget) | 43.9 / 31.3 / 25.6 ps: **missed** at SS and TT | 42.7 / 30.7 / 25.7 ps: **missed** at SS and TT | 27.7 / 25.3 / 25.3 ps |
+| `pclk` skew, SS | 30 ps | 4.3 ps | 6.2 ps | 5.4 ps |
+| clock insertion, SS / TT / FF (latest pin) | none | 338.2 / 248.9 / 198.6 ps | 337.2 / 248.3 / 198.1 ps | 331.6 / 245.7 / 196.9 ps |
+| mean `clk` arrival at the port registers, SS / TT / FF | within 10 ps of 1.1's for 1.2 | 294.2 / 216.8 / 172.8 ps (own report) | 294.6 / 217.1 / 173.0 ps (sign-off) | 294.7 / 215.6 / 170.8 ps (sign-off) |
 | scan chains | 16, each in one domain | 16 chains, 7,104 flip-flops, each flushed on the final netlist | 16, 7,106 flip-flops | 16, 7,106 flip-flops |
-| sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks; `--release` passes (run 12) | SIGNOFF PASS, 30 checks (`blois_mre_eco`), 31 with `--release` | SIGNOFF OPEN: 27 checks passed, `goals` open on power; `--release` fails on it |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks; `--release` passes (run 12) | SIGNOFF PASS, 30 checks (`blois_mre_eco`), 31 with `--release` | SIGNOFF PASS, 28 checks |
 | rebuild wall time | none | 1 h 35 min alone; 2 h 11 min beside other runs for the release commit (run 12) | 2 h 42 min for both releases beside other runs | 1 h 49 min for `make signoff` on a fresh clone of the release commit (1 h 34 min to the views) |
 | CI | 20 min | | | 10 min 26 s on a clean clone with an empty HOME, 13 steps, beside a full build (run 14, 7a13caf) |
 
@@ -137,63 +132,63 @@ a fresh clone.
 
 The table gives the targets of the change (issue of release 1.2, items 4 to
 7) for both releases. Release 1.1 is run 13b and release 1.2 the release
-run of run 14. Skew and insertion come from the own clock report, the hold
-buffers and arrivals by class from `make census`, and the rest from the
+run of run 14 (d041638). Skew and insertion come from the own clock report,
+the hold buffers by class from `make census`, and the rest from the
 sign-off.
 
 | figure | target | release 1.1 | release 1.2 |
 |---|---|---|---|
-| clk skew SS / TT / FF | 30 ps | 42.7 / 30.7 / 25.7 ps | 26.4 / 23.6 / 24.9 ps |
-| `pclk` skew SS / TT / FF | 30 ps | 6.2 ps at SS | 3.4 / 3.4 / 3.5 ps |
-| port-register arrival of `clk`, SS / TT / FF | within 10 ps of 1.1's | 294.6 / 217.1 / 173.0 ps | 303.2 / 222.8 / 176.9 ps |
-| port-register arrival of `pclk`, SS / TT / FF | within 10 ps of 1.1's | 72.4 / 53.7 / 43.2 ps | 71.5 / 53.0 / 42.7 ps |
-| hold buffers | 1,700 | 3,432: 2,691 scan, 265 SRAM, 476 register inputs | 1,200: 490 scan, 239 SRAM, 471 register inputs |
-| hold buffers by stage | | 3,372 tree, 60 later | 1,003 tree, 27 route, 170 repair round |
-| placed cells | 54,400 | 55,877 | 53,683 |
-| cell area | 7,720 um2 | 7,822.87 um2 | 7,610.25 um2 |
-| power at TT | 55.0 mW | 56.48 mW | 56.35 mW, **missed**; 5.75 mW in the clock tree |
-| routed wire length | | 262,333 um | 264,509 um |
-| setup, func SS | +8.8 ps | +8.8 ps | +21.4 ps |
-| hold, func FF / SS | >= 0 | +9.1 / +11.4 ps | +3.7 / +13.4 ps |
+| clk skew SS / TT / FF | 30 ps | 42.7 / 30.7 / 25.7 ps | 27.7 / 25.3 / 25.3 ps |
+| `pclk` skew SS / TT / FF | 30 ps | 6.2 ps at SS | 5.4 / 4.9 / 4.7 ps |
+| clk insertion SS / TT / FF (latest pin) | | 337.2 / 248.3 / 198.1 ps | 331.6 / 245.7 / 196.9 ps |
+| port-register arrival of `clk`, SS / TT / FF | within 10 ps of 1.1's | 294.6 / 217.1 / 173.0 ps | 294.7 / 215.6 / 170.8 ps |
+| port-register arrival of `pclk`, SS / TT / FF | within 10 ps of 1.1's | 72.4 / 53.7 / 43.2 ps | 72.8 / 53.8 / 43.2 ps |
+| hold buffers | 1,700 | 3,432: 2,691 scan, 265 SRAM, 476 register inputs | 1,105: 457 scan, 234 SRAM, 414 register inputs |
+| hold buffers by stage | | 3,372 tree, 60 later | 915 tree, 25 route, 165 repair round |
+| placed cells | 54,400 | 55,877 | 53,624 |
+| cell area | 7,720 um2 | 7,822.87 um2 | 7,581.83 um2 |
+| power at TT | 55.0 mW | 56.48 mW | 44.85 mW: 21.39 mW in the SRAMs, 5.31 mW in the clock tree |
+| routed wire length | | 262,333 um | 262,222 um |
+| setup, func SS / TT / FF | +8.8 ps at SS | +8.8 / +306.1 / +374.9 ps | +18.9 / +287.0 / +361.7 ps |
+| setup, shift SS / TT / FF | >= 0 | +320.3 / +574.4 / +719.5 ps | +354.9 / +590.5 / +724.1 ps |
+| hold, both modes, SS / TT / FF | >= 0 | +11.4 / +12.0 / +9.1 ps | +17.4 / +14.9 / +8.1 ps |
 | LEF abstract against 1.1 | equal | | equal in all 201 checks |
-| timing model arcs against 1.1 | within 10 ps | | **missed**: 527 of 2,708 values at SS and 249 at FF outside 10 ps, up to 202 ps (APB inputs) and 29.4 ps (pixel ports) |
+| timing model arcs against 1.1 | within 10 ps | | **missed**: 644 of 2,708 values at SS and 349 at FF outside 10 ps, up to 232 ps (APB inputs), 172 ps (scan) and 38.8 ps (pixel ports) at SS |
 
-The power goal is missed by 1.35 mW, and release 1.2 is not signed off
-against it. The tree takes 5.75 mW, most of it in the builder's leaves of
-about 9 sinks (936 buffers) and its 665 dummy loads. Without the dummy loads
-(attempt D) power fell to 54.79 mW but the skew rose to 51.3 ps at SS. With
-30 sinks a leaf (attempts E and F) power fell to 53.92 mW, and a buffer at
-the clock pin brought the port-register arrival within 1.4 ps of 1.1's, but
-a leaf 52.7 um long kept three sinks at 63.7 ps of clock slew at TT against
-60, and the skew rose to 35.7 ps at SS. Bounding the leaves at 25 um
-(attempt G) balanced only to 75 ps. The timing models are not held within
-10 ps of 1.1's, since a new placement and repair give each port path
-another buffer chain, so release 1.2 is not a timing drop-in for 1.1.
+Power fell by 11.6 mW against 1.1, almost all of it in the SRAMs. Each
+SRAM's Liberty view charges 1.345 pJ to its clock pin on every edge, enabled
+or not, which was 18.4 mW of 1.1's power, while the line buffers are
+enabled in 52.7% of the workload's cycles and the map SRAMs in 0.2% (run
+14, section 14.11). The clock gate in each SRAM wrapper stops the pin in
+the other cycles. The timing models are not held within 10 ps of 1.1's,
+since a new placement and repair give each port path another buffer chain,
+so release 1.2 is not a timing drop-in for 1.1.
 
 ## Open items
 
 The following were not met or not checked, and stay open.
 
-- Release 1.2 is not signed off against its power goal: 56.35 mW at TT
-  against 55.0 (`goals`, signoff/pending), so its sign-off ends SIGNOFF
-  OPEN and `--release` fails. The clock tree takes 5.75 mW; the three
-  attempts on a smaller tree (D, E with F, G) met the goal but missed the
-  skew or clock slew targets (runs/14_release_1_2.rst, sections 14.6 to
-  14.8). In E and F one 30-sink leaf stretched 52.7 um along the
-  line-buffer SRAMs, and in G the earliest sink, a divider register, lay
-  75 ps before the latest; those two are where a further attempt starts.
 - The timing model arcs of release 1.2 differ from release 1.1's by up to
-  202 ps (APB inputs), 178 ps (scan) and 29.4 ps (pixel ports) at SS,
+  232 ps (APB inputs), 172 ps (scan) and 38.8 ps (pixel ports) at SS,
   against 10 ps (`models_compare`, signoff/pending); integration notes,
   section 13, names the chip checks that must run again.
+- In shift mode the sign-off's timer sees no clock at the SRAM clock pins,
+  since `scan_en` holds each SRAM gate's enable at 0 and its test enable at
+  1, so the SRAM pins have no checks in that mode (880 timed endpoints). The
+  chip enables are held off in shift mode, so no shift path starts or ends
+  at an SRAM (run 14, section 14.12).
+- The formal proof covers the two SRAM wrappers. The units that hold them
+  (`mre_linebuf`, `mre_tile_map`) differ from 1.1 only by the new
+  `scan_en` connection and were not proved as a whole; the proof is
+  zero-delay, and the gate's setup and hold are sign-off timing checks.
 - The placement region of the dividers and register file that the
   specification plans (section 10.3) is not used: every region attempt
   cost 6 to 10% of wire, since this OpenROAD's global placer treats a
   region as a fence (run 14, section 14.2).
 - The repair round's tree walk (`flow/blois_mre/clock_trim.tcl`) repeats
   the one of the tree stage (`flow/blois_mre/cts.tcl`), and the scan code
-  repeats a six-line rewire; both were left as they are so that the release
-  flow stays the one of attempt B.
+  repeats a six-line rewire; both were left as they are, since folding them
+  would change the release flow.
 - Release 1.0's clock skew is 43.9 ps at SS and 31.3 ps at TT with the SRAMs (own
   clock report, run 11), against the 30 ps of the timing budget. The window
   stage gate's registers lie above the balancing target and the line-buffer
@@ -256,15 +251,16 @@ The following were not met or not checked, and stay open.
 
 The project needs the installed tools of an ASAP7 flow machine: `signoff`
 (the project's sign-off), OpenROAD with OpenSTA, Yosys with `read_slang`,
-Verilator, Icarus Verilog, KLayout, gcc and make. The kit is read from
+SymbiYosys with Yices, Verilator, Icarus Verilog, KLayout, gcc and make. The kit is read from
 `$FLOW_HOME/platforms/asap7`.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: model checks, cases, bench, coverage and mutants, the own bench with its rules and failing copies, flow through placement, floorplan, scan shift and four-state checks with their failing copies, and `signoff run --early` |
+| `make ci` | the test command: model checks, cases, bench, coverage and mutants, the own bench with its rules and failing copies, flow through placement, floorplan, scan shift and four-state checks with their failing copies, the SRAM gate proofs with theirs, and `signoff run --early` |
 | `make bench` | the bench with the divider and register-file rules bound in, on the runs of `design.json`, the nine runs of `STATUS.CORE_RESET_SEEN` and the `tall_stripes` stream |
 | `make bench_netlist` | the nine runs of `STATUS.CORE_RESET_SEEN` on a netlist with the cell models (`NETLIST`, default the final netlist) |
 | `make bench_assert_selftest` | the rules and the stripe checksums on broken copies, each of which must stop a run |
+| `make prove`, `make prove_selftest` | the clock-gated SRAM wrappers against release 1.1's by k-induction (sby), and broken copies of them, which must fail the proof |
 | `make longtest` | two frames of 16 stripes of 7,680 lines (`full_frame`), outside CI |
 | `make place` | synthesis, floorplan, power grid, scan swap, placement and chain stitching |
 | `make` | every stage to the final database, the timing repair round (`7_eco`) and the GDS |
@@ -276,7 +272,7 @@ Verilator, Icarus Verilog, KLayout, gcc and make. The kit is read from
 | `make views_compare`, `abstract_compare`, `models_compare` | every port of each model against the netlist and SPEF, and the abstract and every arc against release 1.1's (`views/1.1`), each with a `_fails` target that must fail on a broken copy |
 | `make unit_power` | power by unit and supply current at TT and SS on the activity of a sign-off run (`SIGNOFF_RUN`, default `build/signoff/blois_mre`), and the routed wire by the unit of each net's driver |
 | `make ir_map` | the static drop map of both rails from a sign-off run, `doc/images/blois_mre_ir.png` |
-| `make signoff` | every stage and the views, then the sign-off beside the own checks: scan shift on the final netlist, four-state check on the RTL and on the final netlist with its failing copy, the nine STATUS runs on the final netlist, cell and SLVT figures, clock skew and insertion at SS, TT and FF (scripts/signoff.sh) |
+| `make signoff` | every stage and the views, then the sign-off beside the own checks: scan shift on the final netlist, four-state check on the RTL and on the final netlist with its failing copy, the nine STATUS runs on the final netlist, cell and SLVT figures, clock skew and insertion at SS, TT and FF, the views and the proofs with their failing copies (scripts/signoff.sh) |
 | `signoff run signoff/blois_mre.toml` | the whole sign-off on the databases as they stand |
 
 Every stage saves its database in `build/blois_mre/` and is redone when the
