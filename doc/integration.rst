@@ -95,16 +95,18 @@ VDD    M8     horizontal   1.6, 6 straps  21.6      y 5.48 to 7.08, x 3.896 to 1
 VSS    M8     horizontal   1.6, 6 straps  21.6      y 2.28 to 3.88, x 2.28 to 155.08
 ====== ====== ============ ============== ========= ================================
 
-Each rail carries the whole supply current of the block. The current on the
-bench workload of the sign-off (two pixels per cycle, ``clk`` at 850 MHz and
-``pclk`` at 100 MHz) is given in the following table.
+Each rail carries the whole supply current of the block. The current of
+release 1.2 on the bench workload of the sign-off (two pixels per cycle,
+``clk`` at 850 MHz and ``pclk`` at 100 MHz) is given in the following table,
+from ``make unit_power`` on the release run of run 14, with release 1.1's
+beside it.
 
-====== ======= ============= ===========
-corner supply  power mW      current mA
-====== ======= ============= ===========
-TT     0.70 V  56.5          80.7
-SS     0.63 V  52.6          83.5
-====== ======= ============= ===========
+====== ======= ============= =========== ============= ===========
+corner supply  power mW      current mA  1.1 power mW  1.1 current
+====== ======= ============= =========== ============= ===========
+TT     0.70 V  44.8          64.0        56.4          80.6 mA
+SS     0.63 V  41.0          65.1        52.6          83.4 mA
+====== ======= ============= =========== ============= ===========
 
 The specification limits the static drop to 3% of the supply on each rail,
 for the chip grid and the block together. Fed ideally at its M9 pins, the

@@ -778,6 +778,28 @@ TT. The clock tree takes 5.3 mW at TT, 1.0 mW less than in run 8, with 51
 fewer buffers. The block has one supply, so ``VDD`` and ``VSS`` each carry
 the whole current: 80.7 mA at TT (0.70 V) and 83.5 mA at SS (0.63 V).
 
+Release 1.2 gates each SRAM's clock with its chip enable (section 8),
+since each SRAM's Liberty view charges its clock pin on every edge. The
+sign-off gives 44.85 mW at TT for its release run (run 14), and ``make
+unit_power`` 44.81 mW at TT and 41.03 mW at SS, as given in the following
+table in mW, with release 1.1's (run 13b) beside it.
+
+========================== ========= ========= ========= =========
+unit                       TT 1.1    TT 1.2    SS 1.1    SS 1.2
+========================== ========= ========= ========= =========
+line buffers and window    26.24     19.68     25.82     19.28
+tile alias map             8.98      4.41      8.97      4.40
+regression                 6.63      6.58      5.54      5.51
+clock tree                 5.65      5.31      4.61      4.32
+correction lanes           4.29      4.22      3.62      3.57
+other units                4.65      4.61      3.99      3.96
+total                      56.44     44.81     52.55     41.03
+========================== ========= ========= ========= =========
+
+The SRAMs take 21.37 mW at TT, of which 13.0 mW is the specification's
+figure, and the line-buffer SRAMs' clock pins run in 52.7% of the cycles
+and the map SRAMs' in 0.2%.
+
 The static drop is analysed by the sign-off at TT, at that power, with each
 rail fed ideally over its eight M9 pins and the resistances of the kit. The
 map of the worst drop in each 2.7 um tile is shown below (``make ir_map``,

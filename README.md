@@ -29,7 +29,8 @@ version by k-induction (`make prove`, `formal/run.sh`). Its figures come
 from the release run of run 14: `make all views` on a fresh clone of
 9f4d65b at 8 threads, then `make views_commit` and `make signoff` with
 `--record`, which gave SIGNOFF PASS with 28 checks, the goals of power,
-cell area and setup among them. Power on the bench workload is 44.85 mW at
+cell area and setup among them, and `signoff run signoff/blois_mre.toml
+--release` passed on that build with 29. Power on the bench workload is 44.85 mW at
 TT against the goal of 55.0 mW. Its timing models differ from 1.1's by up
 to 232 ps, so it is not a timing drop-in for 1.1 (integration notes,
 section 13), while its abstract, pins and port-register arrivals stay those
@@ -98,7 +99,7 @@ come from the own clock report, with the SRAM clock pins.
 | clock insertion, SS / TT / FF (latest pin) | none | 338.2 / 248.9 / 198.6 ps | 337.2 / 248.3 / 198.1 ps | 331.6 / 245.7 / 196.9 ps |
 | mean `clk` arrival at the port registers, SS / TT / FF | within 10 ps of 1.1's for 1.2 | 294.2 / 216.8 / 172.8 ps (own report) | 294.6 / 217.1 / 173.0 ps (sign-off) | 294.7 / 215.6 / 170.8 ps (sign-off) |
 | scan chains | 16, each in one domain | 16 chains, 7,104 flip-flops, each flushed on the final netlist | 16, 7,106 flip-flops | 16, 7,106 flip-flops |
-| sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks; `--release` passes (run 12) | SIGNOFF PASS, 30 checks (`blois_mre_eco`), 31 with `--release` | SIGNOFF PASS, 28 checks |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks; `--release` passes (run 12) | SIGNOFF PASS, 30 checks (`blois_mre_eco`), 31 with `--release` | SIGNOFF PASS, 28 checks, 29 with `--release` |
 | rebuild wall time | none | 1 h 35 min alone; 2 h 11 min beside other runs for the release commit (run 12) | 2 h 42 min for both releases beside other runs | 1 h 49 min for `make signoff` on a fresh clone of the release commit (1 h 34 min to the views) |
 | CI | 20 min | | | 10 min 26 s on a clean clone with an empty HOME, 13 steps, beside a full build (run 14, 7a13caf) |
 
