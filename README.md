@@ -241,6 +241,7 @@ The following were not met or not checked, and stay open.
 | `tests/model/` | checks of the model on hand-worked values |
 | `tb/` | self-checking testbench, twelve sign-off runs, the stream cases, and the divider and register-file rules |
 | `constraints/` | SDC of the functional and scan shift modes |
+| `formal/` | the equivalence proof of the clock-gated SRAM wrappers against release 1.1's |
 | `flow/` | the Tcl flow on OpenROAD and Yosys, one file per stage |
 | `scripts/` | the floorplan, scan, four-state, figure and clock checks, CI and sign-off steps |
 | `signoff/` | sign-off configuration and the locked limits |
