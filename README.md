@@ -36,7 +36,10 @@ to 232 ps, so it is not a timing drop-in for 1.1 (integration notes,
 section 13), while its abstract, pins and port-register arrivals stay those
 of 1.1. The first release run of 1.2 (commit 8174267, now tag v1.2-rc1)
 went out without the SRAM clock gates and missed the power goal with
-56.35 mW (run 14, sections 14.9 and 14.10).
+56.35 mW (run 14, sections 14.9 and 14.10). `make signoff` on a fresh clone
+of the release commit rebuilt every database, the LEF and both models with
+the same bytes as the release run and gave SIGNOFF PASS with 29 checks,
+`rebuilt` and `record` among them, in 1 h 29 min (run 14, section 14.14).
 
 **Release 1.1 is tag v1.1.** It adds `STATUS.CORE_RESET_SEEN` and its
 interrupt enable (interface, sections 2 to 4) to the release 1.0 layout as a
@@ -100,7 +103,7 @@ come from the own clock report, with the SRAM clock pins.
 | mean `clk` arrival at the port registers, SS / TT / FF | within 10 ps of 1.1's for 1.2 | 294.2 / 216.8 / 172.8 ps (own report) | 294.6 / 217.1 / 173.0 ps (sign-off) | 294.7 / 215.6 / 170.8 ps (sign-off) |
 | scan chains | 16, each in one domain | 16 chains, 7,104 flip-flops, each flushed on the final netlist | 16, 7,106 flip-flops | 16, 7,106 flip-flops |
 | sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks; `--release` passes (run 12) | SIGNOFF PASS, 30 checks (`blois_mre_eco`), 31 with `--release` | SIGNOFF PASS, 28 checks, 29 with `--release` |
-| rebuild wall time | none | 1 h 35 min alone; 2 h 11 min beside other runs for the release commit (run 12) | 2 h 42 min for both releases beside other runs | 1 h 49 min for `make signoff` on a fresh clone of the release commit (1 h 34 min to the views) |
+| rebuild wall time | none | 1 h 35 min alone; 2 h 11 min beside other runs for the release commit (run 12) | 2 h 42 min for both releases beside other runs | 1 h 29 min for `make signoff` on a fresh clone of the release commit (1 h 16 min to the views) |
 | CI | 20 min | | | 10 min 26 s on a clean clone with an empty HOME, 13 steps, beside a full build (run 14, 7a13caf) |
 
 ## Release 1.1 against release 1.0
