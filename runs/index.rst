@@ -62,4 +62,5 @@ run commit  DEPTH  stage reached WNS ps TNS ps hold ps overflow DRC   cells   ut
 14  92f80b6 12     CI job        n/a    n/a    n/a     n/a      n/a   n/a     n/a      8 min 37 s, 15 steps, empty HOME
 14  d041638 12     sign-off      18.9   0.0    8.1     0        0     56,595  54.84    release 1.2: PASS, 44.85 mW, 27.7 ps
 14  d041638 12     sign-off      18.9   0.0    8.1     0        0     56,595  54.84    fresh clone of v1.2: same bytes, PASS
+14  c01806d 12     CI job        n/a    n/a    n/a     n/a      n/a   n/a     n/a      7 min 18 s, 15 steps, empty HOME
 === ======= ====== ============= ====== ====== ======= ======== ===== ======= ======== ==================================

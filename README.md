@@ -104,7 +104,7 @@ come from the own clock report, with the SRAM clock pins.
 | scan chains | 16, each in one domain | 16 chains, 7,104 flip-flops, each flushed on the final netlist | 16, 7,106 flip-flops | 16, 7,106 flip-flops |
 | sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks; `--release` passes (run 12) | SIGNOFF PASS, 30 checks (`blois_mre_eco`), 31 with `--release` | SIGNOFF PASS, 28 checks, 29 with `--release` |
 | rebuild wall time | none | 1 h 35 min alone; 2 h 11 min beside other runs for the release commit (run 12) | 2 h 42 min for both releases beside other runs | 1 h 29 min for `make signoff` on a fresh clone of the release commit (1 h 16 min to the views) |
-| CI | 20 min | | | 10 min 26 s on a clean clone with an empty HOME, 13 steps, beside a full build (run 14, 7a13caf) |
+| CI | 20 min | | | 7 min 18 s on a clean clone with an empty HOME, 15 steps (run 14, c01806d) |
 
 ## Release 1.1 against release 1.0
 
