@@ -30,11 +30,11 @@ from the release run of run 14: `make all views` on a fresh clone of
 9f4d65b at 8 threads, then `make views_commit` and `make signoff` with
 `--record`, which gave SIGNOFF PASS with 28 checks, the goals of power,
 cell area and setup among them, and `signoff run signoff/blois_mre.toml
---release` passed on that build with 29. Power on the bench workload is 44.85 mW at
-TT against the goal of 55.0 mW. Its timing models differ from 1.1's by up
-to 232 ps, so it is not a timing drop-in for 1.1 (integration notes,
-section 13), while its abstract, pins and port-register arrivals stay those
-of 1.1. The first release run of 1.2 (commit 8174267, now tag v1.2-rc1)
+--release` passed on that build with 29. Power on the bench workload is
+44.85 mW at TT against the goal of 55.0 mW. Its timing models differ from
+1.1's by up to 232 ps, so it is not a timing drop-in for 1.1 (integration
+notes, section 13), while its abstract and pins equal 1.1's and its
+port-register arrivals lie within 2.2 ps of them. The first release run of 1.2 (commit 8174267, now tag v1.2-rc1)
 went out without the SRAM clock gates and missed the power goal with
 56.35 mW (run 14, sections 14.9 and 14.10). `make signoff` on a fresh clone
 of the release commit rebuilt every database, the LEF and both models with
