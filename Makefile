@@ -19,7 +19,11 @@ CONFIG     := $(FLOW)/config.tcl
 SDC        := constraints/$(DESIGN)_func.sdc constraints/$(DESIGN)_shift.sdc
 PLATFORM   := $(FLOW_HOME)/platforms/asap7
 
-export FLOW_HOME THREADS
+# Core period of the build in ps, read by the flow and both SDCs. The one
+# layout is closed at the 1.0 GHz grade and signed off at 850 MHz as well.
+CORE_PERIOD_PS ?= 1000
+
+export FLOW_HOME THREADS CORE_PERIOD_PS
 export BUILD_DIR := $(BUILD)
 
 # RTL from design.json, else every unit with the package first. Macro

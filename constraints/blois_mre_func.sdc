@@ -5,7 +5,11 @@
 
 # ------------------------------------------------------------------ clocks ---
 
-create_clock -name clk  -period 1176  [get_ports clk]
+# Core period of the speed grade: 1000 at 1.0 GHz, 1176 at 850 MHz. One
+# layout is built at the faster grade and signed off at both.
+set core_period $::env(CORE_PERIOD_PS)
+
+create_clock -name clk  -period $core_period [get_ports clk]
 create_clock -name pclk -period 10000 [get_ports pclk]
 
 set_clock_uncertainty -setup 30 [get_clocks {clk pclk}]
@@ -66,17 +70,18 @@ set_input_delay  {*}$core -min 0   $pixel_out_inputs
 set_output_delay {*}$core -max 530 $pixel_out_outputs
 set_output_delay {*}$core -min 0   $pixel_out_outputs
 
-# Scan chains 1 to 15 hold core registers
+# Scan chains 1 to 15 hold core registers, with half the core period
 set core_scan_in  {}
 set core_scan_out {}
 for {set chain 1} {$chain < 16} {incr chain} {
     lappend core_scan_in  [get_ports "scan_in\[$chain\]"]
     lappend core_scan_out [get_ports "scan_out\[$chain\]"]
 }
-set_input_delay  {*}$core -max 588 $core_scan_in
-set_input_delay  {*}$core -min 0   $core_scan_in
-set_output_delay {*}$core -max 588 $core_scan_out
-set_output_delay {*}$core -min 0   $core_scan_out
+set scan_budget [expr {$core_period / 2.0}]
+set_input_delay  {*}$core -max $scan_budget $core_scan_in
+set_input_delay  {*}$core -min 0            $core_scan_in
+set_output_delay {*}$core -max $scan_budget $core_scan_out
+set_output_delay {*}$core -min 0            $core_scan_out
 
 # ------------------------------------------------------- APB clock ports ---
 
@@ -105,8 +110,8 @@ set_output_delay {*}$apb -min 0    $apb_scan_out
 # synchronized toggle (hold registers, readback address and data). Only its
 # delay is bounded, to one core period, so that the data arrives before the
 # toggle leaves the synchronizer, and hold is not checked.
-set_max_delay 1176 -ignore_clock_latency -from [get_clocks clk]  -to [get_clocks pclk]
-set_max_delay 1176 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk]  -to [get_clocks pclk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
 # Hold across the asynchronous clocks has no meaning
 set_false_path -hold -from [get_clocks clk]  -to [get_clocks pclk]
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
@@ -115,6 +120,6 @@ set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
 # synchronizers, so their delay is bounded to one core period and hold is
 # not checked. In the flow, where test_mode is left free, the bound also
 # covers the bypass to the control flip-flops.
-set_max_delay 1176 -ignore_clock_latency -from [get_ports {rst_n presetn}]
+set_max_delay $core_period -ignore_clock_latency -from [get_ports {rst_n presetn}]
 # Hold from an asynchronous reset has no meaning
 set_false_path -hold -from [get_ports {rst_n presetn}]

@@ -5,6 +5,9 @@
 
 # ------------------------------------------------------------------ clocks ---
 
+# Functional core period of the speed grade, which bounds the crossings
+set core_period $::env(CORE_PERIOD_PS)
+
 create_clock -name clk  -period 10000 [get_ports clk]
 create_clock -name pclk -period 10000 [get_ports pclk]
 
@@ -101,8 +104,8 @@ set_output_delay {*}$apb -min 0    $apb_outputs
 # the scan flip-flops' D arcs do not depend on SE. They cross through the
 # same synchronizers and held data as in functional mode, so only their
 # delay is bounded, to the functional core period, and hold is not checked.
-set_max_delay 1176 -ignore_clock_latency -from [get_clocks clk]  -to [get_clocks pclk]
-set_max_delay 1176 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk]  -to [get_clocks pclk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
 # Hold across the asynchronous clocks has no meaning
 set_false_path -hold -from [get_clocks clk]  -to [get_clocks pclk]
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
@@ -111,6 +114,6 @@ set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
 # synchronous resets of the control flip-flops, whose D inputs are not
 # captured while scan_en is high. Their delay is bounded to the functional
 # core period as in functional mode, and hold from the pins is not checked.
-set_max_delay 1176 -ignore_clock_latency -from [get_ports {rst_n presetn}]
+set_max_delay $core_period -ignore_clock_latency -from [get_ports {rst_n presetn}]
 # Hold from an asynchronous reset has no meaning
 set_false_path -hold -from [get_ports {rst_n presetn}]

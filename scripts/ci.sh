@@ -60,7 +60,9 @@ step scan_check make scan_check BUILD="$BUILD"
 step scan_check_fails make scan_check_selftest BUILD="$BUILD"
 step prove make prove BUILD="$BUILD"
 step prove_fails make prove_selftest BUILD="$BUILD"
-step early bash -c "signoff run signoff/blois_mre.toml --early $BUILD/3_place.odb --out build/signoff/ci_early > build/ci_early.log 2>&1; status=\$?; tail -25 build/ci_early.log; test \$status -eq 0"
+for config in blois_mre_1ghz blois_mre; do
+  step "early_$config" bash -c "signoff run signoff/$config.toml --early $BUILD/3_place.odb --out build/signoff/ci_early_$config > build/ci_early_$config.log 2>&1; status=\$?; tail -25 build/ci_early_$config.log; test \$status -eq 0"
+done
 
 # own bench
 wait "$bench_pid"

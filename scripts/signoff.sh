@@ -9,8 +9,9 @@ cd "$(dirname "$0")/.."
 
 BUILD=${BUILD:-build/blois_mre}
 THREADS=${THREADS:-8}
-SIGNOFF_CONFIG=${SIGNOFF_CONFIG:-signoff/blois_mre.toml}
-SIGNOFF_OUT=${SIGNOFF_OUT:-build/signoff/blois_mre}
+# One layout, signed off at each speed grade
+SIGNOFF_CONFIGS=${SIGNOFF_CONFIGS:-blois_mre_1ghz blois_mre}
+SIGNOFF_OUT_DIR=${SIGNOFF_OUT_DIR:-build/signoff}
 FINAL=${FINAL:-$BUILD/7_eco}
 SCAN_LOG=${SCAN_LOG:-$BUILD/logs/3_place.log}
 LIB_DIR=${LIB_DIR:-$BUILD/lib}
@@ -53,11 +54,18 @@ for file in "$FINAL.odb" "$FINAL.gds" "$FINAL.spef" "$FINAL.v"; do
   test -f "$file" || { echo "FAIL setup: $file is missing"; exit 1; }
 done
 
-# The sign-off command runs beside the own checks, on what is left of the cores
-signoff run "$SIGNOFF_CONFIG" --out "$SIGNOFF_OUT" -j "$THREADS" $SIGNOFF_ARGS \
-  > "$reports/signoff_signoff.txt" 2>&1 &
+# The sign-off command runs beside the own checks, on what is left of the
+# cores, one configuration after the other
+: > "$reports/signoff_runs.txt"
+(
+  for config in $SIGNOFF_CONFIGS; do
+    start=$SECONDS
+    signoff run "signoff/$config.toml" --out "$SIGNOFF_OUT_DIR/$config" -j "$THREADS" $SIGNOFF_ARGS \
+      > "$reports/signoff_$config.txt" 2>&1
+    echo "$config exit $? $((SECONDS - start)) s" >> "$reports/signoff_runs.txt"
+  done
+) &
 signoff_pid=$!
-signoff_start=$SECONDS
 
 step scan_check env BUILD="$BUILD" SCAN_DB="$FINAL.odb" SCAN_LOG="$SCAN_LOG" scripts/scan_shift.sh
 step x_check make x_check BUILD="$BUILD"
@@ -73,7 +81,7 @@ for corner in SS TT FF; do
 done
 
 # The views: every port of each model against the netlist, and the abstract
-# and every arc of both models against release 1.1's
+# and every arc of both models against release 1.2's
 step views_compare make views_compare BUILD="$BUILD"
 step abstract_compare make abstract_compare BUILD="$BUILD"
 step models_compare make models_compare BUILD="$BUILD"
@@ -88,16 +96,20 @@ step x_check_netlist_fails make x_check_netlist_selftest BUILD="$BUILD" X_NETLIS
 step prove_fails make prove_selftest BUILD="$BUILD"
 
 wait "$signoff_pid"
-signoff_status=$?
-tail -n 60 "$reports/signoff_signoff.txt"
+
 # SIGNOFF OPEN exits 0 with every miss on the pending list; only PASS signs off
-if [ "$signoff_status" -eq 0 ] && tail -n 1 "$reports/signoff_signoff.txt" | grep -q "^SIGNOFF PASS"; then
-  passed=$((passed + 1))
-  echo "PASS signoff $((SECONDS - signoff_start)) s" | tee -a "$summary"
-else
-  failed=$((failed + 1))
-  echo "FAIL signoff $((SECONDS - signoff_start)) s: $(tail -n 1 "$reports/signoff_signoff.txt")" | tee -a "$summary"
-fi
+for config in $SIGNOFF_CONFIGS; do
+  log=$reports/signoff_$config.txt
+  tail -n 60 "$log"
+  seconds=$(awk -v name="$config" '$1 == name { print $4 }' "$reports/signoff_runs.txt")
+  if grep -q "^$config exit 0 " "$reports/signoff_runs.txt" && tail -n 1 "$log" | grep -q "^SIGNOFF PASS"; then
+    passed=$((passed + 1))
+    echo "PASS signoff $config $seconds s" | tee -a "$summary"
+  else
+    failed=$((failed + 1))
+    echo "FAIL signoff $config $seconds s: $(tail -n 1 "$log")" | tee -a "$summary"
+  fi
+done
 
 echo "$passed passed, $open_items open, $failed failed" | tee -a "$summary"
 test "$failed" -eq 0

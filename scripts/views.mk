@@ -3,7 +3,7 @@
 # =============================================================================
 
 VIEWS           := $(BUILD)/views
-VIEWS_RELEASE   ?= views/1.1
+VIEWS_RELEASE   ?= views/1.2
 VIEWS_BROKEN    := $(BUILD)/views_broken
 VIEWS_COMMITTED := $(DESIGN).lef $(DESIGN)_ss.lib $(DESIGN)_ff.lib
 VIEWS_DATABASE  := $(BUILD)/7_eco.odb $(BUILD)/7_eco.gds
@@ -81,7 +81,7 @@ views_compare_fails: views
 	    echo "FAIL views_compare_fails the moved arc passed or the check did not run"; exit 1; \
 	fi
 
-# ------------------------------------------------ views against release 1.1 ---
+# ------------------------------------------------ views against release 1.2 ---
 
 abstract_compare: views
 	@$(PYTHON) scripts/compare_abstract.py $(VIEWS_RELEASE)/$(DESIGN).lef $(VIEWS)/$(DESIGN).lef
@@ -113,7 +113,7 @@ models_compare: views
 
 # A copy of the SS model with the setup of a rising pix_in_valid 11 ps
 # larger must fail against the model it was made from on that arc alone.
-# Against release 1.1's model it could not show that arc alone while the
+# Against release 1.2's model it could not show that arc alone while the
 # two releases differ elsewhere (run 14).
 models_compare_fails: views
 	@mkdir -p $(VIEWS_BROKEN)

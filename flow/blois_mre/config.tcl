@@ -8,6 +8,9 @@ set design         blois_mre
 set platform_dir   $::env(FLOW_HOME)/platforms/asap7
 set threads        $::env(THREADS)
 
+# Core period in ps, from make, which passes it to the SDCs as well
+set core_period_ps $::env(CORE_PERIOD_PS)
+
 # Liberty at the slow corner, LVT first, so flops and ties come from LVT
 set vt_tags        {L SL}
 set corner_tag     SS
@@ -15,7 +18,7 @@ set hold_corner_tag FF
 
 # --------------------------------------------------------------- synthesis ---
 
-set synth_period_ps     1176
+set synth_period_ps     $core_period_ps
 set synth_abc_driver    BUFx2_ASAP7_75t_L
 set synth_abc_load_ff   3.898
 set synth_tie_high      {TIEHIx1_ASAP7_75t_L H}
