@@ -7,7 +7,8 @@
 # into a class by its start and end points. The first rule that matches
 # takes the endpoint. For each class the worst path gives the logic levels,
 # the cell and wire delay, the share of SLVT cells and the clock skew between
-# launch and capture (capture arrival less launch arrival, late edges).
+# launch and capture (capture arrival less launch arrival, late edges), which
+# is zero with the ideal clocks of a placed database.
 #
 #   CLASS_DB=...odb CLASS_SPEF=...spef|estimate CLASS_CORNER=SS \
 #     [CLASS_OUTPUT=file.txt] [CLASS_ENDPOINTS=file.tsv] \
@@ -205,7 +206,11 @@ foreach path $paths {
 # search, which frees the paths found before
 foreach class [array names worst] {
     lassign $worst($class) slack levels cell wire slvt skew start_label end_label
-    set skew [expr {[clock_arrival $end_label] - [clock_arrival $start_label]}]
+    if {$::env(CLASS_SPEF) eq "estimate"} {
+        set skew 0.0
+    } else {
+        set skew [expr {[clock_arrival $end_label] - [clock_arrival $start_label]}]
+    }
     set worst($class) [list $slack $levels $cell $wire $slvt $skew $start_label $end_label]
 }
 
