@@ -296,15 +296,21 @@ signoff: all views
 	BUILD=$(BUILD) THREADS=$(SIGNOFF_THREADS) $(TIMED) scripts/signoff.sh
 
 # The own figures must fail on a bad input: an SLVT limit below the layout's
-# share, and a skew limit of 1 ps
+# share and a cell limit of one on the final database, and the floorplan
+# database, which holds no spare group yet
 figures_selftest:
-	@FIGURES_DB=$(BUILD)/7_eco.odb FIGURES_SLVT_LIMIT_PCT=0 \
+	@FIGURES_DB=$(BUILD)/7_eco.odb FIGURES_SLVT_LIMIT_PCT=0 FIGURES_CELL_LIMIT=1 \
 	    $(OPENROAD) -no_splash -exit scripts/layout_figures.tcl > $(LOGS)/figures_broken.log 2>&1; \
-	status=$$?; tail -n 1 $(LOGS)/figures_broken.log; \
-	if [ $$status -ne 0 ] && grep -q "^FAIL slvt_share" $(LOGS)/figures_broken.log; then \
-	    echo "PASS figures_selftest an SLVT limit of 0% fails"; \
+	status=$$?; grep -E "^(PASS|FAIL) " $(LOGS)/figures_broken.log; \
+	FIGURES_DB=$(BUILD)/2_floorplan.odb \
+	    $(OPENROAD) -no_splash -exit scripts/layout_figures.tcl > $(LOGS)/figures_floorplan.log 2>&1; \
+	floorplan_status=$$?; grep -E "^FAIL spare_groups" $(LOGS)/figures_floorplan.log; \
+	if [ $$status -ne 0 ] && grep -q "^FAIL slvt_share" $(LOGS)/figures_broken.log \
+	    && grep -q "^FAIL cell_count" $(LOGS)/figures_broken.log \
+	    && [ $$floorplan_status -ne 0 ] && grep -q "^FAIL spare_groups 0 " $(LOGS)/figures_floorplan.log; then \
+	    echo "PASS figures_selftest the SLVT and cell limits and the missing spares fail"; \
 	else \
-	    echo "FAIL figures_selftest an SLVT limit of 0% passed"; exit 1; \
+	    echo "FAIL figures_selftest a bad input passed"; exit 1; \
 	fi
 
 clock_report_selftest:

@@ -4,12 +4,14 @@
 
 # Reads a database and gives the placed cells (no taps, fill or SRAMs) by
 # kind and by Vt, the cell and SRAM area and the core utilization. The SLVT
-# share is held to the specification's 28% of the cells.
+# share is held to the specification's 28% of the cells, the placed cells to
+# the count of releases 1.0 and 1.1, and every spare group must be whole.
 #
-#   FIGURES_DB=...odb [FIGURES_SLVT_LIMIT_PCT=28] openroad -exit scripts/layout_figures.tcl
+#   FIGURES_DB=...odb [FIGURES_SLVT_LIMIT_PCT=28] [FIGURES_CELL_LIMIT=55877] \
+#     openroad -exit scripts/layout_figures.tcl
 #
-# Exit status 1 when the SLVT share is over the limit or the database has no
-# placed cells.
+# Exit status 1 when a figure is over its limit, a spare group is short or
+# the database has no placed cells.
 
 set root_dir [file normalize [file join [file dirname [info script]] ..]]
 if {![info exists ::env(THREADS)]} {
@@ -26,6 +28,10 @@ if {![info exists ::env(FIGURES_DB)] || ![file exists $::env(FIGURES_DB)]} {
 set limit_pct $place_slvt_limit_pct
 if {[info exists ::env(FIGURES_SLVT_LIMIT_PCT)]} {
     set limit_pct $::env(FIGURES_SLVT_LIMIT_PCT)
+}
+set cell_limit $place_cell_limit
+if {[info exists ::env(FIGURES_CELL_LIMIT)]} {
+    set cell_limit $::env(FIGURES_CELL_LIMIT)
 }
 
 foreach lef [lef_files $platform_dir $vt_tags] {
@@ -72,10 +78,47 @@ puts [format "cell_area_um2      %10.1f" $cell_area]
 puts [format "macro_area_um2     %10.1f" $macro_area]
 puts [format "utilization_pct    %10.2f" [expr {100.0 * ($cell_area + $macro_area) / $core_area}]]
 
+# Spare groups: a tie cell and one of each spare cell
+set spare_groups 0
+set spare_short 0
+for {set row 0} {$row < $place_spare_rows} {incr row} {
+    for {set column 0} {$column < $place_spare_columns} {incr column} {
+        set prefix [format "spare_%d_%d" $row $column]
+        set present [expr {[$block findInst ${prefix}_tie] ne "NULL"}]
+        foreach cell $place_spare_cells {
+            set name ${prefix}_[string tolower [lindex [split $cell _] 0]]
+            set inst [$block findInst $name]
+            if {$inst ne "NULL" && [[$inst getMaster] getName] eq $cell} {
+                incr present
+            }
+        }
+        if {$present == [llength $place_spare_cells] + 1} {
+            incr spare_groups
+        } else {
+            incr spare_short
+        }
+    }
+}
+
+set status 0
 set slvt_pct [expr {100.0 * [dict get $vt_counts SL] / $cells}]
 if {$slvt_pct > $limit_pct} {
     puts [format "FAIL slvt_share %.2f%% of the cells, over the limit of %s%%" $slvt_pct $limit_pct]
-    exit 1
+    set status 1
+} else {
+    puts [format "PASS slvt_share %.2f%% of the cells, limit %s%%" $slvt_pct $limit_pct]
 }
-puts [format "PASS slvt_share %.2f%% of the cells, limit %s%%" $slvt_pct $limit_pct]
-exit 0
+if {$cells > $cell_limit} {
+    puts "FAIL cell_count $cells placed cells, over the limit of $cell_limit"
+    set status 1
+} else {
+    puts "PASS cell_count $cells placed cells, limit $cell_limit"
+}
+set spare_expected [expr {$place_spare_rows * $place_spare_columns}]
+if {$spare_groups != $spare_expected} {
+    puts "FAIL spare_groups $spare_groups of $spare_expected whole, $spare_short short"
+    set status 1
+} else {
+    puts "PASS spare_groups $spare_groups of $spare_expected whole"
+}
+exit $status

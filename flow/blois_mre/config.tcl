@@ -8,7 +8,11 @@ set design         blois_mre
 set platform_dir   $::env(FLOW_HOME)/platforms/asap7
 set threads        $::env(THREADS)
 
-# Core period in ps, from make, which passes it to the SDCs as well
+# Core period in ps, which the SDCs read too. The build is closed at the
+# 1.0 GHz grade, and a script run outside make takes that period.
+if {![info exists ::env(CORE_PERIOD_PS)]} {
+    set ::env(CORE_PERIOD_PS) 1000
+}
 set core_period_ps $::env(CORE_PERIOD_PS)
 
 # Liberty at the slow corner, LVT first, so flops and ties come from LVT
@@ -100,6 +104,8 @@ set place_dont_use       {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7*}
 set place_lvt_only       {*DFF*_ASAP7_75t_SL SDF*_ASAP7_75t_SL ICG*_ASAP7_75t_SL DHL*_SL DLL*_SL}
 set place_setup_margin   0
 set place_slvt_limit_pct 28
+# Placed cells without taps, fill and SRAMs, as in releases 1.0 and 1.1
+set place_cell_limit     55877
 
 # Dividers and register file: one inclusive region in the east half, from
 # the top of the map SRAMs (43.1 um) to the regression band, west to the
