@@ -9,6 +9,7 @@ cd "$(dirname "$0")/.."
 
 BUILD=${BUILD:-build/blois_mre}
 THREADS=${THREADS:-8}
+PYTHON=${PYTHON:-python3}
 # One layout, signed off at each speed grade
 SIGNOFF_CONFIGS=${SIGNOFF_CONFIGS:-blois_mre_1ghz blois_mre}
 SIGNOFF_OUT_DIR=${SIGNOFF_OUT_DIR:-build/signoff}
@@ -110,6 +111,21 @@ for config in $SIGNOFF_CONFIGS; do
     echo "FAIL signoff $config $seconds s: $(tail -n 1 "$log")" | tee -a "$summary"
   fi
 done
+
+# The block's drop per rail within the share that release 1.0 gave it, at
+# each grade's power, and the check must fail on a limit below the drop
+for config in $SIGNOFF_CONFIGS; do
+  step "ir_share_$config" $PYTHON scripts/ir_share.py "$SIGNOFF_OUT_DIR/$config/report.json"
+done
+ir_share_fails() {
+  local output
+  output=$($PYTHON scripts/ir_share.py "$SIGNOFF_OUT_DIR/blois_mre_1ghz/report.json" --limit VDD=0.1 --limit VSS=0.1)
+  local status=$?
+  echo "$output"
+  [ "$status" -ne 0 ] && grep -q "^FAIL ir_share VDD [0-9.]*% against 0.10%" <<< "$output" \
+    && grep -q "^FAIL ir_share VSS [0-9.]*% against 0.10%" <<< "$output"
+}
+step ir_share_fails ir_share_fails
 
 echo "$passed passed, $open_items open, $failed failed" | tee -a "$summary"
 test "$failed" -eq 0
