@@ -155,3 +155,48 @@ proc stage_report {stage} {
     report_checks -path_delay min -group_path_count 5 -format full_clock_expanded \
         -digits 1 > $report_dir/${stage}_hold_paths.txt
 }
+
+# SLVT plan: every stage repairs in LVT first. Only the cells in the fan-in
+# of the planned endpoints may then take SLVT, in one more setup repair of
+# swaps and sizes, and every other cell is held by dont_touch for that pass.
+# Flops, clock gates and latches stay LVT.
+proc stage_slvt_repair {endpoints margin} {
+    global place_lvt_only
+    if {[llength $endpoints] == 0} {
+        puts "SLVT plan: no endpoints, no SLVT"
+        return
+    }
+    set pins {}
+    foreach pattern $endpoints {
+        set found [get_pins -quiet $pattern]
+        if {[llength $found] == 0} {
+            error "SLVT plan: $pattern matches no pin"
+        }
+        lappend pins {*}$found
+    }
+
+    # the cone, and every other cell held
+    set cone {}
+    foreach inst [get_fanin -to $pins -flat -only_cells] {
+        dict set cone [get_full_name $inst] 1
+    }
+    set held {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[$inst isDoNotTouch] || [[$inst getMaster] isBlock] || [dict exists $cone [$inst getName]]} {
+            continue
+        }
+        $inst setDoNotTouch 1
+        lappend held $inst
+    }
+
+    unset_dont_use {*_ASAP7_75t_SL}
+    set_dont_use $place_lvt_only
+    # Moves that rewire a net would touch held cells: swaps and sizes only
+    repair_timing -setup -setup_margin $margin -repair_tns 100 \
+        -skip_pin_swap -skip_gate_cloning -skip_buffering -skip_buffer_removal
+    set_dont_use {*_ASAP7_75t_SL}
+    foreach inst $held {
+        $inst setDoNotTouch 0
+    }
+    puts "SLVT plan: [llength $pins] endpoints, [dict size $cone] cells may swap, [llength $held] held"
+}
