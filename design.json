@@ -17,6 +17,7 @@
     "rtl/mre_product_rows.sv",
     "rtl/mre_square_rows.sv",
     "rtl/mre_detect.sv",
+    "rtl/mre_normalize.sv",
     "rtl/mre_regress.sv",
     "rtl/mre_divider.sv",
     "rtl/mre_coef_rf.sv",

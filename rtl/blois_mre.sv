@@ -287,33 +287,37 @@ module blois_mre
   logic [ENTRY_WIDTH-1:0]      ctr_entry0;
   logic [3:0]                  div_load;
   logic [ENTRY_WIDTH-1:0]      div_entry;
-  logic [1:0][29:0]            div_magnitude;
+  logic [1:0][30:0]            div_dividend;
   logic [1:0]                  div_negative;
-  logic [1:0][29:0]            div_divisor;
-  logic [1:0][30:0]            div_divisor3;
+  logic [1:0][28:0]            div_divisor;
+  logic [1:0]                  div_high_greater;
+  logic [1:0]                  div_high_equal;
+  logic [1:0]                  div_low_at_least;
   logic [1:0][25:0]            div_sum_h;
   logic [1:0][25:0]            div_sum_d;
 
   mre_regress u_regress (
-    .clk           (clk),
-    .rst           (rst),
-    .adv           (adv),
-    .win_valid     (win_valid),
-    .win_beat      (win_beat),
-    .win_row_odd   (win_row_odd),
-    .win_phase     (win_phase),
-    .win_sample    (win_sample),
-    .ctr_d         (ctr_d),
-    .ctr_h         (ctr_h),
-    .ctr_entry0    (ctr_entry0),
-    .div_load      (div_load),
-    .div_entry     (div_entry),
-    .div_magnitude (div_magnitude),
-    .div_negative  (div_negative),
-    .div_divisor   (div_divisor),
-    .div_divisor3  (div_divisor3),
-    .div_sum_h     (div_sum_h),
-    .div_sum_d     (div_sum_d)
+    .clk              (clk),
+    .rst              (rst),
+    .adv              (adv),
+    .win_valid        (win_valid),
+    .win_beat         (win_beat),
+    .win_row_odd      (win_row_odd),
+    .win_phase        (win_phase),
+    .win_sample       (win_sample),
+    .ctr_d            (ctr_d),
+    .ctr_h            (ctr_h),
+    .ctr_entry0       (ctr_entry0),
+    .div_load         (div_load),
+    .div_entry        (div_entry),
+    .div_dividend     (div_dividend),
+    .div_negative     (div_negative),
+    .div_divisor      (div_divisor),
+    .div_high_greater (div_high_greater),
+    .div_high_equal   (div_high_equal),
+    .div_low_at_least (div_low_at_least),
+    .div_sum_h        (div_sum_h),
+    .div_sum_d        (div_sum_d)
   );
 
   // ------------------------------------------------------------- dividers
@@ -324,67 +328,75 @@ module blois_mre
   logic [3:0][23:0]            rf_wr_data;
 
   mre_divider u_div0 (
-    .clk            (clk),
-    .rst            (rst),
-    .load           (div_load[0]),
-    .load_entry     (div_entry),
-    .load_magnitude (div_magnitude[0]),
-    .load_negative  (div_negative[0]),
-    .load_divisor   (div_divisor[0]),
-    .load_divisor3  (div_divisor3[0]),
-    .load_sum_h     (div_sum_h[0]),
-    .load_sum_d     (div_sum_d[0]),
-    .wr_en          (rf_wr_en[0]),
-    .wr_index       (rf_wr_index[0]),
-    .wr_data        (rf_wr_data[0])
+    .clk               (clk),
+    .rst               (rst),
+    .load              (div_load[0]),
+    .load_entry        (div_entry),
+    .load_dividend     (div_dividend[0]),
+    .load_negative     (div_negative[0]),
+    .load_divisor      (div_divisor[0]),
+    .load_high_greater (div_high_greater[0]),
+    .load_high_equal   (div_high_equal[0]),
+    .load_low_at_least (div_low_at_least[0]),
+    .load_sum_h        (div_sum_h[0]),
+    .load_sum_d        (div_sum_d[0]),
+    .wr_en             (rf_wr_en[0]),
+    .wr_index          (rf_wr_index[0]),
+    .wr_data           (rf_wr_data[0])
   );
 
   mre_divider u_div1 (
-    .clk            (clk),
-    .rst            (rst),
-    .load           (div_load[1]),
-    .load_entry     (div_entry),
-    .load_magnitude (div_magnitude[0]),
-    .load_negative  (div_negative[0]),
-    .load_divisor   (div_divisor[0]),
-    .load_divisor3  (div_divisor3[0]),
-    .load_sum_h     (div_sum_h[0]),
-    .load_sum_d     (div_sum_d[0]),
-    .wr_en          (rf_wr_en[1]),
-    .wr_index       (rf_wr_index[1]),
-    .wr_data        (rf_wr_data[1])
+    .clk               (clk),
+    .rst               (rst),
+    .load              (div_load[1]),
+    .load_entry        (div_entry),
+    .load_dividend     (div_dividend[0]),
+    .load_negative     (div_negative[0]),
+    .load_divisor      (div_divisor[0]),
+    .load_high_greater (div_high_greater[0]),
+    .load_high_equal   (div_high_equal[0]),
+    .load_low_at_least (div_low_at_least[0]),
+    .load_sum_h        (div_sum_h[0]),
+    .load_sum_d        (div_sum_d[0]),
+    .wr_en             (rf_wr_en[1]),
+    .wr_index          (rf_wr_index[1]),
+    .wr_data           (rf_wr_data[1])
   );
 
   mre_divider u_div2 (
-    .clk            (clk),
-    .rst            (rst),
-    .load           (div_load[2]),
-    .load_entry     (div_entry),
-    .load_magnitude (div_magnitude[1]),
-    .load_negative  (div_negative[1]),
-    .load_divisor   (div_divisor[1]),
-    .load_divisor3  (div_divisor3[1]),
-    .load_sum_h     (div_sum_h[1]),
-    .load_sum_d     (div_sum_d[1]),
-    .wr_en          (rf_wr_en[2]),
-    .wr_index       (rf_wr_index[2]),
-    .wr_data        (rf_wr_data[2])
+    .clk               (clk),
+    .rst               (rst),
+    .load              (div_load[2]),
+    .load_entry        (div_entry),
+    .load_dividend     (div_dividend[1]),
+    .load_negative     (div_negative[1]),
+    .load_divisor      (div_divisor[1]),
+    .load_high_greater (div_high_greater[1]),
+    .load_high_equal   (div_high_equal[1]),
+    .load_low_at_least (div_low_at_least[1]),
+    .load_sum_h        (div_sum_h[1]),
+    .load_sum_d        (div_sum_d[1]),
+    .wr_en             (rf_wr_en[2]),
+    .wr_index          (rf_wr_index[2]),
+    .wr_data           (rf_wr_data[2])
   );
 
   mre_divider u_div3 (
-    .clk            (clk),
-    .rst            (rst),
-    .load           (div_load[3]),
-    .load_entry     (div_entry),
-    .load_magnitude (div_magnitude[1]),
-    .load_negative  (div_negative[1]),
-    .load_divisor   (div_divisor[1]),
-    .load_divisor3  (div_divisor3[1]),
-    .load_sum_h     (div_sum_h[1]),
-    .load_sum_d     (div_sum_d[1]),
-    .wr_en          (rf_wr_en[3]),
-    .wr_index       (rf_wr_index[3]),
-    .wr_data        (rf_wr_data[3])
+    .clk               (clk),
+    .rst               (rst),
+    .load              (div_load[3]),
+    .load_entry        (div_entry),
+    .load_dividend     (div_dividend[1]),
+    .load_negative     (div_negative[1]),
+    .load_divisor      (div_divisor[1]),
+    .load_high_greater (div_high_greater[1]),
+    .load_high_equal   (div_high_equal[1]),
+    .load_low_at_least (div_low_at_least[1]),
+    .load_sum_h        (div_sum_h[1]),
+    .load_sum_d        (div_sum_d[1]),
+    .wr_en             (rf_wr_en[3]),
+    .wr_index          (rf_wr_index[3]),
+    .wr_data           (rf_wr_data[3])
   );
 
   // ------------------------------------------------------- register file

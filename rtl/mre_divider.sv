@@ -1,5 +1,5 @@
 // ============================================================================
-// mre_divider.sv  Radix-4 gain division and offset
+// mre_divider.sv  Radix-4 SRT gain division and offset
 // ============================================================================
 
 module mre_divider
@@ -9,10 +9,12 @@ module mre_divider
   input  logic                   rst,
   input  logic                   load,
   input  logic [ENTRY_WIDTH-1:0] load_entry,
-  input  logic [29:0]            load_magnitude,
+  input  logic [30:0]            load_dividend,
   input  logic                   load_negative,
-  input  logic [29:0]            load_divisor,
-  input  logic [30:0]            load_divisor3,
+  input  logic [28:0]            load_divisor,
+  input  logic                   load_high_greater,
+  input  logic                   load_high_equal,
+  input  logic                   load_low_at_least,
   input  logic [25:0]            load_sum_h,
   input  logic [25:0]            load_sum_d,
   output logic                   wr_en,
@@ -24,10 +26,14 @@ module mre_divider
   // Sequence
   // ==========================================================================
 
-  // Steps 0 to 5 retire the quotient digits, steps 1 to 6 build the offset
-  // term from the digit before, and step 7 writes the register file.
+  // Steps 0 to 5 select the quotient digits and steps 1 to 6 take in the
+  // digit before. Step 6 starts the sign of the final remainder, step 7
+  // corrects the quotient and starts the offset sum, and the two finish
+  // stages behind it overlap the next division.
   logic       busy;
   logic [2:0] step;
+  logic       digit_step;
+  logic       last_step;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -42,114 +48,193 @@ module mre_divider
     end
   end
 
+  assign digit_step = step != 3'd0 && step != 3'd7;
+  assign last_step  = busy && step == 3'd7;
+
   // ==========================================================================
-  // Quotient
+  // Operands
   // ==========================================================================
 
-  // The remainder register holds 4 R, or |N| before step 0
-  logic [31:0]            remainder;
-  logic [29:0]            divisor;
-  logic [30:0]            divisor3;
+  // The divisor is normalized to [2^29, 2^30), so its leading one is not
+  // held. The dividend enters the remainder as 4 w(0), with w(0) a quarter
+  // of it.
+  logic [28:0]            divisor;
   logic                   negative;
-  logic                   saturated;
-  logic [11:0]            quotient;
+  logic                   high_greater;
+  logic                   high_equal;
+  logic                   low_at_least;
   logic [ENTRY_WIDTH-1:0] entry;
-
-  // trial subtractions of D, 2D and 3D, whose top bit is the borrow
-  logic [32:0] difference1;
-  logic [32:0] difference2;
-  logic [32:0] difference3;
-  logic        above1;
-  logic        above2;
-  logic        above3;
-
-  mre_prefix_add #(
-    .WIDTH (33)
-  ) u_subtract1 (
-    .a        ({1'b0, remainder}),
-    .b        (~{3'b000, divisor}),
-    .carry_in (1'b1),
-    .sum      (difference1)
-  );
-
-  mre_prefix_add #(
-    .WIDTH (33)
-  ) u_subtract2 (
-    .a        ({1'b0, remainder}),
-    .b        (~{2'b00, divisor, 1'b0}),
-    .carry_in (1'b1),
-    .sum      (difference2)
-  );
-
-  mre_prefix_add #(
-    .WIDTH (33)
-  ) u_subtract3 (
-    .a        ({1'b0, remainder}),
-    .b        (~{2'b00, divisor3}),
-    .carry_in (1'b1),
-    .sum      (difference3)
-  );
-
-  assign above1 = ~difference1[32];
-  assign above2 = ~difference2[32];
-  assign above3 = ~difference3[32];
-
-  // the chosen remainder is below D, so the shift drops no set bit
-  logic [31:0] remainder_next;
-
-  always_comb begin
-    if (above3) begin
-      remainder_next = difference3[31:0];
-    end else if (above2) begin
-      remainder_next = difference2[31:0];
-    end else if (above1) begin
-      remainder_next = difference1[31:0];
-    end else begin
-      remainder_next = remainder;
-    end
-  end
-
-  // When |N| >= 2D at step 0, the digits are forced to give 2047 or 2048
-  logic       first_step;
-  logic       saturate;
-  logic [1:0] digit;
-
-  assign first_step = step == 3'd0;
-  assign saturate   = first_step ? above2 : saturated;
-
-  always_comb begin
-    if (!saturate) begin
-      digit = {above2, above1 ^ above2 ^ above3};
-    end else if (first_step) begin
-      digit = {negative, ~negative};
-    end else begin
-      digit = {~negative, ~negative};
-    end
-  end
+  logic                   saturate;
 
   always_ff @(posedge clk) begin
     if (load) begin
-      remainder <= {2'b00, load_magnitude};
-    end else begin
-      remainder <= remainder_next << 2;
+      divisor      <= load_divisor;
+      negative     <= load_negative;
+      high_greater <= load_high_greater;
+      high_equal   <= load_high_equal;
+      low_at_least <= load_low_at_least;
+      entry        <= load_entry;
     end
   end
+
+  // |N| >= 2D gives 2047 or 2048
+  assign saturate = high_greater | (high_equal & low_at_least);
+
+  // ==========================================================================
+  // Digit selection
+  // ==========================================================================
+
+  // The remainder is held in carry-save form as 4 w, three integer and 30
+  // fraction bits, and the digit comes from the sum of its top seven bits.
+  logic [32:0] remainder_sum;
+  logic [32:0] remainder_carry;
+  logic [6:0]  estimate;
+
+  assign estimate = remainder_sum[32:26] + remainder_carry[32:26];
+
+  // Selection bounds in sixteenths for each eighth of the divisor range
+  // [1/2, 1), inside the ranges that keep |w| <= 2/3 d with an estimate up
+  // to 1/8 below 4 w
+  logic signed [6:0] bound_two;
+  logic signed [6:0] bound_one;
+  logic signed [6:0] bound_zero;
+  logic signed [6:0] bound_minus;
+
+  always_comb begin
+    case (divisor[28:26])
+      3'd0: begin
+        bound_two   = 7'sd12;
+        bound_one   = 7'sd4;
+        bound_zero  = -7'sd4;
+        bound_minus = -7'sd13;
+      end
+      3'd1: begin
+        bound_two   = 7'sd14;
+        bound_one   = 7'sd4;
+        bound_zero  = -7'sd6;
+        bound_minus = -7'sd15;
+      end
+      3'd2: begin
+        bound_two   = 7'sd15;
+        bound_one   = 7'sd4;
+        bound_zero  = -7'sd6;
+        bound_minus = -7'sd16;
+      end
+      3'd3: begin
+        bound_two   = 7'sd16;
+        bound_one   = 7'sd4;
+        bound_zero  = -7'sd6;
+        bound_minus = -7'sd18;
+      end
+      3'd4: begin
+        bound_two   = 7'sd18;
+        bound_one   = 7'sd6;
+        bound_zero  = -7'sd6;
+        bound_minus = -7'sd20;
+      end
+      3'd5: begin
+        bound_two   = 7'sd20;
+        bound_one   = 7'sd6;
+        bound_zero  = -7'sd8;
+        bound_minus = -7'sd20;
+      end
+      3'd6: begin
+        bound_two   = 7'sd20;
+        bound_one   = 7'sd8;
+        bound_zero  = -7'sd8;
+        bound_minus = -7'sd22;
+      end
+      default: begin
+        bound_two   = 7'sd24;
+        bound_one   = 7'sd8;
+        bound_zero  = -7'sd8;
+        bound_minus = -7'sd24;
+      end
+    endcase
+  end
+
+  logic above_two;
+  logic above_one;
+  logic above_zero;
+  logic above_minus;
+  logic select_two;
+  logic select_one;
+  logic select_plus;
+
+  assign above_two   = $signed(estimate) >= bound_two;
+  assign above_one   = $signed(estimate) >= bound_one;
+  assign above_zero  = $signed(estimate) >= bound_zero;
+  assign above_minus = $signed(estimate) >= bound_minus;
+
+  // digit magnitude 2 or 1, and a digit of 0 or more
+  assign select_two  = above_two | ~above_minus;
+  assign select_one  = (above_one & ~above_two) | (above_minus & ~above_zero);
+  assign select_plus = above_zero;
+
+  // ==========================================================================
+  // Remainder
+  // ==========================================================================
+
+  // 4 w - q d, with -q d complemented for q >= 0 and its one entering as the
+  // free carry bit
+  logic [32:0] multiple;
+  logic [32:0] subtrahend;
+  logic [32:0] remainder_xor;
+  logic [32:0] remainder_majority;
+
+  assign multiple           = select_two ? {3'b001, divisor, 1'b0} : (select_one ? {4'b0001, divisor} : 33'd0);
+  assign subtrahend         = select_plus ? ~multiple : multiple;
+  assign remainder_xor      = remainder_sum ^ remainder_carry ^ subtrahend;
+  assign remainder_majority = (remainder_sum & remainder_carry) | (remainder_sum & subtrahend) | (remainder_carry & subtrahend);
 
   always_ff @(posedge clk) begin
     if (load) begin
-      divisor  <= load_divisor;
-      divisor3 <= load_divisor3;
-      negative <= load_negative;
-      entry    <= load_entry;
+      remainder_sum   <= {2'b00, load_dividend};
+      remainder_carry <= 33'd0;
+    end else begin
+      remainder_sum   <= {remainder_xor[30:0], 2'b00};
+      remainder_carry <= {remainder_majority[29:0], select_plus, 2'b00};
     end
   end
 
+  // ==========================================================================
+  // Digits and quotient
+  // ==========================================================================
+
+  // When |N| >= 2D the digits 2, 0, 0, 0, 0 and -1 give 2047 for N >= 0, and
+  // a last digit of 0 gives 2048 for N < 0.
+  logic digit_two;
+  logic digit_one;
+  logic digit_minus;
+  logic forced_last;
+
+  assign forced_last = step == 3'd5 && !negative;
+
   always_ff @(posedge clk) begin
-    if (busy && step < 3'd6) begin
-      quotient <= {quotient[9:0], digit};
+    if (saturate) begin
+      digit_two   <= step == 3'd0;
+      digit_one   <= forced_last;
+      digit_minus <= forced_last;
+    end else begin
+      digit_two   <= select_two;
+      digit_one   <= select_one;
+      digit_minus <= ~select_plus;
     end
-    if (busy && first_step) begin
-      saturated <= above2;
+  end
+
+  // Q becomes 4 Q + q, where a negative digit borrows from the upper bits
+  logic [11:0] quotient;
+  logic [1:0]  digit_low;
+  logic [9:0]  quotient_upper;
+
+  assign digit_low      = {digit_two | (digit_minus & digit_one), digit_one};
+  assign quotient_upper = digit_minus ? quotient[9:0] - 10'd1 : quotient[9:0];
+
+  always_ff @(posedge clk) begin
+    if (load) begin
+      quotient <= 12'd0;
+    end else if (digit_step) begin
+      quotient <= {quotient_upper, digit_low};
     end
   end
 
@@ -157,54 +242,158 @@ module mre_divider
   // Offset
   // ==========================================================================
 
-  // After digit k, partial = 4^(k+1) Sd R(n) - 4 Q(k) Sh R(n) sign(N), so
-  // after the last digit it holds 4 T R(n).
+  // After digit k, partial = 4^k Sd R(n) - 4 Q(k) Sh R(n) sign(N) in
+  // carry-save form, so after the last digit it holds 4 T R(n) for the
+  // uncorrected quotient.
   logic [25:0] sum_h;
-  logic [39:0] partial;
-  logic [39:0] flip;
-  logic [39:0] term_high;
-  logic [39:0] term_low;
-  logic [39:0] row_sum;
-  logic [39:0] row_carry;
   logic [39:0] partial_sum;
+  logic [39:0] partial_carry;
+  logic [39:0] sum_h_wide;
+  logic [39:0] term_base;
+  logic [39:0] term;
+  logic [1:0]  term_constant;
+  logic [39:0] partial_xor;
+  logic [39:0] partial_majority;
 
-  // Sh R(n) is held complemented for a positive N. The digit then selects it
-  // or the complement of zero, and the two ones of the two complements enter
-  // as carries.
-  assign flip      = {40{~negative}};
-  assign term_high = quotient[1] ? {{13{sum_h[25]}}, sum_h, ~negative} : flip;
-  assign term_low  = quotient[0] ? {{14{sum_h[25]}}, sum_h} : flip;
-  assign row_sum   = partial ^ term_high ^ term_low;
-  assign row_carry = {(partial[38:0] & term_high[38:0]) | (partial[38:0] & term_low[38:0]) | (term_high[38:0] & term_low[38:0]), ~negative};
+  // Sh R(n) is held complemented for N >= 0, and the ones that the
+  // complement drops enter through the two low bits of the carry word,
+  // which the shift leaves clear.
+  assign sum_h_wide    = {{14{sum_h[25]}}, sum_h};
+  assign term_base     = digit_minus ? ~sum_h_wide : sum_h_wide;
+  assign term          = digit_two ? {term_base[38:0], 1'b0} : (digit_one ? term_base : 40'd0);
+  assign term_constant = (digit_minus == negative) ? {digit_two, digit_one} : 2'b00;
 
-  mre_prefix_add #(
-    .WIDTH (40)
-  ) u_partial_add (
-    .a        (row_sum),
-    .b        (row_carry),
-    .carry_in (~negative),
-    .sum      (partial_sum)
-  );
+  assign partial_xor      = partial_sum ^ {partial_carry[39:2], term_constant} ^ term;
+  assign partial_majority = (partial_sum & {partial_carry[39:2], term_constant}) | (partial_sum & term) | ({partial_carry[39:2], term_constant} & term);
 
   always_ff @(posedge clk) begin
     if (load) begin
-      sum_h   <= load_negative ? load_sum_h : ~load_sum_h;
-      partial <= {{14{load_sum_d[25]}}, load_sum_d};
-    end else if (busy && step != 3'd0 && step != 3'd7) begin
-      partial <= partial_sum << 2;
+      sum_h         <= load_negative ? load_sum_h : ~load_sum_h;
+      partial_sum   <= {{14{load_sum_d[25]}}, load_sum_d};
+      partial_carry <= 40'd0;
+    end else if (digit_step) begin
+      partial_sum   <= {partial_xor[37:0], 2'b00};
+      partial_carry <= {partial_majority[36:0], 3'b000};
+    end
+  end
+
+  // ==========================================================================
+  // Remainder sign
+  // ==========================================================================
+
+  // The sign of 4 w(6) is split at bit 17 across a register, because as one
+  // 33-bit carry chain it would not meet the period.
+  logic [17:0] remainder_low;
+  logic [15:0] remainder_high;
+  logic [15:0] remainder_high_plus;
+  logic        low_carry;
+  logic        high_sign;
+  logic        high_sign_plus;
+
+  assign remainder_low       = {1'b0, remainder_sum[16:0]} + {1'b0, remainder_carry[16:0]};
+  assign remainder_high      = remainder_sum[32:17] + remainder_carry[32:17];
+  assign remainder_high_plus = remainder_sum[32:17] + remainder_carry[32:17] + 16'd1;
+
+  always_ff @(posedge clk) begin
+    low_carry      <= remainder_low[17];
+    high_sign      <= remainder_high[15];
+    high_sign_plus <= remainder_high_plus[15];
+  end
+
+  // ==========================================================================
+  // Correction
+  // ==========================================================================
+
+  // A negative remainder takes one off the quotient, which adds 4 Sh R(n)
+  // sign(N) to the offset sum. For N < 0 the held Sh R(n) is not
+  // complemented, and its one enters at bit 2 of the carry word.
+  logic        correct;
+  logic [39:0] correction;
+  logic [39:0] final_xor;
+  logic [39:0] final_majority;
+  logic [39:0] final_carry;
+
+  assign correct        = (low_carry ? high_sign_plus : high_sign) & ~saturate;
+  assign correction     = correct ? {~sum_h_wide[37:0], 2'b00} : 40'd0;
+  assign final_xor      = partial_sum ^ partial_carry ^ correction;
+  assign final_majority = (partial_sum & partial_carry) | (partial_sum & correction) | (partial_carry & correction);
+  assign final_carry    = {final_majority[38:2], correct & negative, 2'b00};
+
+  // gain = sign(N) (Q - correct)
+  logic [11:0] gain_base;
+  logic [11:0] gain_step;
+  logic [11:0] gain;
+
+  assign gain_base = negative ? ~quotient : quotient;
+  assign gain_step = negative ? (correct ? 12'd2 : 12'd1) : (correct ? 12'hfff : 12'd0);
+  assign gain      = gain_base + gain_step;
+
+  // ==========================================================================
+  // Finish
+  // ==========================================================================
+
+  // The offset sum resolves in three pieces, bits 12:0 and 25:13 for the
+  // remainder of the division by 2^26 and bits 39:26 for the quotient.
+  logic [13:0]            low_total;
+  logic [13:0]            middle_total;
+  logic [13:0]            high_total;
+  logic                   finish_valid;
+  logic [ENTRY_WIDTH-1:0] finish_entry;
+  logic [11:0]            finish_gain;
+  logic                   finish_low_carry;
+  logic                   finish_low_nonzero;
+  logic                   finish_middle_carry;
+  logic [12:0]            finish_middle;
+  logic [13:0]            finish_high;
+
+  assign low_total    = {1'b0, final_xor[12:0]} + {1'b0, final_carry[12:0]};
+  assign middle_total = {1'b0, final_xor[25:13]} + {1'b0, final_carry[25:13]};
+  assign high_total   = final_xor[39:26] + final_carry[39:26];
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      finish_valid <= 1'b0;
+    end else begin
+      finish_valid <= last_step;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (last_step) begin
+      finish_entry        <= entry;
+      finish_gain         <= gain;
+      finish_low_carry    <= low_total[13];
+      finish_low_nonzero  <= low_total[12:0] != 13'd0;
+      finish_middle_carry <= middle_total[13];
+      finish_middle       <= middle_total[12:0];
+      finish_high         <= high_total;
     end
   end
 
   // truncate toward zero, then saturate
-  logic [13:0] offset_floor;
-  logic        offset_up;
+  logic [13:0] middle_resolved;
+  logic        carry_high;
+  logic        remainder_nonzero;
+  logic [13:0] high_plus_one;
+  logic [13:0] high_plus_two;
+  logic        round_up;
   logic [13:0] offset_trunc;
   logic [11:0] offset;
-  logic [11:0] gain;
 
-  assign offset_floor = partial[39:26];
-  assign offset_up    = partial[39] && partial[25:0] != 26'd0;
-  assign offset_trunc = offset_floor + {13'd0, offset_up};
+  assign middle_resolved   = {1'b0, finish_middle} + {13'd0, finish_low_carry};
+  assign carry_high        = finish_middle_carry | middle_resolved[13];
+  assign remainder_nonzero = finish_low_nonzero | middle_resolved[12:0] != 13'd0;
+  assign high_plus_one     = finish_high + 14'd1;
+  assign high_plus_two     = finish_high + 14'd2;
+  assign round_up          = (carry_high ? high_plus_one[13] : finish_high[13]) & remainder_nonzero;
+
+  always_comb begin
+    if (carry_high) begin
+      offset_trunc = round_up ? high_plus_two : high_plus_one;
+    end else begin
+      offset_trunc = round_up ? high_plus_one : finish_high;
+    end
+  end
 
   always_comb begin
     if (offset_trunc[13:11] == 3'b000 || offset_trunc[13:11] == 3'b111) begin
@@ -214,10 +403,29 @@ module mre_divider
     end
   end
 
-  assign gain = negative ? 12'd0 - quotient : quotient;
+  // ==========================================================================
+  // Write
+  // ==========================================================================
 
-  assign wr_en    = busy && step == 3'd7;
-  assign wr_index = entry;
-  assign wr_data  = {offset, gain};
+  logic        write_valid;
+  logic [11:0] write_offset;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      write_valid <= 1'b0;
+    end else begin
+      write_valid <= finish_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (finish_valid) begin
+      write_offset <= offset;
+    end
+  end
+
+  assign wr_en    = write_valid;
+  assign wr_index = finish_entry;
+  assign wr_data  = {write_offset, finish_gain};
 
 endmodule

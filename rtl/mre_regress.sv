@@ -18,10 +18,12 @@ module mre_regress
   output logic [ENTRY_WIDTH-1:0] ctr_entry0,
   output logic [3:0]             div_load,
   output logic [ENTRY_WIDTH-1:0] div_entry,
-  output logic [1:0][29:0]       div_magnitude,
+  output logic [1:0][30:0]       div_dividend,
   output logic [1:0]             div_negative,
-  output logic [1:0][29:0]       div_divisor,
-  output logic [1:0][30:0]       div_divisor3,
+  output logic [1:0][28:0]       div_divisor,
+  output logic [1:0]             div_high_greater,
+  output logic [1:0]             div_high_equal,
+  output logic [1:0]             div_low_at_least,
   output logic [1:0][25:0]       div_sum_h,
   output logic [1:0][25:0]       div_sum_d
 );
@@ -524,16 +526,12 @@ module mre_regress
   assign magnitude_a       = negative_a ? numerator_a_next : ~numerator_a_total[29:0];
   assign magnitude_b       = {2'b00, negative_b ? numerator_b_next : ~numerator_b_total[27:0]};
 
-  // D = ~X, and 3D = -3X - 3 from the complemented sums
-  logic [29:0]              denominator_a;
-  logic [27:0]              denominator_b;
-  logic [GROUP_A_WIDTH-1:0] denominator3_a;
-  logic [GROUP_B_WIDTH-1:0] denominator3_b;
+  // D = ~X
+  logic [29:0] denominator_a;
+  logic [27:0] denominator_b;
 
-  assign denominator_a  = ~30'(denominator_a_sum + denominator_a_carry);
-  assign denominator_b  = ~28'(denominator_b_sum + denominator_b_carry);
-  assign denominator3_a = ~(denominator_a_sum << 1) + ~denominator_a_sum + ~(denominator_a_carry << 1) + ~denominator_a_carry + 1'b1;
-  assign denominator3_b = ~(denominator_b_sum << 1) + ~denominator_b_sum + ~(denominator_b_carry << 1) + ~denominator_b_carry + 1'b1;
+  assign denominator_a = ~30'(denominator_a_sum + denominator_a_carry);
+  assign denominator_b = ~28'(denominator_b_sum + denominator_b_carry);
 
   // D is zero only when every hq of the window is equal, and N is then zero
   // as well. Such a divisor is sent as 1, which gives the gain of 0 that the
@@ -542,15 +540,73 @@ module mre_regress
   logic        zero_b;
   logic [29:0] divisor_a;
   logic [29:0] divisor_b;
-  logic [30:0] divisor3_a;
-  logic [30:0] divisor3_b;
 
-  assign zero_a     = denominator_a == 30'd0;
-  assign zero_b     = denominator_b == 28'd0;
-  assign divisor_a  = {denominator_a[29:1], denominator_a[0] | zero_a};
-  assign divisor_b  = {2'b00, denominator_b[27:1], denominator_b[0] | zero_b};
-  assign divisor3_a = {denominator3_a[30:2], denominator3_a[1:0] | {2{zero_a}}};
-  assign divisor3_b = {1'b0, denominator3_b[29:2], denominator3_b[1:0] | {2{zero_b}}};
+  assign zero_a    = denominator_a == 30'd0;
+  assign zero_b    = denominator_b == 28'd0;
+  assign divisor_a = {denominator_a[29:1], denominator_a[0] | zero_a};
+  assign divisor_b = {2'b00, denominator_b[27:1], denominator_b[0] | zero_b};
+
+  // Stage 5, loaded as the window leaves stage 4. The window fields of stage
+  // 3 change only when the next window leaves stage 2, two advances after
+  // this load, so the dividers still take them from stage 5.
+  logic        close5;
+  logic [29:0] magnitude_a5;
+  logic [29:0] magnitude_b5;
+  logic        negative_a5;
+  logic        negative_b5;
+  logic [29:0] divisor_a5;
+  logic [29:0] divisor_b5;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      close5 <= 1'b0;
+    end else if (adv) begin
+      close5 <= close4;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (adv && close4) begin
+      magnitude_a5 <= magnitude_a;
+      magnitude_b5 <= magnitude_b;
+      negative_a5  <= negative_a;
+      negative_b5  <= negative_b;
+      divisor_a5   <= divisor_a;
+      divisor_b5   <= divisor_b;
+    end
+  end
+
+  // normalized divisor and dividend for the digit selection of the dividers
+  logic [30:0] dividend_a;
+  logic [30:0] dividend_b;
+  logic [28:0] divisor_normal_a;
+  logic [28:0] divisor_normal_b;
+  logic        high_greater_a;
+  logic        high_greater_b;
+  logic        high_equal_a;
+  logic        high_equal_b;
+  logic        low_at_least_a;
+  logic        low_at_least_b;
+
+  mre_normalize u_normalize_a (
+    .magnitude      (magnitude_a5),
+    .divisor        (divisor_a5),
+    .dividend       (dividend_a),
+    .divisor_normal (divisor_normal_a),
+    .high_greater   (high_greater_a),
+    .high_equal     (high_equal_a),
+    .low_at_least   (low_at_least_a)
+  );
+
+  mre_normalize u_normalize_b (
+    .magnitude      (magnitude_b5),
+    .divisor        (divisor_b5),
+    .dividend       (dividend_b),
+    .divisor_normal (divisor_normal_b),
+    .high_greater   (high_greater_b),
+    .high_equal     (high_equal_b),
+    .low_at_least   (low_at_least_b)
+  );
 
   logic [25:0] scaled_h_b;
   logic [25:0] scaled_d_b;
@@ -559,24 +615,28 @@ module mre_regress
   assign scaled_d_b = {sum_d_b3, 11'd0};
 
   // red to dividers 0 and 1, blue to dividers 2 and 3
-  assign div_magnitude[0] = blue3 ? magnitude_b : magnitude_a;
-  assign div_magnitude[1] = blue3 ? magnitude_a : magnitude_b;
-  assign div_negative[0]  = blue3 ? negative_b  : negative_a;
-  assign div_negative[1]  = blue3 ? negative_a  : negative_b;
-  assign div_divisor[0]   = blue3 ? divisor_b   : divisor_a;
-  assign div_divisor[1]   = blue3 ? divisor_a   : divisor_b;
-  assign div_divisor3[0]  = blue3 ? divisor3_b  : divisor3_a;
-  assign div_divisor3[1]  = blue3 ? divisor3_a  : divisor3_b;
-  assign div_sum_h[0]     = blue3 ? scaled_h_b  : scaled_h_a;
-  assign div_sum_h[1]     = blue3 ? scaled_h_a  : scaled_h_b;
-  assign div_sum_d[0]     = blue3 ? scaled_d_b  : scaled_d_a;
-  assign div_sum_d[1]     = blue3 ? scaled_d_a  : scaled_d_b;
+  assign div_dividend[0]     = blue3 ? dividend_b       : dividend_a;
+  assign div_dividend[1]     = blue3 ? dividend_a       : dividend_b;
+  assign div_negative[0]     = blue3 ? negative_b5      : negative_a5;
+  assign div_negative[1]     = blue3 ? negative_a5      : negative_b5;
+  assign div_divisor[0]      = blue3 ? divisor_normal_b : divisor_normal_a;
+  assign div_divisor[1]      = blue3 ? divisor_normal_a : divisor_normal_b;
+  assign div_high_greater[0] = blue3 ? high_greater_b   : high_greater_a;
+  assign div_high_greater[1] = blue3 ? high_greater_a   : high_greater_b;
+  assign div_high_equal[0]   = blue3 ? high_equal_b     : high_equal_a;
+  assign div_high_equal[1]   = blue3 ? high_equal_a     : high_equal_b;
+  assign div_low_at_least[0] = blue3 ? low_at_least_b   : low_at_least_a;
+  assign div_low_at_least[1] = blue3 ? low_at_least_a   : low_at_least_b;
+  assign div_sum_h[0]        = blue3 ? scaled_h_b       : scaled_h_a;
+  assign div_sum_h[1]        = blue3 ? scaled_h_a       : scaled_h_b;
+  assign div_sum_d[0]        = blue3 ? scaled_d_b       : scaled_d_a;
+  assign div_sum_d[1]        = blue3 ? scaled_d_a       : scaled_d_b;
 
   // window j to dividers j mod 2 and 2 + j mod 2
-  assign div_load[0] = adv && close4 && !odd_window3;
-  assign div_load[1] = adv && close4 && odd_window3;
-  assign div_load[2] = adv && close4 && !odd_window3;
-  assign div_load[3] = adv && close4 && odd_window3;
+  assign div_load[0] = adv && close5 && !odd_window3;
+  assign div_load[1] = adv && close5 && odd_window3;
+  assign div_load[2] = adv && close5 && !odd_window3;
+  assign div_load[3] = adv && close5 && odd_window3;
   assign div_entry   = entry3;
 
 endmodule

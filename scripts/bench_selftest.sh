@@ -30,18 +30,19 @@ expect() {
 rm -rf "$work"
 mkdir -p "$work/latency" "$work/halves" "$work/output_sum" "$work/input_sum"
 
-# RTL copy with a 12-cycle division
-# The step counter gains a bit and the write moves from step 7 to step 11.
+# RTL copy with a 14-cycle division
+# The step counter gains a bit and the last step moves from 7 to 11, so the
+# write comes 14 cycles after the load.
 sed -e 's/logic \[2:0\] step;/logic [3:0] step;/' -e "s/3'd7/4'd11/g" \
   rtl/mre_divider.sv > "$work/latency/mre_divider.sv"
 test "$(diff rtl/mre_divider.sv "$work/latency/mre_divider.sv" | grep -c '^>')" -eq 4 \
-  || fail "the divider's step counter and write step were not found"
+  || fail "the divider's step counter and last step were not found"
 
 # RTL copy with divider 3 loaded, so written, one cycle after divider 1
-sed -e 's/^  assign div_load\[3\] = adv && close4 && odd_window3;$/  logic late_load;\
+sed -e 's/^  assign div_load\[3\] = adv \&\& close5 \&\& odd_window3;$/  logic late_load;\
 \
   always_ff @(posedge clk) begin\
-    late_load <= adv \&\& close4 \&\& odd_window3;\
+    late_load <= adv \&\& close5 \&\& odd_window3;\
   end\
 \
   assign div_load[3] = late_load;/' rtl/mre_regress.sv > "$work/halves/mre_regress.sv"
