@@ -221,6 +221,15 @@ NETLIST ?= $(BUILD)/7_eco.v
 bench_netlist:
 	BUILD=$(BUILD) PYTHON=$(PYTHON) NETLIST=$(NETLIST) scripts/bench_netlist.sh $(STATUS_RUNS)
 
+# The divider alone against the C model's gain and offset, with back-to-back
+# divisions, and a copy with a wrong selection bound, which must fail
+.PHONY: divider_bench divider_bench_selftest
+divider_bench:
+	BUILD=$(BUILD) scripts/divider_bench.sh
+
+divider_bench_selftest:
+	BUILD=$(BUILD) scripts/divider_bench.sh --selftest
+
 # Clock-gated SRAM wrappers against those of release 1.1, by k-induction,
 # and broken copies of the gated wrappers, which must fail the same proof
 .PHONY: prove prove_selftest

@@ -46,6 +46,8 @@ bench_log=build/ci_bench.log
   failed=0
   step bench make bench BUILD="$BUILD"
   step bench_assert_fails make bench_assert_selftest BUILD="$BUILD"
+  step divider_bench make divider_bench BUILD="$BUILD"
+  step divider_bench_fails make divider_bench_selftest BUILD="$BUILD"
   exit "$failed"
 ) > "$bench_log" 2>&1 &
 bench_pid=$!
@@ -67,8 +69,8 @@ done
 # own bench
 wait "$bench_pid"
 bench_failed=$?
-grep -E "^(PASS|FAIL) (bench|bench_selftest|bench_assert_fails) " "$bench_log"
-passed=$((passed + 2 - bench_failed))
+grep -E "^(PASS|FAIL) (bench|bench_selftest|bench_assert_fails|divider_bench|divider_bench_fails) " "$bench_log"
+passed=$((passed + 4 - bench_failed))
 failed=$((failed + bench_failed))
 
 # function checks
