@@ -28,11 +28,12 @@ module mre_divider
 
   // Steps 0 to 5 select the quotient digits and steps 1 to 6 take in the
   // digit before. Step 6 starts the sign of the final remainder, step 7
-  // corrects the quotient and starts the offset sum, and the two finish
-  // stages behind it overlap the next division.
+  // corrects the quotient and starts the offset sum, and the finish stage
+  // behind it, which writes the register file, overlaps the next division.
   logic       busy;
   logic [2:0] step;
   logic       digit_step;
+  logic       first_digit;
   logic       last_step;
 
   always_ff @(posedge clk) begin
@@ -48,8 +49,9 @@ module mre_divider
     end
   end
 
-  assign digit_step = step != 3'd0 && step != 3'd7;
-  assign last_step  = busy && step == 3'd7;
+  assign digit_step  = step != 3'd0 && step != 3'd7;
+  assign first_digit = step == 3'd1;
+  assign last_step   = busy && step == 3'd7;
 
   // ==========================================================================
   // Operands
@@ -222,18 +224,19 @@ module mre_divider
     end
   end
 
-  // Q becomes 4 Q + q, where a negative digit borrows from the upper bits
+  // Q becomes 4 Q + q, where a negative digit borrows from the upper bits.
+  // Q starts from zero at the first digit, which is never negative.
   logic [11:0] quotient;
   logic [1:0]  digit_low;
+  logic [9:0]  quotient_base;
   logic [9:0]  quotient_upper;
 
   assign digit_low      = {digit_two | (digit_minus & digit_one), digit_one};
-  assign quotient_upper = digit_minus ? quotient[9:0] - 10'd1 : quotient[9:0];
+  assign quotient_base  = first_digit ? 10'd0 : quotient[9:0];
+  assign quotient_upper = digit_minus ? quotient_base - 10'd1 : quotient_base;
 
   always_ff @(posedge clk) begin
-    if (load) begin
-      quotient <= 12'd0;
-    end else if (digit_step) begin
+    if (digit_step) begin
       quotient <= {quotient_upper, digit_low};
     end
   end
@@ -252,28 +255,29 @@ module mre_divider
   logic [39:0] term_base;
   logic [39:0] term;
   logic [1:0]  term_constant;
+  logic [39:0] carry_word;
   logic [39:0] partial_xor;
   logic [39:0] partial_majority;
 
   // Sh R(n) is held complemented for N >= 0, and the ones that the
   // complement drops enter through the two low bits of the carry word,
-  // which the shift leaves clear.
+  // which the shift leaves clear. The carry word counts as zero at the
+  // first digit.
   assign sum_h_wide    = {{14{sum_h[25]}}, sum_h};
   assign term_base     = digit_minus ? ~sum_h_wide : sum_h_wide;
   assign term          = digit_two ? {term_base[38:0], 1'b0} : (digit_one ? term_base : 40'd0);
   assign term_constant = (digit_minus == negative) ? {digit_two, digit_one} : 2'b00;
 
-  assign partial_xor      = partial_sum ^ {partial_carry[39:2], term_constant} ^ term;
-  assign partial_majority = (partial_sum & {partial_carry[39:2], term_constant}) | (partial_sum & term) | ({partial_carry[39:2], term_constant} & term);
+  assign carry_word       = {partial_carry[39:2] & {38{~first_digit}}, term_constant};
+  assign partial_xor      = partial_sum ^ carry_word ^ term;
+  assign partial_majority = (partial_sum & carry_word) | (partial_sum & term) | (carry_word & term);
 
   always_ff @(posedge clk) begin
     if (load) begin
-      sum_h         <= load_negative ? load_sum_h : ~load_sum_h;
-      partial_sum   <= {{14{load_sum_d[25]}}, load_sum_d};
-      partial_carry <= 40'd0;
+      sum_h       <= load_negative ? load_sum_h : ~load_sum_h;
+      partial_sum <= {{14{load_sum_d[25]}}, load_sum_d};
     end else if (digit_step) begin
-      partial_sum   <= {partial_xor[37:0], 2'b00};
-      partial_carry <= {partial_majority[36:0], 3'b000};
+      partial_sum <= {partial_xor[37:0], 2'b00};
     end
   end
 
@@ -319,36 +323,40 @@ module mre_divider
   assign final_majority = (partial_sum & partial_carry) | (partial_sum & correction) | (partial_carry & correction);
   assign final_carry    = {final_majority[38:2], correct & negative, 2'b00};
 
-  // gain = sign(N) (Q - correct)
-  logic [11:0] gain_base;
-  logic [11:0] gain_step;
-  logic [11:0] gain;
-
-  assign gain_base = negative ? ~quotient : quotient;
-  assign gain_step = negative ? (correct ? 12'd2 : 12'd1) : (correct ? 12'hfff : 12'd0);
-  assign gain      = gain_base + gain_step;
-
   // ==========================================================================
   // Finish
   // ==========================================================================
 
   // The offset sum resolves in three pieces, bits 12:0 and 25:13 for the
   // remainder of the division by 2^26 and bits 39:26 for the quotient.
-  logic [13:0]            low_total;
-  logic [13:0]            middle_total;
-  logic [13:0]            high_total;
+  logic [13:0] low_total;
+  logic [13:0] middle_total;
+  logic [13:0] high_total;
+
+  assign low_total    = {1'b0, final_xor[12:0]} + {1'b0, final_carry[12:0]};
+  assign middle_total = {1'b0, final_xor[25:13]} + {1'b0, final_carry[25:13]};
+  assign high_total   = final_xor[39:26] + final_carry[39:26];
+
+  // The next division writes the carry word and Q first at its step 1, so
+  // the carry word takes the offset pieces at step 7 and both hold through
+  // the finish stage while that division starts.
+  always_ff @(posedge clk) begin
+    if (digit_step) begin
+      partial_carry <= {partial_majority[36:0], 3'b000};
+    end else if (last_step) begin
+      partial_carry <= {10'd0, high_total, middle_total, low_total[13], low_total[12:0] != 13'd0};
+    end
+  end
+
   logic                   finish_valid;
   logic [ENTRY_WIDTH-1:0] finish_entry;
-  logic [11:0]            finish_gain;
+  logic                   finish_negative;
+  logic                   finish_correct;
   logic                   finish_low_carry;
   logic                   finish_low_nonzero;
   logic                   finish_middle_carry;
   logic [12:0]            finish_middle;
   logic [13:0]            finish_high;
-
-  assign low_total    = {1'b0, final_xor[12:0]} + {1'b0, final_carry[12:0]};
-  assign middle_total = {1'b0, final_xor[25:13]} + {1'b0, final_carry[25:13]};
-  assign high_total   = final_xor[39:26] + final_carry[39:26];
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -360,15 +368,26 @@ module mre_divider
 
   always_ff @(posedge clk) begin
     if (last_step) begin
-      finish_entry        <= entry;
-      finish_gain         <= gain;
-      finish_low_carry    <= low_total[13];
-      finish_low_nonzero  <= low_total[12:0] != 13'd0;
-      finish_middle_carry <= middle_total[13];
-      finish_middle       <= middle_total[12:0];
-      finish_high         <= high_total;
+      finish_entry    <= entry;
+      finish_negative <= negative;
+      finish_correct  <= correct;
     end
   end
+
+  assign finish_high         = partial_carry[29:16];
+  assign finish_middle_carry = partial_carry[15];
+  assign finish_middle       = partial_carry[14:2];
+  assign finish_low_carry    = partial_carry[1];
+  assign finish_low_nonzero  = partial_carry[0];
+
+  // gain = sign(N) (Q - correct)
+  logic [11:0] gain_base;
+  logic [11:0] gain_step;
+  logic [11:0] gain;
+
+  assign gain_base = finish_negative ? ~quotient : quotient;
+  assign gain_step = finish_negative ? (finish_correct ? 12'd2 : 12'd1) : (finish_correct ? 12'hfff : 12'd0);
+  assign gain      = gain_base + gain_step;
 
   // truncate toward zero, then saturate
   logic [13:0] middle_resolved;
@@ -407,25 +426,8 @@ module mre_divider
   // Write
   // ==========================================================================
 
-  logic        write_valid;
-  logic [11:0] write_offset;
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      write_valid <= 1'b0;
-    end else begin
-      write_valid <= finish_valid;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (finish_valid) begin
-      write_offset <= offset;
-    end
-  end
-
-  assign wr_en    = write_valid;
+  assign wr_en    = finish_valid;
   assign wr_index = finish_entry;
-  assign wr_data  = {write_offset, finish_gain};
+  assign wr_data  = {offset, gain};
 
 endmodule

@@ -30,9 +30,9 @@ expect() {
 rm -rf "$work"
 mkdir -p "$work/latency" "$work/halves" "$work/output_sum" "$work/input_sum"
 
-# RTL copy with a 14-cycle division
+# RTL copy with a 13-cycle division
 # The step counter gains a bit and the last step moves from 7 to 11, so the
-# write comes 14 cycles after the load.
+# write comes 13 cycles after the load.
 sed -e 's/logic \[2:0\] step;/logic [3:0] step;/' -e "s/3'd7/4'd11/g" \
   rtl/mre_divider.sv > "$work/latency/mre_divider.sv"
 test "$(diff rtl/mre_divider.sv "$work/latency/mre_divider.sv" | grep -c '^>')" -eq 4 \

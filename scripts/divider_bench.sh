@@ -57,11 +57,12 @@ verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style 
   rtl/mre_pkg.sv rtl/mre_normalize.sv "$divider" tb/mre_divider_tb.sv "$PWD/$work/mre_model.o" \
   > "$work/build.log" 2>&1 || fail "verilator failed, see $work/build.log"
 
-# Two seeds, each with the directed operands and its random ones
+# Two seeds, each with the directed operands and its random ones, the
+# second with gaps of up to three cycles between divisions
 failed=0
 for seed in 1 2; do
   log=$work/run.seed$seed.log
-  "$work/obj/bench" +seed=$seed +randoms="$DIVIDER_RANDOMS" > "$log" 2>&1
+  "$work/obj/bench" +seed=$seed +gaps=$((seed - 1)) +randoms="$DIVIDER_RANDOMS" > "$log" 2>&1
   status=$?
   if [ "$status" -eq 0 ] && [ "$(grep -v '^- ' "$log" | grep -v '^$' | tail -n 1)" = "BENCH PASS" ] \
      && ! grep -q "BENCH FAIL" "$log"; then

@@ -120,8 +120,8 @@ module mre_divider_tb;
   // Stimulus
   // ==========================================================================
 
-  int     divisions = 0;
-  longint spacing_cycles = SPACING;
+  int divisions = 0;
+  int gaps = 0;
 
   // One division: N, D, Sh and Sd as the regression forms them, with n = 8
   // or 12. D = 0 comes with N = 0, as in every window.
@@ -157,7 +157,7 @@ module mre_divider_tb;
     divisions++;
     @(negedge clk);
     load = 1'b0;
-    repeat (spacing_cycles - 1) @(negedge clk);
+    repeat (SPACING - 1 + (gaps != 0 ? $urandom_range(0, 3) : 0)) @(negedge clk);
   endtask
 
   // Sh and Sd within the bounds of n samples of 12 bits
@@ -204,6 +204,7 @@ module mre_divider_tb;
   initial begin
     void'($value$plusargs("randoms=%d", randoms));
     void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("gaps=%d", gaps));
     void'($urandom(seed));
 
     repeat (4) @(negedge clk);
@@ -258,8 +259,8 @@ module mre_divider_tb;
     repeat (2 * WRITE_LIMIT) @(negedge clk);
     if (issue_cycle.size() != 0) fail($sformatf("%0d divisions never written", issue_cycle.size()));
     if (written != divisions) fail($sformatf("%0d writes for %0d divisions", written, divisions));
-    $display("divider: %0d divisions eight cycles apart, %0d saturated, written %0d cycles after the load", divisions,
-             saturated, latency);
+    $display("divider: %0d divisions %0d to %0d cycles apart, %0d saturated, written %0d cycles after the load",
+             divisions, SPACING, gaps != 0 ? SPACING + 3 : SPACING, saturated, latency);
     $display("BENCH PASS");
     $finish;
   end
