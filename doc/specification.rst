@@ -334,8 +334,8 @@ module                 function
 ``mre_linebuf``        six 128 x 64 SRAMs, lines y-6 to y-1
 ``mre_window``         seven-row window in flip-flops, mirror
 ``mre_detect``         two flag bits per pixel
-``mre_regress``        d, h, window sums, N and D
-``mre_divider``        four radix-4 dividers, gain and offset
+``mre_regress``        d, h, window sums, N and D, normalized D
+``mre_divider``        four radix-4 SRT dividers, gain and offset
 ``mre_coef_rf``        DEPTH x 48 register file, 4 write and 6 read ports
 ``mre_row_delay``      center-row samples, d, h, strength, entry numbers
 ``mre_lane``           two lanes, interpolation and correction
@@ -364,12 +364,48 @@ rotates once per line.
 
 Window j sends its red division to divider (j mod 2) and its blue division to
 divider 2 + (j mod 2), so each divider receives one division every eight beats.
-A divider compares ``|N|`` with 2D, then retires two quotient bits per cycle by
-comparing the partial remainder with D, 2D and 3D. It is busy for at most eight
-cycles and writes gain and offset into the register file within 11 cycles of
-its operand register. The recurrence cannot be pipelined, and it is the
-block's critical path. Dividers run on cycles, not beats, so a stall only
-spaces their operands further apart.
+Dividers run on cycles, not beats, so a stall only spaces their operands
+further apart.
+
+The regression resolves N and D in stage 4 and normalizes them in stage 5
+(``mre_normalize``). D and ``|N|`` are shifted left by the same amount until the
+leading one of D is at bit 29, and ``|N|`` is compared with 2D in two halves,
+bits 30 to 16 and 15 to 0, which the divider combines behind its operand
+register. A zero D is sent as 1 ahead of the normalization.
+
+Each divider is a radix-4 SRT divider with the digits -2 to 2. Its partial
+remainder is held in carry-save form, and a digit is chosen from the sum of
+the remainder's top seven bits and from the three divisor bits below the
+leading one, so the recurrence holds no carry chain and retires two quotient
+bits per cycle. The quotient takes each digit one cycle later, and the offset
+term T R(n) of section 3.5 is built from the digits in carry-save form too.
+After the sixth digit a negative remainder takes one off the quotient, which
+also adds Sh R(n) to the offset term. When ``|N| >= 2D`` the digits are those of
+2047 for N >= 0 and of 2048 for N < 0, and no correction is made. The cycles
+of one division are given in the following table, counted from the load of
+the operand register.
+
+===== ============================================================
+cycle work
+===== ============================================================
+0-5   digits 1 to 6 from the remainder
+1-6   quotient and offset term take digits 1 to 6
+6     sign of the remainder, in halves split at bit 17
+7     correction, offset term resolved in three pieces
+8     truncation and saturation of the offset, gain, register-file
+      write
+===== ============================================================
+
+A divider is busy for eight cycles, and the write cycle of one division is the
+first cycle of the next. It writes gain and offset into the register file 9
+cycles after its operand register is loaded, within the bound of 11 cycles.
+The recurrence cannot be pipelined.
+
+At full rate a divider takes its load in the cycle 5 advances after the window
+stage of the close beat, and its write cycle comes 14 advances after that
+stage. The lanes first read the entry of their right window 18 advances after
+it, so the write could come three advances later. At the bound of 11 cycles
+one advance remains.
 
 4.4 Coefficient register file
 -----------------------------

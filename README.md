@@ -242,7 +242,7 @@ The following were not met or not checked, and stay open.
 | `model/` | bit-exact C model and the case generator |
 | `tests/cases/` | scenarios and the cases generated from them by `make -C model cases` |
 | `tests/model/` | checks of the model on hand-worked values |
-| `tb/` | self-checking testbench, twelve sign-off runs, the stream cases, and the divider and register-file rules |
+| `tb/` | self-checking testbench, twelve sign-off runs, the stream cases, the divider and register-file rules, and the divider unit bench |
 | `constraints/` | SDC of the functional and scan shift modes |
 | `formal/` | the equivalence proof of the clock-gated SRAM wrappers against release 1.1's |
 | `flow/` | the Tcl flow on OpenROAD and Yosys, one file per stage |
@@ -261,10 +261,11 @@ SymbiYosys with Yices, Verilator, Icarus Verilog, KLayout, gcc and make. The kit
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: model checks, cases, bench, coverage and mutants, the own bench with its rules and failing copies, flow through placement, floorplan, scan shift and four-state checks with their failing copies, the SRAM gate proofs with theirs, and `signoff run --early` |
+| `make ci` | the test command: model checks, cases, bench, coverage and mutants, the own bench with its rules and failing copies, the divider unit bench with its failing copy, flow through placement, floorplan, scan shift and four-state checks with their failing copies, the SRAM gate proofs with theirs, and `signoff run --early` |
 | `make bench` | the bench with the divider and register-file rules bound in, on the runs of `design.json`, the nine runs of `STATUS.CORE_RESET_SEEN` and the `tall_stripes` stream |
 | `make bench_netlist` | the nine runs of `STATUS.CORE_RESET_SEEN` on a netlist with the cell models (`NETLIST`, default the final netlist) |
 | `make bench_assert_selftest` | the rules and the stripe checksums on broken copies, each of which must stop a run |
+| `make divider_bench`, `make divider_bench_selftest` | the divider and its normalization alone against the gain and offset of the C model, with divisions eight cycles apart, every leading-one position of D, the saturation and quotient edges and random operands, and a copy with a wrong digit-selection bound, which must fail |
 | `make prove`, `make prove_selftest` | the clock-gated SRAM wrappers against release 1.1's by k-induction (sby), and broken copies of them, which must fail the proof |
 | `make longtest` | two frames of 16 stripes of 7,680 lines (`full_frame`), outside CI |
 | `make place` | synthesis, floorplan, power grid, scan swap, placement and chain stitching |
