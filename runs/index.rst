@@ -63,4 +63,7 @@ run commit  DEPTH  stage reached WNS ps TNS ps hold ps overflow DRC   cells   ut
 14  d041638 12     sign-off      18.9   0.0    8.1     0        0     56,595  54.84    release 1.2: PASS, 44.85 mW, 27.7 ps
 14  d041638 12     sign-off      18.9   0.0    8.1     0        0     56,595  54.84    fresh clone of v1.2: same bytes, PASS
 14  c01806d 12     CI job        n/a    n/a    n/a     n/a      n/a   n/a     n/a      7 min 18 s, 15 steps, empty HOME
+15  24304af 12     placement     -120.1 -10027  -9.3    n/a      n/a   53,362  54.36    LVT only at 1.0 ns: divider -120.1 ps
+15  3b6d4e0 12     placement     -3.3   -4.6   -9.0    n/a      n/a   52,519  54.92    SRT divider: recurrence +47.4 ps
+15  cbdbcd7 12     placement     0.1    0.0    -9.3    n/a      n/a   53,084  54.71    finish in carry word: 7,641.9 um2
 === ======= ====== ============= ====== ====== ======= ======== ===== ======= ======== ==================================
