@@ -28,8 +28,9 @@ module mre_divider
 
   // Steps 0 to 5 select the quotient digits and steps 1 to 6 take in the
   // digit before. Step 6 starts the sign of the final remainder, step 7
-  // corrects the quotient and starts the offset sum, and the finish stage
-  // behind it, which writes the register file, overlaps the next division.
+  // applies the correction and resolves the offset sum in pieces, and the
+  // finish stage behind it, which writes the register file, overlaps the
+  // first step of the next division.
   logic       busy;
   logic [2:0] step;
   logic       digit_step;
