@@ -7,6 +7,10 @@ include = ["signoff/blois_mre_1ghz.limits.toml", "signoff/blois_mre_common.toml"
 [vars]
 core_period_ps = "1000"
 
+# The workload run clocks the core at this grade's period
+[power]
+workload = "test=workload +period_ns=1.0"
+
 # ----------------------------------------------------------------------------
 # Goals of release 1.3 at 1.0 GHz
 # ----------------------------------------------------------------------------

@@ -29,8 +29,8 @@ set synth_tie_high      {TIEHIx1_ASAP7_75t_L H}
 set synth_tie_low       {TIELOx1_ASAP7_75t_L L}
 set synth_buffer        {BUFx2_ASAP7_75t_L A Y}
 
-# Platform bars plus DFFHQx4, which has no scan twin. SLVT joins only at
-# placement repair, where its share of cells is watched.
+# Platform bars plus DFFHQx4, which has no scan twin. Synthesis maps to LVT,
+# and SLVT comes only by the plan below.
 set synth_dont_use      {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*}
 set synth_vt_tags       {L}
 
@@ -103,6 +103,16 @@ set place_density        0.62
 set place_dont_use       {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7*}
 set place_lvt_only       {*DFF*_ASAP7_75t_SL SDF*_ASAP7_75t_SL ICG*_ASAP7_75t_SL DHL*_SL DLL*_SL}
 set place_setup_margin   0
+
+# SLVT plan: every stage sizes in LVT. After that, only the cells in the
+# fan-in of these endpoints may take SLVT, at placement and in the repair
+# round. The LVT-only placement of the new divider met every class, and the
+# round takes what the tree and the wires cost the classes closest to zero
+# there (run 15).
+set place_slvt_cells     {*_ASAP7_75t_SL}
+set place_slvt_endpoints {}
+set eco_slvt_endpoints   {u_regress.dq1*/D u_regress.*multiplicand*/D u_lane*.alias_value*/D lane_sample*/D
+                          u_linebuf.u_lb*.wdata*/D incoming_flag*/D}
 set place_slvt_limit_pct 28
 # Placed cells without taps, fill and SRAMs, as in releases 1.0 and 1.1
 set place_cell_limit     55877

@@ -9,6 +9,7 @@ stage_read_sdc
 
 set_dont_use $place_dont_use
 set_dont_use $place_lvt_only
+set_dont_use $place_slvt_cells
 # Hold repair may use the platform's delay cells, which the bar on *xp*
 # cells would leave out: one gives the delay of several buffers
 unset_dont_use $cts_hold_cells

@@ -12,6 +12,7 @@ set_propagated_clock [all_clocks]
 
 set_dont_use $place_dont_use
 set_dont_use $place_lvt_only
+set_dont_use $place_slvt_cells
 unset_dont_use $cts_hold_cells
 
 # Extracted parasitics of the final stage, read for each corner
@@ -75,6 +76,7 @@ repair_design
 # hold from a scan input 5.7 ps better at SS (run 11). Setup is repaired
 # first with 10 ps of margin, then hold with 10.
 repair_timing -setup -setup_margin 10 -repair_tns 100
+stage_slvt_repair $eco_slvt_endpoints 10
 repair_timing -hold -hold_margin 10
 
 # Only new and resized cells may move

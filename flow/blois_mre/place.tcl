@@ -11,9 +11,10 @@ stage_read_sdc
 
 set block [ord::get_db_block]
 
-# Platform bars, no RVT, and flops, gates and latches in LVT only
+# Platform bars, no RVT, and LVT only outside the SLVT plan
 set_dont_use $place_dont_use
 set_dont_use $place_lvt_only
+set_dont_use $place_slvt_cells
 
 # Synthesis buffers go, so that repair buffers from placed wires instead
 remove_buffers
@@ -69,6 +70,7 @@ estimate_parasitics -placement
 buffer_ports
 repair_design
 repair_timing -setup -setup_margin $place_setup_margin -repair_tns 100
+stage_slvt_repair $place_slvt_endpoints $place_setup_margin
 
 # ------------------------------------------------------ detailed placement ---
 

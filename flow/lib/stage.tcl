@@ -161,7 +161,7 @@ proc stage_report {stage} {
 # swaps and sizes, and every other cell is held by dont_touch for that pass.
 # Flops, clock gates and latches stay LVT.
 proc stage_slvt_repair {endpoints margin} {
-    global place_lvt_only
+    global place_lvt_only place_slvt_cells
     if {[llength $endpoints] == 0} {
         puts "SLVT plan: no endpoints, no SLVT"
         return
@@ -189,12 +189,12 @@ proc stage_slvt_repair {endpoints margin} {
         lappend held $inst
     }
 
-    unset_dont_use {*_ASAP7_75t_SL}
+    unset_dont_use $place_slvt_cells
     set_dont_use $place_lvt_only
     # Moves that rewire a net would touch held cells: swaps and sizes only
     repair_timing -setup -setup_margin $margin -repair_tns 100 \
         -skip_pin_swap -skip_gate_cloning -skip_buffering -skip_buffer_removal
-    set_dont_use {*_ASAP7_75t_SL}
+    set_dont_use $place_slvt_cells
     foreach inst $held {
         $inst setDoNotTouch 0
     }
