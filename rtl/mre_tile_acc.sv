@@ -105,7 +105,7 @@ module mre_tile_acc
   logic [11:0] magnitude_red;
   logic [11:0] magnitude_blue;
   logic        sum_valid;
-  logic [1:0]  sum_column;
+  logic [3:0]  sum_select;
   logic        sum_last;
   logic [12:0] gain_sum;
 
@@ -121,41 +121,81 @@ module mre_tile_acc
     end
   end
 
+  // The column is also decoded here, so that the accumulator select in the
+  // next stage starts from a register
   always_ff @(posedge stage_clk) begin
     gain_sum   <= {1'b0, magnitude_red} + {1'b0, magnitude_blue};
-    sum_column <= gain_column;
+    sum_select <= 4'b0001 << gain_column;
     sum_last   <= gain_last;
   end
 
   // ---------------------------------------------------------- accumulators --
 
+  // Each accumulator keeps its low 13 bits, its high 10 bits and the carry
+  // out of its last low sum, which joins the high bits at its next sum, so
+  // that no carry of the loop runs over more than 13 bits. Its value is
+  // 2^13 (high + carry) + low, and 120 rows of 15 windows stay below 2^23.
   logic             clear;
-  logic [3:0][22:0] tile_value;
-  logic [22:0]      tile_next;
+  logic [3:0][12:0] tile_low;
+  logic [3:0][9:0]  tile_high;
+  logic [3:0]       tile_carry;
+  logic [12:0]      low_selected;
+  logic [9:0]       high_selected;
+  logic             carry_selected;
+  logic [13:0]      low_total;
+  logic [9:0]       high_total;
   logic [3:0][3:0]  tile_strength;
   logic             finish;
 
-  assign clear     = dly_valid & (dly_beat == 8'd0) & dly_tile_start;
-  assign tile_next = clear ? 23'd0 : tile_value[sum_column] + 23'(gain_sum);
+  assign clear = dly_valid & (dly_beat == 8'd0) & dly_tile_start;
+
+  always_comb begin
+    low_selected   = 13'd0;
+    high_selected  = 10'd0;
+    carry_selected = 1'b0;
+    for (int tile = 0; tile < 4; tile++) begin
+      low_selected   = low_selected | (tile_low[tile] & {13{sum_select[tile]}});
+      high_selected  = high_selected | (tile_high[tile] & {10{sum_select[tile]}});
+      carry_selected = carry_selected | (tile_carry[tile] & sum_select[tile]);
+    end
+  end
+
+  assign low_total  = {1'b0, low_selected} + {1'b0, gain_sum};
+  assign high_total = high_selected + 10'(carry_selected);
 
   for (genvar tile = 0; tile < 4; tile++) begin : g_tile
-    // 120 rows of 15 windows stay below 2^23
     logic        tile_clk;
-    logic [22:0] tile_sum;
+    logic [12:0] sum_low;
+    logic [9:0]  sum_high;
+    logic        sum_carry;
+    logic [9:0]  value_high;
 
     mre_clk_gate u_tile_gate (
       .clk     (clk),
-      .enable  (adv & (clear | (sum_valid & (sum_column == 2'(tile))))),
+      .enable  (adv & (clear | (sum_valid & sum_select[tile]))),
       .scan_en (scan_en),
       .gclk    (tile_clk)
     );
 
     always_ff @(posedge tile_clk) begin
-      tile_sum <= tile_next;
+      if (clear) begin
+        sum_low   <= 13'd0;
+        sum_high  <= 10'd0;
+        sum_carry <= 1'b0;
+      end else begin
+        sum_low   <= low_total[12:0];
+        sum_high  <= high_total;
+        sum_carry <= low_total[13];
+      end
     end
 
-    assign tile_value[tile]    = tile_sum;
-    assign tile_strength[tile] = (tile_sum[22:21] != 2'd0) ? 4'd15 : tile_sum[20:17];
+    assign tile_low[tile]   = sum_low;
+    assign tile_high[tile]  = sum_high;
+    assign tile_carry[tile] = sum_carry;
+
+    // bits 22 to 13 of the value
+    assign value_high          = sum_high + 10'(sum_carry);
+    assign tile_strength[tile] = (value_high[9:8] != 2'd0) ? 4'd15 : value_high[7:4];
   end
 
   always_ff @(posedge clk) begin
