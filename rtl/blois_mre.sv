@@ -125,7 +125,7 @@ module blois_mre
   logic [1:0]       stage3_top;
   logic [1:0]       stage3_flush;
   logic [2:0]       stage3_slot;
-  logic             stage4_odd;
+  logic             stage3_odd;
   logic             stage4_first;
   logic             stage4_row_first;
   logic             stage4_row_second;
@@ -184,7 +184,7 @@ module blois_mre
     .stage3_top         (stage3_top),
     .stage3_flush       (stage3_flush),
     .stage3_slot        (stage3_slot),
-    .stage4_odd         (stage4_odd),
+    .stage3_odd         (stage3_odd),
     .stage4_first       (stage4_first),
     .stage4_row_first   (stage4_row_first),
     .stage4_row_second  (stage4_row_second),
@@ -231,7 +231,7 @@ module blois_mre
     .stage5_write (stage5_write),
     .stage5_beat  (stage5_beat),
     .stage5_slot  (stage5_slot),
-    .stage4_odd   (stage4_odd),
+    .stage3_odd   (stage3_odd),
     .write_word   (write_word),
     .slot_element (slot_element)
   );

@@ -53,7 +53,7 @@ module mre_ctrl
   output logic [1:0]       stage3_top,
   output logic [1:0]       stage3_flush,
   output logic [2:0]       stage3_slot,
-  output logic             stage4_odd,
+  output logic             stage3_odd,
   output logic             stage4_first,
   output logic             stage4_row_first,
   output logic             stage4_row_second,
@@ -484,7 +484,7 @@ module mre_ctrl
   assign stage3_top        = stage_top[3];
   assign stage3_flush      = stage_flush[3];
   assign stage3_slot       = stage_slot[3];
-  assign stage4_odd        = stage_beat[4][0];
+  assign stage3_odd        = stage_beat[3][0];
   assign stage4_first      = stage_first[4];
   assign stage4_row_first  = stage_row_first[4];
   assign stage4_row_second = stage_row_second[4];

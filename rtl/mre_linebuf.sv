@@ -17,8 +17,8 @@ module mre_linebuf (
   input  logic [7:0]       stage5_beat,
   input  logic [2:0]       stage5_slot,
 
-  // element parity of the beat taking the read data
-  input  logic             stage4_odd,
+  // element parity, one beat ahead of the beat taking the read data
+  input  logic             stage3_odd,
 
   // word of the incoming row
   input  logic [63:0]      write_word,
@@ -79,9 +79,16 @@ module mre_linebuf (
     access_slot    <= slot_next;
   end
 
+  // element parity of the beat taking the read data
+  logic word_odd;
+
+  always_ff @(posedge stage_clk) begin
+    word_odd <= stage3_odd;
+  end
+
   mre_clk_gate u_word_gate (
     .clk     (clk),
-    .enable  (adv & stage4_odd),
+    .enable  (adv & word_odd),
     .scan_en (scan_en),
     .gclk    (word_clk)
   );
@@ -162,7 +169,6 @@ module mre_linebuf (
 
   logic             capture_clk;
   logic [5:0][63:0] read_word;
-  logic [5:0][31:0] read_high;
 
   // The SRAM output is taken only in the cycle after the read, whatever the
   // advance does, so nothing depends on how the macro holds it later
@@ -177,13 +183,41 @@ module mre_linebuf (
     read_word <= ram_rdata;
   end
 
-  // The next read lands before the odd element is used, so its half is kept
-  for (genvar slot = 0; slot < 6; slot++) begin : g_slot
-    always_ff @(posedge stage_clk) begin
-      read_high[slot] <= read_word[slot][63:32];
-    end
+  // ------------------------------------------------------ element register
 
-    assign slot_element[slot] = stage4_odd ? read_high[slot] : read_word[slot][31:0];
+  // The element of the current beat is a register, so that the window and
+  // the detector start from a flip-flop and not from a half select behind a
+  // parity fanned out over 192 bits. An odd beat takes the high half of the
+  // held word as it enters. An even beat takes the low half of the word
+  // being captured, or of the held word, and takes a capture that lands
+  // while it waits. An odd element holds through the next read, which lands
+  // before the odd element is used.
+  logic step;
+  logic take_high;
+  logic take_read;
+  logic element_clk;
+
+  assign step      = adv | scan_en;
+  assign take_high = step & stage3_odd;
+  assign take_read = read_pending | scan_en;
+
+  mre_clk_gate u_element_gate (
+    .clk     (clk),
+    .enable  (adv | (read_pending & !word_odd)),
+    .scan_en (scan_en),
+    .gclk    (element_clk)
+  );
+
+  for (genvar slot = 0; slot < 6; slot++) begin : g_slot
+    always_ff @(posedge element_clk) begin
+      if (take_high) begin
+        slot_element[slot] <= read_word[slot][63:32];
+      end else if (take_read) begin
+        slot_element[slot] <= ram_rdata[slot][31:0];
+      end else begin
+        slot_element[slot] <= read_word[slot][31:0];
+      end
+    end
   end
 
 endmodule
