@@ -18,7 +18,7 @@ module mre_lane
   input  logic                        dly_blue,
   input  logic [13:0]                 dly_sample,
 
-  // later stages of the row delay
+  // later stages of the row delay, the weight one stage ahead of its use
   input  logic [14:0]                 interp_d,
   input  logic [14:0]                 interp_h,
   input  logic [4:0]                  limit_weight,
@@ -184,41 +184,79 @@ module mre_lane
     sample_product <= sample_interp;
   end
 
+  // ---------------------------------------------------------------- split --
+
+  // Bits 17 to 0 of both sums of the limit are resolved a stage ahead of
+  // the rest, so that no carry chain of the limit runs over more than 13
+  // bits. The difference G h - dev 2^14 takes dev inverted with ones below
+  // bit 14, and its +1 as the carry-in of the low part.
+  logic [30:0] margin_sum;
+  logic [30:0] margin_carry;
+  logic [18:0] low_total;
+  logic [18:0] low_margin;
+
+  mre_csa_tree #(
+    .ROWS  (3),
+    .WIDTH (31)
+  ) u_margin_tree (
+    .rows  ({product_sum, product_carry, ~(31'($signed(deviation)) << 14)}),
+    .sum   (margin_sum),
+    .carry (margin_carry)
+  );
+
+  assign low_total  = {1'b0, product_sum[17:0]} + {1'b0, product_carry[17:0]};
+  assign low_margin = {1'b0, margin_sum[17:0]} + {1'b0, margin_carry[17:0]} + 19'd1;
+
+  logic        active_split;
+  logic [13:0] sample_split;
+  logic [15:0] deviation_split;
+  logic [12:0] upper_sum;
+  logic [12:0] upper_carry;
+  logic [3:0]  high_low;
+  logic        low_carry;
+  logic [12:0] upper_margin_sum;
+  logic [12:0] upper_margin_carry;
+  logic        margin_low_carry;
+
+  always_ff @(posedge stage_clk) begin
+    upper_sum          <= product_sum[30:18];
+    upper_carry        <= product_carry[30:18];
+    high_low           <= low_total[17:14];
+    low_carry          <= low_total[18];
+    upper_margin_sum   <= margin_sum[30:18];
+    upper_margin_carry <= margin_carry[30:18];
+    margin_low_carry   <= low_margin[18];
+    deviation_split    <= deviation;
+    active_split       <= active_product;
+    sample_split       <= sample_product;
+  end
+
   // ---------------------------------------------------------------- limit --
 
   // a_raw = floor(G h / 2^14) is below dev exactly when G h - dev 2^14 < 0,
   // and that difference stays within 31 bits
   logic [16:0] product_high;
-  logic [30:0] margin_sum;
-  logic [30:0] margin_carry;
+  logic [12:0] margin_high;
   logic [15:0] alias_raw;
   logic        raw_negative;
   logic        dev_negative;
   logic        raw_below;
   logic [15:0] alias_next;
 
-  assign product_high = 17'((product_sum + product_carry) >> 14);
-
-  mre_csa_tree #(
-    .ROWS  (3),
-    .WIDTH (31)
-  ) u_margin_tree (
-    .rows  ({product_sum, product_carry, -(31'($signed(deviation)) << 14)}),
-    .sum   (margin_sum),
-    .carry (margin_carry)
-  );
+  assign product_high = {upper_sum + upper_carry + 13'(low_carry), high_low};
+  assign margin_high  = upper_margin_sum + upper_margin_carry + 13'(margin_low_carry);
 
   assign alias_raw    = product_high[15:0];
   assign raw_negative = product_high[16];
-  assign dev_negative = deviation[15];
-  assign raw_below    = 1'((margin_sum + margin_carry) >> 30);
+  assign dev_negative = deviation_split[15];
+  assign raw_below    = margin_high[12];
 
   // a zero a_raw or dev gives zero from min() as well
   always_comb begin
     if (!raw_negative && !dev_negative) begin
-      alias_next = raw_below ? alias_raw : deviation;
+      alias_next = raw_below ? alias_raw : deviation_split;
     end else if (raw_negative && dev_negative) begin
-      alias_next = raw_below ? deviation : alias_raw;
+      alias_next = raw_below ? deviation_split : alias_raw;
     end else begin
       alias_next = 16'd0;
     end
@@ -230,23 +268,33 @@ module mre_lane
 
   always_ff @(posedge stage_clk) begin
     alias_value  <= alias_next;
-    active_limit <= active_product;
-    sample_limit <= sample_product;
+    active_limit <= active_split;
+    sample_limit <= sample_split;
   end
 
-  // ----------------------------------------------------------- correction --
+  // The weight is taken one stage early and held in each lane, so that its
+  // bits fan out to the rows of one lane only
+  logic [4:0] weight;
+
+  always_ff @(posedge stage_clk) begin
+    weight <= limit_weight;
+  end
+
+  // --------------------------------------------------------------- weight --
 
   // S - floor((a w + 16) / 32) = floor((32 S + 15 - a w) / 32). Each row of
-  // a w enters inverted, and its +1 joins the constant, 15 + 5 = 20.
+  // a w enters inverted, and its +1 joins the constant, 15 + 5 = 20. Bits 4
+  // to 0 give only their carry, which is taken here, so that the last stage
+  // adds 17 bits.
   logic [5:0][21:0] correction_rows;
   logic [21:0]      correction_sum;
   logic [21:0]      correction_carry;
-  logic [16:0]      corrected;
+  logic [5:0]       correction_low;
 
   always_comb begin
     correction_rows[5] = {3'b000, sample_limit, 5'b10100};
     for (int bit_index = 0; bit_index < 5; bit_index++) begin
-      correction_rows[bit_index] = ~(22'($signed(alias_value & {16{limit_weight[bit_index]}})) << bit_index);
+      correction_rows[bit_index] = ~(22'($signed(alias_value & {16{weight[bit_index]}})) << bit_index);
     end
   end
 
@@ -259,18 +307,43 @@ module mre_lane
     .carry (correction_carry)
   );
 
-  assign corrected = 17'((correction_sum + correction_carry) >> 5);
+  assign correction_low = {1'b0, correction_sum[4:0]} + {1'b0, correction_carry[4:0]};
+
+  logic        active_weight;
+  logic [13:0] sample_weight;
+  logic [16:0] upper_correction_sum;
+  logic [16:0] upper_correction_carry;
+  logic        correction_low_carry;
 
   always_ff @(posedge stage_clk) begin
-    if (!active_limit) begin
-      lane_sample <= {2'b00, sample_limit};
+    upper_correction_sum   <= correction_sum[21:5];
+    upper_correction_carry <= correction_carry[21:5];
+    correction_low_carry   <= correction_low[5];
+    active_weight          <= active_limit;
+    sample_weight          <= sample_limit;
+  end
+
+  // ----------------------------------------------------------- correction --
+
+  logic [16:0] corrected;
+  logic [15:0] lane_next;
+
+  assign corrected = upper_correction_sum + upper_correction_carry + 17'(correction_low_carry);
+
+  always_comb begin
+    if (!active_weight) begin
+      lane_next = {2'b00, sample_weight};
     end else if (corrected[16]) begin
-      lane_sample <= 16'd0;
+      lane_next = 16'd0;
     end else if (corrected[15:14] != 2'b00) begin
-      lane_sample <= 16'd16383;
+      lane_next = 16'd16383;
     end else begin
-      lane_sample <= {2'b00, corrected[13:0]};
+      lane_next = {2'b00, corrected[13:0]};
     end
+  end
+
+  always_ff @(posedge stage_clk) begin
+    lane_sample <= lane_next;
   end
 
 endmodule

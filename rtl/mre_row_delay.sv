@@ -72,7 +72,7 @@ module mre_row_delay
   localparam int LANE_STAGE   = 22;
   localparam int INTERP_STAGE = LANE_STAGE + 3;
   localparam int LIMIT_STAGE  = LANE_STAGE + 5;
-  localparam int LANE_DEPTH   = 6;
+  localparam int LANE_DEPTH   = 8;
 
   // A row is 256 contiguous beats, so the lane stage regenerates beat
   // number and valid from the row's first beat, and row fields need only
