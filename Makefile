@@ -221,14 +221,19 @@ NETLIST ?= $(BUILD)/7_eco.v
 bench_netlist:
 	BUILD=$(BUILD) PYTHON=$(PYTHON) NETLIST=$(NETLIST) scripts/bench_netlist.sh $(STATUS_RUNS)
 
-# Clock-gated SRAM wrappers against those of release 1.1, by k-induction,
-# and broken copies of the gated wrappers, which must fail the same proof
+# Clock-gated SRAM wrappers against those of release 1.1, and the retimed
+# lanes, line buffers and tile accumulator against those of release 1.2, by
+# k-induction, and broken copies of each, which must fail the same proof
 .PHONY: prove prove_selftest
 prove:
-	BUILD=$(BUILD) formal/run.sh
+	BUILD=$(BUILD) formal/run.sh; sram=$$?; \
+	BUILD=$(BUILD) formal/retime.sh; retime=$$?; \
+	test $$sram -eq 0 && test $$retime -eq 0
 
 prove_selftest:
-	BUILD=$(BUILD) formal/run.sh --selftest
+	BUILD=$(BUILD) formal/run.sh --selftest; sram=$$?; \
+	BUILD=$(BUILD) formal/retime.sh --selftest; retime=$$?; \
+	test $$sram -eq 0 && test $$retime -eq 0
 
 # Each rule and each stripe checksum must stop a run on a broken copy
 bench_assert_selftest:
