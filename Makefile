@@ -235,6 +235,15 @@ prove_selftest:
 	BUILD=$(BUILD) formal/retime.sh --selftest; retime=$$?; \
 	test $$sram -eq 0 && test $$retime -eq 0
 
+# The lanes against those of release 1.2 on random operands, two advances
+# later, and broken copies of the lane, which must fail it
+.PHONY: lane_bench lane_bench_selftest
+lane_bench:
+	BUILD=$(BUILD) scripts/lane_bench.sh
+
+lane_bench_selftest:
+	BUILD=$(BUILD) scripts/lane_bench.sh --selftest
+
 # Each rule and each stripe checksum must stop a run on a broken copy
 bench_assert_selftest:
 	BUILD=$(BUILD) PYTHON=$(PYTHON) scripts/bench_selftest.sh

@@ -38,14 +38,16 @@ signoff run signoff/blois_mre.toml --only lock,design,bench,coverage,mutants \
   --out build/signoff/ci_function -j 6 > "$function_log" 2>&1 &
 function_pid=$!
 
-# Own bench with the divider and register-file rules, the tall_stripes stream
-# and the failing copies, beside the flow. Its stream run is too long for the
-# sign-off bench list, whose runs gatesim and mutants repeat.
+# Own bench with the divider and register-file rules, the tall_stripes stream,
+# the lane bench and the failing copies, beside the flow. Its stream run is
+# too long for the sign-off bench list, whose runs gatesim and mutants repeat.
 bench_log=build/ci_bench.log
 (
   failed=0
   step bench make bench BUILD="$BUILD"
   step bench_assert_fails make bench_assert_selftest BUILD="$BUILD"
+  step lane_bench make lane_bench BUILD="$BUILD"
+  step lane_bench_fails make lane_bench_selftest BUILD="$BUILD"
   exit "$failed"
 ) > "$bench_log" 2>&1 &
 bench_pid=$!
