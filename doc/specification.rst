@@ -359,6 +359,14 @@ six at one address, and one write cycle, in which the word of the incoming line
 goes to the slot of the oldest line after that word was read. A slot pointer
 rotates once per line.
 
+A read word serves an even beat with its low half and the next odd beat with
+its high half. The element of the current beat is held in a register, which
+is loaded with the low half of the word as it is captured or as the even beat
+enters, and with the high half of the held word as the odd beat enters. So the
+window and the detector start from a flip-flop, and the parity select stays
+ahead of that register. The next read lands while the odd beat waits, and the
+element register holds its half.
+
 4.3 Dividers
 ------------
 
@@ -397,6 +405,31 @@ Lane 0 takes the even pixel and lane 1 the odd pixel of a beat. A beat never
 straddles a window center, so both lanes read windows j0 and j0+1 of section
 3.6. The lanes run a fixed number of beats behind the regression, and the
 center-row samples, d, h and strength wait in ``mre_row_delay``.
+
+Each lane has eight stages, given in the following table. A stage advances
+with the datapath.
+
+=============== ==============================================================
+stage           work
+=============== ==============================================================
+read            window numbers and register file read indexes
+coefficients    gains and offsets of the pixel's color, left and right window
+interpolation   G and O of section 3.6, carry-save rows then one sum each
+product         G h in carry-save form, and dev
+split           bits 17 to 0 of G h and of G h - dev 2^14
+limit           a_raw, its comparison with dev, and a
+weight          rows of a w and S in carry-save form, and their low 5 bits
+correction      corr and the clamped output sample
+=============== ==============================================================
+
+The split and weight stages leave no carry chain longer than 17 bits in any
+stage after the product. Synthesis maps such sums as ripple chains wherever
+its own delay model sees slack, and the 31-bit and 22-bit chains of the limit
+and the correction do not close at 1.0 GHz in one stage each. The two stages
+add two advances to the latency from input to output. The drain of section 2.5
+runs until the ``eos`` beat has left, so it follows without change. The
+register file reads keep their stage. Each lane holds its own copy of the
+weight w, taken from ``mre_row_delay`` one advance ahead of the weight stage.
 
 5 Configuration
 ===============

@@ -242,9 +242,9 @@ The following were not met or not checked, and stay open.
 | `model/` | bit-exact C model and the case generator |
 | `tests/cases/` | scenarios and the cases generated from them by `make -C model cases` |
 | `tests/model/` | checks of the model on hand-worked values |
-| `tb/` | self-checking testbench, twelve sign-off runs, the stream cases, and the divider and register-file rules |
+| `tb/` | self-checking testbench, twelve sign-off runs, the stream cases, the divider and register-file rules, and the lane bench against release 1.2 |
 | `constraints/` | SDC of the functional and scan shift modes |
-| `formal/` | the equivalence proof of the clock-gated SRAM wrappers against release 1.1's |
+| `formal/` | the equivalence proofs of the clock-gated SRAM wrappers against release 1.1's, and of the retimed lanes, line buffers and tile accumulator against release 1.2's |
 | `flow/` | the Tcl flow on OpenROAD and Yosys, one file per stage |
 | `scripts/` | the floorplan, scan, four-state, figure and clock checks, CI and sign-off steps |
 | `signoff/` | sign-off configuration and the locked limits |
