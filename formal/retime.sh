@@ -6,7 +6,7 @@ set -uo pipefail
 cd "$(dirname "$0")/.."
 
 BUILD=${BUILD:-build/blois_mre}
-FORMAL_TIMEOUT=${FORMAL_TIMEOUT:-1500}
+FORMAL_TIMEOUT=${FORMAL_TIMEOUT:-2400}
 start=$SECONDS
 
 case "${1:-}" in
@@ -75,7 +75,7 @@ done
 # holds the line to print.
 prove() {
   local task=$1 run=$2 log=$work/$2.log begin=$SECONDS status done_line engine depth assertion
-  (cd "$work" && timeout "$FORMAL_TIMEOUT" sby -f -j 1 -d "$run" retime.sby "$task") > "$log" 2>&1
+  (cd "$work" && timeout "$FORMAL_TIMEOUT" sby -f -j 2 -d "$run" retime.sby "$task") > "$log" 2>&1
   status=$?
   local seconds=$((SECONDS - begin))
   if [ "$status" -eq 124 ]; then

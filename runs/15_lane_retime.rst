@@ -83,3 +83,19 @@ line-buffer RTL gave +72.3 ps and +49.1 ps in two placements that differed
 only in the lanes, so every margin above is an estimate until a routed run
 with the clock tree. No routed run, clock tree or sign-off timing was run on
 this RTL.
+
+The changed RTL was checked as follows. ``make bench`` passed its 22 runs,
+and ``signoff run signoff/blois_mre.toml --only lock,design,bench`` passed
+design and bench (16 runs), with lock not applicable because this checkout
+has no lock folder beside it. The bench figures moved by the two lane
+advances, ``bench_drain_cycles`` from 807 to 809 and ``bench_cycles`` from
+30,135 to 30,143. The mutants check passed with the default draw and with
+``--seed 7``. No mutant survived in the changed RTL. ``make prove`` proved
+all four tasks of ``formal/retime.sby`` by k-induction in 693 s, each lane
+task taking about 11 minutes, and ``make prove_selftest`` found a
+counterexample for each of the five broken copies. ``make lane_bench``
+passed, and its three broken copies failed it.
+
+The lane proofs lengthen the prove step of CI by about 11 minutes, which
+takes the CI job past its 20-minute aim. That has not been measured on a
+CI run.
