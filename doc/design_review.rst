@@ -160,3 +160,42 @@ D10  medium   In shift mode SE opens the gate on   The chip enables are held off
               every edge.                          mode, so the SRAM keeps its words and    ``scan_en``), scan flush of the
                                                    its output.                              release run
 ==== ======== ==================================== ======================================== ==================================
+
+4 Change review of release 1.3
+==============================
+
+Release 1.3 adds a 1.0 GHz speed grade of the same macro, one layout signed
+off at 1.0 GHz and at 850 MHz. The request was reviewed once, from the
+requirements, both limits files and the project's sign-off configuration,
+constraints, view scripts, specification, integration notes and run records.
+Its findings are numbered G1 to G5, apart from the plan's S1 to S5, and are
+given in the following table.
+
+==== ======== ==================================== ======================================== ==================================
+id   severity failing case                         fix                                      covered by
+==== ======== ==================================== ======================================== ==================================
+G1   high     A 1.0 GHz configuration built from   Every shared entry is held once in       CI steps ``early_blois_mre_1ghz``
+              modes, macros and views alone drops  ``signoff/blois_mre_common.toml``, the   and ``early_blois_mre`` (both
+              the crossings, structure and files;  scan budgets are 50% of their clock's    pass on the placed build of
+              the absolute 0.588 ns scan budget    period, and CI runs the early step of    9260fa6, run 15)
+              fails a 500 ps SDC; CI checks only   both configurations.
+              850 MHz.
+G2   high     A divider with an added cycle meets  Both bounds stand in the specification   ``make divider_bench`` (divisions
+              the 11-cycle bound but loses         (section 4.3): a new division every      eight cycles apart, every
+              divisions at one every eight cycles. eight cycles, the write within 11, and   leading-one position of D), the
+                                                   the normalization lies in the            sign-off bench's sustained run
+                                                   regression.                              (2,000 pixels per 1,000 cycles)
+G3   medium   At 1.0 GHz the block's drop rises    The drop of each rail is held to release ``ir_share`` steps of ``make
+              towards 1.4 to 1.55%, and a chip     1.0's 1.67% and 1.52% at each grade's    signoff`` (``scripts/ir_share.py``,
+              grid built to 1.2's share passes the power.                                   its broken-limit run must fail);
+              block and exceeds 3% in total.                                                attempt A 1.53% and 1.26% (run 15)
+G4   medium   A mutant that survives in the        The locked bench's mutants check stands, sign-off ``mutants`` on the
+              rebuilt divider can't be caught by   and each survivor in changed RTL gets    locked bench; the divider unit
+              an extra bench, since the sign-off   the project's own bench or proof in CI   bench catches the one survivor in
+              bench is locked.                     and is listed.                           ``mre_normalize`` (run 15)
+G5   medium   The compares take ``views/1.1`` as   Release 1.2's views are kept as          ``abstract_compare``,
+              reference and ``views_commit``       ``views/1.2``, the reference of both     ``models_compare`` and their
+              writes over 1.2's views, so a        compares and their broken copies.        broken copies in ``make signoff``
+              difference from 1.2 would be                                                  (not yet run on a 1.3 build)
+              measured against 1.1.
+==== ======== ==================================== ======================================== ==================================
