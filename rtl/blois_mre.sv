@@ -144,6 +144,8 @@ module blois_mre
   logic             win_last_row;
   logic             win_enable;
   logic [1:0]       win_phase;
+  logic             win_blue;
+  logic             win_pick;
   logic             win_sof;
   logic             win_eol;
   logic             win_eos;
@@ -203,6 +205,8 @@ module blois_mre
     .win_last_row       (win_last_row),
     .win_enable         (win_enable),
     .win_phase          (win_phase),
+    .win_blue           (win_blue),
+    .win_pick           (win_pick),
     .win_sof            (win_sof),
     .win_eol            (win_eol),
     .win_eos            (win_eos),
@@ -300,8 +304,8 @@ module blois_mre
     .adv           (adv),
     .win_valid     (win_valid),
     .win_beat      (win_beat),
-    .win_row_odd   (win_row_odd),
-    .win_phase     (win_phase),
+    .win_blue      (win_blue),
+    .win_pick      (win_pick),
     .win_sample    (win_sample),
     .ctr_d         (ctr_d),
     .ctr_h         (ctr_h),

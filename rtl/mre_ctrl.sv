@@ -74,6 +74,8 @@ module mre_ctrl
   output logic             win_last_row,
   output logic             win_enable,
   output logic [1:0]       win_phase,
+  output logic             win_blue,
+  output logic             win_pick,
   output logic             win_sof,
   output logic             win_eol,
   output logic             win_eos,
@@ -536,5 +538,33 @@ module mre_ctrl
   assign win_stripe  = stripe;
   assign win_enable  = frame_enable;
   assign win_phase   = frame_phase;
+
+  // Regression column decode
+  // Both flops load from the next values of win_row[0] and frame_phase, so
+  // they equal the XORs of win_row_odd and win_phase in every functional
+  // cycle. This keeps the XORs off the regression's stage 1 adders.
+  logic       row_odd_next;
+  logic [1:0] phase_next;
+
+  always_comb begin
+    row_odd_next = win_row[0];
+    if (adv & stage_line[7] & first_beat7) begin
+      row_odd_next = (stage_top[7] == TOP_ROW0) ? 1'b0 : ~win_row[0];
+    end
+  end
+
+  always_comb begin
+    phase_next = frame_phase;
+    if (rst) begin
+      phase_next = 2'd0;
+    end else if (frame_start) begin
+      phase_next = cfg_phase;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    win_blue <= row_odd_next ^ phase_next[1];
+    win_pick <= row_odd_next ^ phase_next[1] ^ phase_next[0];
+  end
 
 endmodule

@@ -10,8 +10,8 @@ module mre_regress
   input  logic                   adv,
   input  logic                   win_valid,
   input  logic [7:0]             win_beat,
-  input  logic                   win_row_odd,
-  input  logic [1:0]             win_phase,
+  input  logic                   win_blue,
+  input  logic                   win_pick,
   input  logic [6:0][3:0][13:0]  win_sample,
   output logic [1:0][14:0]       ctr_d,
   output logic [1:0][14:0]       ctr_h,
@@ -59,16 +59,11 @@ module mre_regress
   // Rows of one parity share a Bayer color, so each row of a beat holds
   // exactly one red or blue pixel, in the same column for group A rows and in
   // the other column for group B rows.
-  logic group_a_blue;
-  logic group_a_odd;
-
-  assign group_a_blue = win_row_odd ^ win_phase[1];
-  assign group_a_odd  = win_phase[0] ^ group_a_blue;
-
   logic [5:1][17:0] color_sum;
   logic [5:1][16:0] carrier_sum;
   logic [5:1][11:0] dq_next;
   logic [5:1][11:0] hq_next;
+  logic [5:1][10:0] hq_magnitude_next;
 
   for (genvar row = 1; row <= 5; row++) begin : g_row
     logic        odd;
@@ -79,9 +74,9 @@ module mre_regress
     logic [13:0] below;
 
     if (row % 2 == 1) begin : g_group_a
-      assign odd = group_a_odd;
+      assign odd = win_pick;
     end else begin : g_group_b
-      assign odd = ~group_a_odd;
+      assign odd = ~win_pick;
     end
 
     assign center = odd ? win_sample[row][2]   : win_sample[row][1];
@@ -90,11 +85,72 @@ module mre_regress
     assign above  = odd ? win_sample[row-1][2] : win_sample[row-1][1];
     assign below  = odd ? win_sample[row+1][2] : win_sample[row+1][1];
 
-    // 4 S + 3 - (Gh + Gv) floors to d after a shift by 2, and to dq by 5
-    assign color_sum[row]   = {2'b00, center, 2'b11} - 18'(left) - 18'(right) - 18'(above) - 18'(below);
-    assign carrier_sum[row] = 17'(left) + 17'(right) - 17'(above) - 17'(below);
-    assign dq_next[row]     = color_sum[row][16:5];
-    assign hq_next[row]     = carrier_sum[row][15:4];
+    // 4 S + 3 - (Gh + Gv) floors to d after a shift by 2, and to dq by 5.
+    // The four subtrahends enter complemented, with their four ones in the
+    // last row.
+    logic [5:0][17:0] color_rows;
+    logic [17:0]      color_partial;
+    logic [17:0]      color_carry;
+
+    assign color_rows[0] = {2'b00, center, 2'b11};
+    assign color_rows[1] = ~18'(left);
+    assign color_rows[2] = ~18'(right);
+    assign color_rows[3] = ~18'(above);
+    assign color_rows[4] = ~18'(below);
+    assign color_rows[5] = 18'd4;
+
+    mre_csa_tree #(
+      .ROWS  (6),
+      .WIDTH (18)
+    ) u_color_tree (
+      .rows  (color_rows),
+      .sum   (color_partial),
+      .carry (color_carry)
+    );
+
+    mre_prefix_add #(
+      .WIDTH (18)
+    ) u_color_add (
+      .a        (color_partial),
+      .b        (color_carry),
+      .carry_in (1'b0),
+      .sum      (color_sum[row])
+    );
+
+    // Gh - Gv, with 2 for the two complemented terms
+    logic [4:0][16:0] carrier_rows;
+    logic [16:0]      carrier_partial;
+    logic [16:0]      carrier_carry;
+
+    assign carrier_rows[0] = 17'(left);
+    assign carrier_rows[1] = 17'(right);
+    assign carrier_rows[2] = ~17'(above);
+    assign carrier_rows[3] = ~17'(below);
+    assign carrier_rows[4] = 17'd2;
+
+    mre_csa_tree #(
+      .ROWS  (5),
+      .WIDTH (17)
+    ) u_carrier_tree (
+      .rows  (carrier_rows),
+      .sum   (carrier_partial),
+      .carry (carrier_carry)
+    );
+
+    mre_prefix_add #(
+      .WIDTH (17)
+    ) u_carrier_add (
+      .a        (carrier_partial),
+      .b        (carrier_carry),
+      .carry_in (1'b0),
+      .sum      (carrier_sum[row])
+    );
+
+    assign dq_next[row] = color_sum[row][16:5];
+    assign hq_next[row] = carrier_sum[row][15:4];
+
+    // ones' complement magnitude for the square rows of stage 2
+    assign hq_magnitude_next[row] = hq_next[row][10:0] ^ {11{hq_next[row][11]}};
   end
 
   // stage 1
@@ -106,6 +162,7 @@ module mre_regress
   logic             blue1;
   logic [5:1][11:0] dq1;
   logic [5:1][11:0] hq1;
+  logic [5:1][10:0] hq_magnitude1;
   logic [2:0]       center_d_low1;
   logic [2:0]       center_h_low1;
 
@@ -123,11 +180,12 @@ module mre_regress
       close1        <= win_beat[1:0] == 2'd3;
       row_start1    <= win_beat == 8'd0;
       odd_window1   <= win_beat[2];
-      blue1         <= group_a_blue;
+      blue1         <= win_blue;
       center_d_low1 <= color_sum[3][4:2];
       center_h_low1 <= carrier_sum[3][3:1];
       dq1           <= dq_next;
       hq1           <= hq_next;
+      hq_magnitude1 <= hq_magnitude_next;
     end
   end
 
@@ -185,8 +243,9 @@ module mre_regress
       .WIDTH     (12),
       .SUM_WIDTH (SQUARE_A_WIDTH)
     ) u_square (
-      .value (hq1[ROW]),
-      .rows  (square_rows)
+      .negative  (hq1[ROW][11]),
+      .magnitude (hq_magnitude1[ROW]),
+      .rows      (square_rows)
     );
 
     for (genvar weight = 0; weight < 12; weight++) begin : g_weight
@@ -214,8 +273,9 @@ module mre_regress
       .WIDTH     (12),
       .SUM_WIDTH (SQUARE_B_WIDTH)
     ) u_square (
-      .value (hq1[ROW]),
-      .rows  (square_rows)
+      .negative  (hq1[ROW][11]),
+      .magnitude (hq_magnitude1[ROW]),
+      .rows      (square_rows)
     );
 
     for (genvar weight = 0; weight < 12; weight++) begin : g_weight

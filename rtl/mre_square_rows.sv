@@ -6,16 +6,13 @@ module mre_square_rows #(
   parameter int WIDTH     = 12,
   parameter int SUM_WIDTH = 23
 ) (
-  input  logic [WIDTH-1:0]                value,
+  input  logic                            negative,
+  input  logic [WIDTH-2:0]                magnitude,
   output logic [WIDTH-1:0][SUM_WIDTH-1:0] rows
 );
 
-  // A negative value squares as u^2 + 2u + 1 with u its ones' complement
-  logic             negative;
-  logic [WIDTH-2:0] magnitude;
-
-  assign negative  = value[WIDTH-1];
-  assign magnitude = value[WIDTH-2:0] ^ {(WIDTH-1){negative}};
+  // The caller gives a negative value as its ones' complement u, which
+  // squares as u^2 + 2u + 1
 
   // u^2, with u[i] u[i-1] and u[i] folded into two bits of row i
   assign rows[0] = SUM_WIDTH'(magnitude[0]);
