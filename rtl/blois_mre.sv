@@ -145,7 +145,7 @@ module blois_mre
   logic             win_enable;
   logic [1:0]       win_phase;
   logic             win_blue;
-  logic             win_pick;
+  logic [24:0]      win_pick;
   logic             win_sof;
   logic             win_eol;
   logic             win_eos;

@@ -75,7 +75,7 @@ module mre_ctrl
   output logic             win_enable,
   output logic [1:0]       win_phase,
   output logic             win_blue,
-  output logic             win_pick,
+  output logic [24:0]      win_pick,
   output logic             win_sof,
   output logic             win_eol,
   output logic             win_eos,
@@ -540,9 +540,9 @@ module mre_ctrl
   assign win_phase   = frame_phase;
 
   // Regression column decode
-  // Both flops load from the next values of win_row[0] and frame_phase, so
+  // The flops load from the next values of win_row[0] and frame_phase, so
   // they equal the XORs of win_row_odd and win_phase in every functional
-  // cycle. This keeps the XORs off the regression's stage 1 adders.
+  // cycle and keep the XORs off the regression's stage 1 adders.
   logic       row_odd_next;
   logic [1:0] phase_next;
 
@@ -564,7 +564,16 @@ module mre_ctrl
 
   always_ff @(posedge clk) begin
     win_blue <= row_odd_next ^ phase_next[1];
-    win_pick <= row_odd_next ^ phase_next[1] ^ phase_next[0];
+  end
+
+  // One pick flop for each operand of each regression row, each driving the
+  // 14 column selects of one sample. keep stops synthesis from merging the
+  // copies, whose fan-out would otherwise need a buffer tree.
+  for (genvar copy = 0; copy < 25; copy++) begin : g_pick
+    (* keep *)
+    always_ff @(posedge clk) begin
+      win_pick[copy] <= row_odd_next ^ phase_next[1] ^ phase_next[0];
+    end
   end
 
 endmodule

@@ -11,7 +11,7 @@ module mre_regress
   input  logic                   win_valid,
   input  logic [7:0]             win_beat,
   input  logic                   win_blue,
-  input  logic                   win_pick,
+  input  logic [24:0]            win_pick,
   input  logic [6:0][3:0][13:0]  win_sample,
   output logic [1:0][14:0]       ctr_d,
   output logic [1:0][14:0]       ctr_h,
@@ -66,7 +66,7 @@ module mre_regress
   logic [5:1][10:0] hq_magnitude_next;
 
   for (genvar row = 1; row <= 5; row++) begin : g_row
-    logic        odd;
+    logic [4:0]  odd;
     logic [13:0] center;
     logic [13:0] left;
     logic [13:0] right;
@@ -74,16 +74,16 @@ module mre_regress
     logic [13:0] below;
 
     if (row % 2 == 1) begin : g_group_a
-      assign odd = win_pick;
+      assign odd = win_pick[5*(row-1) +: 5];
     end else begin : g_group_b
-      assign odd = ~win_pick;
+      assign odd = ~win_pick[5*(row-1) +: 5];
     end
 
-    assign center = odd ? win_sample[row][2]   : win_sample[row][1];
-    assign left   = odd ? win_sample[row][1]   : win_sample[row][0];
-    assign right  = odd ? win_sample[row][3]   : win_sample[row][2];
-    assign above  = odd ? win_sample[row-1][2] : win_sample[row-1][1];
-    assign below  = odd ? win_sample[row+1][2] : win_sample[row+1][1];
+    assign center = odd[0] ? win_sample[row][2]   : win_sample[row][1];
+    assign left   = odd[1] ? win_sample[row][1]   : win_sample[row][0];
+    assign right  = odd[2] ? win_sample[row][3]   : win_sample[row][2];
+    assign above  = odd[3] ? win_sample[row-1][2] : win_sample[row-1][1];
+    assign below  = odd[4] ? win_sample[row+1][2] : win_sample[row+1][1];
 
     // 4 S + 3 - (Gh + Gv) floors to d after a shift by 2, and to dq by 5.
     // The four subtrahends enter complemented, with their four ones in the
@@ -510,6 +510,67 @@ module mre_regress
     .carry (group_b_carry)
   );
 
+  // Sh and Sd of group A times R(12) = 1365, the sum of 4^k for k = 0 to 5
+  logic [1:0][15:0] scale_value;
+  logic [1:0][25:0] scaled_next;
+
+  assign scale_value = {sum_d_a2, sum_h_a2};
+
+  for (genvar operand = 0; operand < 2; operand++) begin : g_scale
+    logic [5:0][25:0] rows;
+    logic [25:0]      partial;
+    logic [25:0]      carry;
+
+    for (genvar term = 0; term < 6; term++) begin : g_term
+      assign rows[term] = 26'($signed(scale_value[operand])) << (2 * term);
+    end
+
+    mre_csa_tree #(
+      .ROWS  (6),
+      .WIDTH (26)
+    ) u_tree (
+      .rows  (rows),
+      .sum   (partial),
+      .carry (carry)
+    );
+
+    // Carry-select at bit 13, so that no carry runs the whole width. Flat
+    // synthesis turns a single adder here into a ripple chain that fails
+    // after placement.
+    logic [13:0] low;
+    logic [12:0] high;
+    logic [12:0] high_carry;
+
+    mre_prefix_add #(
+      .WIDTH (14)
+    ) u_low (
+      .a        ({1'b0, partial[12:0]}),
+      .b        ({1'b0, carry[12:0]}),
+      .carry_in (1'b0),
+      .sum      (low)
+    );
+
+    mre_prefix_add #(
+      .WIDTH (13)
+    ) u_high (
+      .a        (partial[25:13]),
+      .b        (carry[25:13]),
+      .carry_in (1'b0),
+      .sum      (high)
+    );
+
+    mre_prefix_add #(
+      .WIDTH (13)
+    ) u_high_carry (
+      .a        (partial[25:13]),
+      .b        (carry[25:13]),
+      .carry_in (1'b1),
+      .sum      (high_carry)
+    );
+
+    assign scaled_next[operand] = {low[13] ? high_carry : high, low[12:0]};
+  end
+
   // stage 3 and 4, loaded once per window, with Sh R(n) and Sd R(n) for
   // R(12) = 1365 and R(8) = 2048
   logic [GROUP_A_WIDTH-1:0]     numerator_a_sum;
@@ -537,8 +598,8 @@ module mre_regress
       blue3             <= blue2;
       entry3            <= window_entry;
       sum_h_a3          <= sum_h_a2;
-      scaled_h_a        <= 26'($signed(sum_h_a2) * 26'sd1365);
-      scaled_d_a        <= 26'($signed(sum_d_a2) * 26'sd1365);
+      scaled_h_a        <= scaled_next[0];
+      scaled_d_a        <= scaled_next[1];
       sum_h_b3          <= sum_h_b2;
       sum_d_b3          <= sum_d_b2;
       square_a_sum3     <= square_a_sum2;
