@@ -222,13 +222,16 @@ bench_netlist:
 	BUILD=$(BUILD) PYTHON=$(PYTHON) NETLIST=$(NETLIST) scripts/bench_netlist.sh $(STATUS_RUNS)
 
 # Clock-gated SRAM wrappers against those of release 1.1, by k-induction,
-# and broken copies of the gated wrappers, which must fail the same proof
+# the retimed regression against release 1.2's with the control unit's
+# decode, and broken copies of each, which must fail the same proof
 .PHONY: prove prove_selftest
 prove:
 	BUILD=$(BUILD) formal/run.sh
+	BUILD=$(BUILD) formal/regress.sh
 
 prove_selftest:
 	BUILD=$(BUILD) formal/run.sh --selftest
+	BUILD=$(BUILD) formal/regress.sh --selftest
 
 # Each rule and each stripe checksum must stop a run on a broken copy
 bench_assert_selftest:

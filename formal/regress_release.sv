@@ -1,0 +1,31 @@
+// ============================================================================
+// regress_release.sv  Release 1.2 regression behind the common ports
+// ============================================================================
+
+module regress_release
+  import mre_pkg::*;
+(
+  input  logic                   clk,
+  input  logic                   rst,
+  input  logic                   adv,
+  input  logic                   win_valid,
+  input  logic [7:0]             win_beat,
+  input  logic                   win_row_odd,
+  input  logic [1:0]             win_phase,
+  input  logic [6:0][3:0][13:0]  win_sample,
+  output logic [1:0][14:0]       ctr_d,
+  output logic [1:0][14:0]       ctr_h,
+  output logic [ENTRY_WIDTH-1:0] ctr_entry0,
+  output logic [3:0]             div_load,
+  output logic [ENTRY_WIDTH-1:0] div_entry,
+  output logic [1:0][29:0]       div_magnitude,
+  output logic [1:0]             div_negative,
+  output logic [1:0][29:0]       div_divisor,
+  output logic [1:0][30:0]       div_divisor3,
+  output logic [1:0][25:0]       div_sum_h,
+  output logic [1:0][25:0]       div_sum_d
+);
+
+  mre_regress_v1_2 u_regress (.*);
+
+endmodule
