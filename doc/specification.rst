@@ -349,6 +349,30 @@ The wrappers ``mre_sram_128x64``, ``mre_sram_256x64``, ``mre_clk_gate``,
 ``mre_sync`` and ``mre_reset_sync`` hold every macro, clock gate and
 synchronizer.
 
+The regression takes a window beat in four register stages, given in the
+following table. Stages 1 and 2 advance with every beat, and stages 3 and 4
+load once per window.
+
+===== =============================== ==========================================
+stage registers                       logic in front
+===== =============================== ==========================================
+1     dq, hq and the ones' complement column select, carry-save sums and prefix
+      magnitude of hq, rows c-2 to    adders of d and h
+      c+2
+2     Sh, Sd, and Shd, Shh in         square and product rows, running sums over
+      carry-save form                 the four beats of a window
+3     -N - 1 in carry-save form,      numerator tree as the window leaves stage
+      Sh R(n), Sd R(n)                2, products by R(n) of 3.5
+4     -D - 1 in carry-save form       denominator tree, one advance later
+===== =============================== ==========================================
+
+The column select of stage 1 comes from flip-flops in ``mre_ctrl``
+(``win_blue``, and a copy of ``win_pick`` for each of the five samples of each
+row). They load the next row
+parity and frame phase, so they equal the XORs of ``win_row_odd`` and
+``win_phase`` in every functional cycle, and the phase decode adds no logic
+in front of the stage 1 adders.
+
 4.2 Line buffers
 ----------------
 
