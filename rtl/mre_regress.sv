@@ -163,6 +163,7 @@ module mre_regress
   logic [5:1][11:0] dq1;
   logic [5:1][11:0] hq1;
   logic [5:1][10:0] hq_magnitude1;
+  logic [5:1][11:0] hq_cross1;
   logic [2:0]       center_d_low1;
   logic [2:0]       center_h_low1;
 
@@ -186,6 +187,15 @@ module mre_regress
       dq1           <= dq_next;
       hq1           <= hq_next;
       hq_magnitude1 <= hq_magnitude_next;
+    end
+  end
+
+  // A second copy of hq for the product rows, each bit of which drives
+  // twelve partial products. keep stops synthesis from merging it with hq1.
+  (* keep *)
+  always_ff @(posedge clk) begin
+    if (adv) begin
+      hq_cross1 <= hq_next;
     end
   end
 
@@ -234,7 +244,7 @@ module mre_regress
       .WIDTH     (12),
       .SUM_WIDTH (CROSS_A_WIDTH)
     ) u_cross (
-      .multiplicand (hq1[ROW]),
+      .multiplicand (hq_cross1[ROW]),
       .multiplier   (dq1[ROW]),
       .rows         (cross_rows)
     );
@@ -264,7 +274,7 @@ module mre_regress
       .WIDTH     (12),
       .SUM_WIDTH (CROSS_B_WIDTH)
     ) u_cross (
-      .multiplicand (hq1[ROW]),
+      .multiplicand (hq_cross1[ROW]),
       .multiplier   (dq1[ROW]),
       .rows         (cross_rows)
     );

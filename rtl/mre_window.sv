@@ -175,14 +175,13 @@ module mre_window (
   logic [6:0][1:0][13:0] chain2;
   logic [6:0][1:0][13:0] chain3;
   logic [6:0][13:0]      chain4;
-  logic                  last_beat;
+  logic [6:0]            last_beat;
 
   always_ff @(posedge stage_clk) begin
-    chain0    <= row_sample;
-    chain1    <= chain0;
-    chain2    <= chain1;
-    chain3    <= chain2;
-    last_beat <= stage7_last;
+    chain0 <= row_sample;
+    chain1 <= chain0;
+    chain2 <= chain1;
+    chain3 <= chain2;
   end
 
   // column 2b - 1 to 2b + 2, columns -1 and 512 mirrored to 1 and 510
@@ -191,10 +190,18 @@ module mre_window (
       chain4[row] <= stage7_first ? chain2[row][1] : chain3[row][1];
     end
 
+    // A last-beat flop for each row, which selects the 14 bits of its
+    // column 3 in front of the regression's stage 1 adders. keep stops
+    // synthesis from merging the copies.
+    (* keep *)
+    always_ff @(posedge stage_clk) begin
+      last_beat[row] <= stage7_last;
+    end
+
     assign win_sample[row][0] = chain4[row];
     assign win_sample[row][1] = chain3[row][0];
     assign win_sample[row][2] = chain3[row][1];
-    assign win_sample[row][3] = last_beat ? chain3[row][0] : chain2[row][0];
+    assign win_sample[row][3] = last_beat[row] ? chain3[row][0] : chain2[row][0];
   end
 
   assign above_left = chain0[5][1];
