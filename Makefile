@@ -222,8 +222,8 @@ bench_netlist:
 	BUILD=$(BUILD) PYTHON=$(PYTHON) NETLIST=$(NETLIST) scripts/bench_netlist.sh $(STATUS_RUNS)
 
 # Clock-gated SRAM wrappers against those of release 1.1, by k-induction,
-# the retimed regression against release 1.2's with the control unit's
-# decode, and broken copies of each, which must fail the same proof
+# the retimed regression and window against release 1.2's with the control
+# unit's decode, and broken copies of each, which must fail the same proof
 .PHONY: prove prove_selftest
 prove:
 	BUILD=$(BUILD) formal/run.sh

@@ -371,7 +371,9 @@ The column select of stage 1 comes from flip-flops in ``mre_ctrl``
 row). They load the next row
 parity and frame phase, so they equal the XORs of ``win_row_odd`` and
 ``win_phase`` in every functional cycle, and the phase decode adds no logic
-in front of the stage 1 adders.
+in front of the stage 1 adders. ``mre_window`` likewise keeps one last-beat
+flip-flop for each row, and stage 1 holds a second copy of hq for the
+product rows of stage 2.
 
 4.2 Line buffers
 ----------------

@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
 # =============================================================================
-# regress.sh  Retimed regression equivalence proofs and self-test
+# regress.sh  Retimed regression, window and decode proofs, self-test
 # =============================================================================
 set -uo pipefail
 cd "$(dirname "$0")/.."
@@ -43,7 +43,8 @@ for tool in git yosys sby yosys-smtbmc yices-smt2 timeout; do
 done
 sources="rtl/mre_pkg.sv rtl/mre_clk_gate.sv rtl/mre_csa_tree.sv rtl/mre_prefix_add.sv
   rtl/mre_product_rows.sv rtl/mre_square_rows.sv rtl/mre_regress.sv rtl/mre_ctrl.sv
-  formal/regress_release.sv formal/regress_retimed.sv formal/regress_equiv.ys
+  rtl/mre_window.sv formal/regress_release.sv formal/regress_retimed.sv
+  formal/regress_equiv.ys formal/clock_pass.sv formal/window_equiv.ys
   formal/ctrl_decode.sv formal/ctrl_decode.sby"
 for path in $sources scripts/cell_models.sh; do
   test -f "$path" || fail "missing $path"
@@ -58,7 +59,7 @@ scripts/cell_models.sh "$work/cells" > "$work/cells.log" 2>&1 || fail "cell mode
 grep -q "^module ICGx1_ASAP7_75t_L (" "$work/cells/clock_gates.v" || fail "no ICGx1_ASAP7_75t_L in $work/cells/clock_gates.v"
 cp "$work/cells/clock_gates.v" "$work/"
 
-# Release 1.2 regression with its square rows
+# Release 1.2 regression with its square rows, and window
 release=v1.2
 if ! git rev-parse -q --verify "$release^{commit}" > /dev/null; then
   release=d041638
@@ -75,15 +76,19 @@ test "$(grep -c "^    mre_square_rows_v1_2 #($" "$work/mre_regress_v1_2.sv")" -e
   || fail "expected two square row instances in rtl/mre_regress.sv at $release"
 test "$(grep -c "^module mre_square_rows_v1_2 #($" "$work/mre_square_rows_v1_2.sv")" -eq 1 \
   || fail "module mre_square_rows of rtl/mre_square_rows.sv not found at $release"
+git show "$release:rtl/mre_window.sv" | sed "s/^module mre_window ($/module mre_window_v1_2 (/" \
+  > "$work/mre_window_v1_2.sv"
+test "$(grep -c "^module mre_window_v1_2 ($" "$work/mre_window_v1_2.sv")" -eq 1 \
+  || fail "module mre_window of rtl/mre_window.sv not found at $release"
 
-# prove TASK RUN: the regress equivalence (Yosys induction) or the ctrl
-# decode (sby k-induction) in the folder RUN
+# prove TASK RUN: the regress or window equivalence (Yosys induction) or the
+# ctrl decode (sby k-induction) in the folder RUN
 # Returns 0 on a proof, 1 on a counterexample or unproven pair, 2 on anything
 # else. RESULT holds the line to print.
 prove() {
   local task=$1 run=$2 log=$work/$2.log begin=$SECONDS status done_line engine depth assertion unproven
-  if [ "$task" = regress ]; then
-    (cd "$work" && TMPDIR=/tmp timeout "$FORMAL_TIMEOUT" yosys -q -l "$run.yosys.log" regress_equiv.ys) > "$log" 2>&1
+  if [ "$task" != ctrl ]; then
+    (cd "$work" && TMPDIR=/tmp timeout "$FORMAL_TIMEOUT" yosys -q -l "$run.yosys.log" "${task}_equiv.ys") > "$log" 2>&1
   else
     (cd "$work" && timeout "$FORMAL_TIMEOUT" sby -f -j 2 -d "$run" ctrl_decode.sby) > "$log" 2>&1
   fi
@@ -94,7 +99,7 @@ prove() {
     return 2
   fi
 
-  if [ "$task" = regress ]; then
+  if [ "$task" != ctrl ]; then
     local pairs
     pairs=$(sed -n 's/^ *Of those cells \([0-9]*\) are proven and 0 are unproven\.$/\1/p' "$work/$run.yosys.log" | tail -n 1)
     if [ "$status" -eq 0 ] && [ -n "$pairs" ]; then
@@ -129,7 +134,7 @@ prove() {
 # Proofs
 if [ "$selftest" -eq 0 ]; then
   failed=0
-  for task in regress ctrl; do
+  for task in regress window ctrl; do
     prove "$task" "$task"
     if [ $? -eq 0 ]; then
       echo "PASS $RESULT"
@@ -138,8 +143,8 @@ if [ "$selftest" -eq 0 ]; then
       failed=$((failed + 1))
     fi
   done
-  test "$failed" -eq 0 || fail "$failed of 2 proofs did not pass, $((SECONDS - start)) s"
-  echo "PASS $name 2 proofs, $((SECONDS - start)) s"
+  test "$failed" -eq 0 || fail "$failed of 3 proofs did not pass, $((SECONDS - start)) s"
+  echo "PASS $name 3 proofs, $((SECONDS - start)) s"
   exit 0
 fi
 
@@ -148,11 +153,12 @@ fi
 # color_constant drops one of the four ones of the complemented subtrahends.
 # magnitude_sign leaves the square rows the two's complement of a negative hq.
 # scale_unsigned zero-extends Sh and Sd in the rows of their products by R(12).
+# last_from_first loads the last-beat copies from the first-beat flag.
 # row_no_restart keeps the row parity over the first row of a stripe.
 # phase_late loads the decode from frame_phase, a cycle after a frame start.
 failed=0
-for mutation in pick_shared color_constant magnitude_sign scale_unsigned row_no_restart phase_late; do
-  cp rtl/mre_regress.sv rtl/mre_ctrl.sv "$work/"
+for mutation in pick_shared color_constant magnitude_sign scale_unsigned last_from_first row_no_restart phase_late; do
+  cp rtl/mre_regress.sv rtl/mre_ctrl.sv rtl/mre_window.sv "$work/"
   case $mutation in
     pick_shared)
       source=rtl/mre_regress.sv
@@ -174,6 +180,11 @@ for mutation in pick_shared color_constant magnitude_sign scale_unsigned row_no_
       task=regress
       sed "s/^      assign rows\[term\] = 26'(\$signed(scale_value\[operand\])) << (2 \* term);$/      assign rows[term] = 26'(scale_value[operand]) << (2 * term);/" \
         "$source" > "$work/mre_regress.sv"
+      ;;
+    last_from_first)
+      source=rtl/mre_window.sv
+      task=window
+      sed 's/^      last_beat\[row\] <= stage7_last;$/      last_beat[row] <= stage7_first;/' "$source" > "$work/mre_window.sv"
       ;;
     row_no_restart)
       source=rtl/mre_ctrl.sv
@@ -198,5 +209,5 @@ for mutation in pick_shared color_constant magnitude_sign scale_unsigned row_no_
     failed=$((failed + 1))
   fi
 done
-test "$failed" -eq 0 || fail "$failed of 6 broken copies were not caught, $((SECONDS - start)) s"
-echo "PASS $name 6 broken copies fail their proof, $((SECONDS - start)) s"
+test "$failed" -eq 0 || fail "$failed of 7 broken copies were not caught, $((SECONDS - start)) s"
+echo "PASS $name 7 broken copies fail their proof, $((SECONDS - start)) s"

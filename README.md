@@ -244,7 +244,7 @@ The following were not met or not checked, and stay open.
 | `tests/model/` | checks of the model on hand-worked values |
 | `tb/` | self-checking testbench, twelve sign-off runs, the stream cases, and the divider and register-file rules |
 | `constraints/` | SDC of the functional and scan shift modes |
-| `formal/` | the equivalence proofs of the clock-gated SRAM wrappers against release 1.1's and of the retimed regression against release 1.2's |
+| `formal/` | the equivalence proofs of the clock-gated SRAM wrappers against release 1.1's and of the retimed regression and window against release 1.2's |
 | `flow/` | the Tcl flow on OpenROAD and Yosys, one file per stage |
 | `scripts/` | the floorplan, scan, four-state, figure and clock checks, CI and sign-off steps |
 | `signoff/` | sign-off configuration and the locked limits |
@@ -265,7 +265,7 @@ SymbiYosys with Yices, Verilator, Icarus Verilog, KLayout, gcc and make. The kit
 | `make bench` | the bench with the divider and register-file rules bound in, on the runs of `design.json`, the nine runs of `STATUS.CORE_RESET_SEEN` and the `tall_stripes` stream |
 | `make bench_netlist` | the nine runs of `STATUS.CORE_RESET_SEEN` on a netlist with the cell models (`NETLIST`, default the final netlist) |
 | `make bench_assert_selftest` | the rules and the stripe checksums on broken copies, each of which must stop a run |
-| `make prove`, `make prove_selftest` | the clock-gated SRAM wrappers against release 1.1's by k-induction (sby), the retimed regression against release 1.2's by induction (Yosys equivalence passes) with the control unit's decode flops by k-induction (sby), and broken copies of each, which must fail the proof |
+| `make prove`, `make prove_selftest` | the clock-gated SRAM wrappers against release 1.1's by k-induction (sby), the retimed regression and window against release 1.2's by induction (Yosys equivalence passes) with the control unit's decode flops by k-induction (sby), and broken copies of each, which must fail the proof |
 | `make longtest` | two frames of 16 stripes of 7,680 lines (`full_frame`), outside CI |
 | `make place` | synthesis, floorplan, power grid, scan swap, placement and chain stitching |
 | `make` | every stage to the final database, the timing repair round (`7_eco`) and the GDS |
