@@ -108,41 +108,14 @@ module mre_regress
       .carry (color_carry)
     );
 
-    // Carry-select at bit 9, so that no carry runs the whole width. Flat
-    // synthesis turns a single adder here into a ripple chain that fails
-    // after placement.
-    logic [9:0] color_low;
-    logic [8:0] color_high;
-    logic [8:0] color_high_carry;
-
     mre_prefix_add #(
-      .WIDTH (10)
-    ) u_color_low (
-      .a        ({1'b0, color_partial[8:0]}),
-      .b        ({1'b0, color_carry[8:0]}),
+      .WIDTH (18)
+    ) u_color_add (
+      .a        (color_partial),
+      .b        (color_carry),
       .carry_in (1'b0),
-      .sum      (color_low)
+      .sum      (color_sum[row])
     );
-
-    mre_prefix_add #(
-      .WIDTH (9)
-    ) u_color_high (
-      .a        (color_partial[17:9]),
-      .b        (color_carry[17:9]),
-      .carry_in (1'b0),
-      .sum      (color_high)
-    );
-
-    mre_prefix_add #(
-      .WIDTH (9)
-    ) u_color_high_carry (
-      .a        (color_partial[17:9]),
-      .b        (color_carry[17:9]),
-      .carry_in (1'b1),
-      .sum      (color_high_carry)
-    );
-
-    assign color_sum[row] = {color_low[9] ? color_high_carry : color_high, color_low[8:0]};
 
     // Gh - Gv, with 2 for the two complemented terms
     logic [4:0][16:0] carrier_rows;
@@ -164,38 +137,14 @@ module mre_regress
       .carry (carrier_carry)
     );
 
-    logic [9:0] carrier_low;
-    logic [7:0] carrier_high;
-    logic [7:0] carrier_high_carry;
-
     mre_prefix_add #(
-      .WIDTH (10)
-    ) u_carrier_low (
-      .a        ({1'b0, carrier_partial[8:0]}),
-      .b        ({1'b0, carrier_carry[8:0]}),
+      .WIDTH (17)
+    ) u_carrier_add (
+      .a        (carrier_partial),
+      .b        (carrier_carry),
       .carry_in (1'b0),
-      .sum      (carrier_low)
+      .sum      (carrier_sum[row])
     );
-
-    mre_prefix_add #(
-      .WIDTH (8)
-    ) u_carrier_high (
-      .a        (carrier_partial[16:9]),
-      .b        (carrier_carry[16:9]),
-      .carry_in (1'b0),
-      .sum      (carrier_high)
-    );
-
-    mre_prefix_add #(
-      .WIDTH (8)
-    ) u_carrier_high_carry (
-      .a        (carrier_partial[16:9]),
-      .b        (carrier_carry[16:9]),
-      .carry_in (1'b1),
-      .sum      (carrier_high_carry)
-    );
-
-    assign carrier_sum[row] = {carrier_low[9] ? carrier_high_carry : carrier_high, carrier_low[8:0]};
 
     assign dq_next[row] = color_sum[row][16:5];
     assign hq_next[row] = carrier_sum[row][15:4];
@@ -595,7 +544,9 @@ module mre_regress
       .carry (carry)
     );
 
-    // carry-select at bit 13, as for d and h
+    // Carry-select at bit 13, so that no carry runs the whole width. Flat
+    // synthesis turns a single adder here into a ripple chain that fails
+    // after placement.
     logic [13:0] low;
     logic [12:0] high;
     logic [12:0] high_carry;
