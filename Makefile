@@ -230,19 +230,22 @@ divider_bench:
 divider_bench_selftest:
 	BUILD=$(BUILD) scripts/divider_bench.sh --selftest
 
-# Clock-gated SRAM wrappers against those of release 1.1, and the retimed
-# lanes, line buffers and tile accumulator against those of release 1.2, by
-# k-induction, and broken copies of each, which must fail the same proof
+# Clock-gated SRAM wrappers against those of release 1.1 by k-induction,
+# the retimed regression and window with the control unit's decode, and the
+# retimed lanes, line buffers and tile accumulator against those of release
+# 1.2, and broken copies of each, which must fail the same proof
 .PHONY: prove prove_selftest
 prove:
 	BUILD=$(BUILD) formal/run.sh; sram=$$?; \
 	BUILD=$(BUILD) formal/retime.sh; retime=$$?; \
-	test $$sram -eq 0 && test $$retime -eq 0
+	BUILD=$(BUILD) formal/regress.sh; regress=$$?; \
+	test $$sram -eq 0 && test $$retime -eq 0 && test $$regress -eq 0
 
 prove_selftest:
 	BUILD=$(BUILD) formal/run.sh --selftest; sram=$$?; \
 	BUILD=$(BUILD) formal/retime.sh --selftest; retime=$$?; \
-	test $$sram -eq 0 && test $$retime -eq 0
+	BUILD=$(BUILD) formal/regress.sh --selftest; regress=$$?; \
+	test $$sram -eq 0 && test $$retime -eq 0 && test $$regress -eq 0
 
 # The lanes against those of release 1.2 on random operands, two advances
 # later, and broken copies of the lane, which must fail it
