@@ -122,22 +122,22 @@ registers, gates and latches, as in release 1.2), then both sign-off
 configurations on its repair-round database. The figures are given in the
 following table.
 
-=================================== ================== ==================
-figure                              release 1.2        attempt A
-=================================== ================== ==================
-setup func SS at 1.0 GHz, ps                           +14.9
-setup func SS/TT/FF at 850 MHz, ps  +18.9/+287.0/+361.7 +190.9/+333.7/+382.8
-setup shift SS at 1.0 GHz, ps                          +275.6
-hold SS/TT/FF, ps                   +17.4/+14.9/+8.1   +13.5/+12.4/+7.8
-SLVT cells (flow count)             0.33%              2.48%
-cell area, um2                      7,581.83           7,824.85
-placed cells (sign-off)             56,595             56,231
-routed wire, um                     262,222            266,206
-power at TT, 1.0 GHz / 850 MHz, mW  44.85 (850 MHz)    51.27 / 46.00
-static drop VDD/VSS at 1.0 GHz, %   1.23/1.13 (850)    1.53/1.26
-clk skew SS/TT/FF (own report), ps  27.7/25.3/25.3     35.4/31.9/34.8
-clk port-register arrival SS, ps    294.7              307.3
-=================================== ================== ==================
+====================================== =================== ====================
+figure                                 release 1.2         attempt A
+====================================== =================== ====================
+setup func SS at 1.0 GHz, ps                               +14.9
+setup func SS/TT/FF at 850 MHz, ps     +18.9/+287.0/+361.7 +190.9/+333.7/+382.8
+setup shift SS at 1.0 GHz, ps                              +275.6
+hold SS/TT/FF, ps                      +17.4/+14.9/+8.1    +13.5/+12.4/+7.8
+SLVT cells (own count)                 0.33%               2.48%
+cell area, um2                         7,581.83            7,824.85
+placed cells (sign-off)                56,595              56,231
+routed wire, um                        262,222             266,206
+power at TT, 1.0 GHz / 850 MHz, mW     44.85 (850 MHz)     51.27 / 46.00
+static drop VDD/VSS at 1.0 GHz, %      1.23/1.13 (850 MHz) 1.53/1.26
+clk skew SS/TT/FF (own report), ps     27.7/25.3/25.3      35.4/31.9/34.8
+clk port-register arrival SS/TT/FF, ps 294.7/215.6/170.8   307.3/225.9/179.8
+====================================== =================== ====================
 
 Setup, hold, DRC, LVS, routing and the crossings pass at both periods, so
 the 1.0 GHz grade can be closed on this outline. Three targets are missed.
@@ -154,3 +154,197 @@ later. The first power run at 1.0 GHz failed: the workload ran the bench at
 its own 1.176 ns, so ``signoff/blois_mre_1ghz.toml`` now passes
 ``+period_ns=1.0`` to it (``[power] workload``), and the rerun gave the
 figures above.
+
+15.4 Divider
+============
+
+At the 1.000 ns core period the divider recurrence was the worst class of
+failing setup endpoints. The runs below are ``make place`` at 1.000 ns with
+``place_lvt_only`` set to every SLVT cell in a local copy of the flow
+settings, so that repair sizes with LVT alone. Classes come from
+``scripts/path_classes.tcl`` with placement estimates and ideal clocks.
+
+15.4.1 Cause
+------------
+
+Each cycle of the release 1.2 divider compared the remainder with D, 2D and
+3D by three 33-bit subtractions and chose among them. Flat synthesis maps
+for the core period with a delay model that holds no wires and no register
+overhead, and it turned the three subtractions into ripple chains of
+majority cells. The worst path of commit 24304af reads
+
+::
+
+    divider_recurrence   128   -120.1   30   979.0   31.7
+    REG u_div3.remainder[2]$_DFF_P_ -> REG u_div3.remainder[12]$_DFF_P_
+
+The operand stage failed the same way in the 31-bit sum that formed 3D
+(``u_regress.denominator_a_sum[4]`` to ``u_div1.divisor3[29]``, -47.9 ps).
+
+15.4.2 Change
+-------------
+
+The divider became a radix-4 SRT divider with a carry-save remainder and a
+divisor normalized by a new regression stage 5 (specification, section 4.3).
+No carry chain is left in the recurrence, and the digit needs only a 7-bit sum.
+The offset term is built in carry-save form as well. The remainder sign, the
+saturation compare and the offset are resolved in pieces of at most 17 bits
+with a register between the pieces, because any wider chain alone in a cycle
+is mapped as a ripple chain too. The dividers load one advance later than
+before and write 9 cycles after the load instead of 8.
+
+Commit 3b6d4e0 kept 47 finish flip-flops and an output register in each
+divider. Commit cbdbcd7 writes the register file from the finish stage and
+holds the offset pieces in the offset carry word and the quotient in Q, which
+the next division first writes at its step 1.
+
+15.4.3 Results
+--------------
+
+The classes of each run are given in the following table, in ps, with the
+worst slack of each class down to +150 ps. The stage 4 paths into the new
+stage 5 registers fall into the ``regress_operands`` rule of the script, so
+they are given apart.
+
+=========================== ============ ============ ============
+class                       24304af      3b6d4e0      cbdbcd7
+=========================== ============ ============ ============
+divider_recurrence          -120.1       +47.4        +55.7
+divider_operand             -47.9        +66.8        +49.8
+rf_write                    +93.7        above +150   +110.1
+stage 4 to stage 5                       +51.1        +38.6
+regress_first               -84.5        -3.3         +0.8
+regress_operands            -49.6        -0.9         +0.1
+lanes                       -28.9        +32.0        +4.7
+linebuf_wdata               -26.7        +4.8         +0.8
+tile_accumulator            -5.1         +56.2        +107.6
+=========================== ============ ============ ============
+
+The placed figures are given in the following table.
+
+=============================== =========== =========== ===========
+figure                          24304af     3b6d4e0     cbdbcd7
+=============================== =========== =========== ===========
+setup WNS ps                    -120.1      -3.3        0.1
+setup TNS ps                    -10,026.6   -4.6        0.0
+cell area um2                   7,571.1     7,685.3     7,641.9
+cells                           53,362      52,519      53,084
+cells without taps and SRAMs    50,391      49,548      50,113
+flip-flops                      7,154       7,687       7,487
+buffers                         4,561       2,613       2,882
+=============================== =========== =========== ===========
+
+The other classes moved because repair no longer spent its effort on the
+dividers. Their figures vary by several ps from one placement to the next,
+and the register-file write went from +33.3 to +110.1 ps between two
+placements of almost the same divider.
+
+15.4.4 Checks and what was not run
+----------------------------------
+
+``make bench`` (22 runs), ``make bench_assert_selftest``, ``make
+divider_bench`` and its failing copies, and the sign-off's ``lock``,
+``design``, ``bench`` and ``mutants`` checks pass on cbdbcd7. The sign-off
+mutants leave one survivor in the new RTL, bit 11 of the unshifted dividend
+after the shift of 4 in the blue-row normalization, and the divider unit bench
+stops on that mutant. The new divider changes the timing at its ports, so no
+equivalence proof against release 1.2 was made. Only placement was run: the
+clock tree, routing and the sign-off timing were not, and SLVT was not
+allowed.
+
+15.5 Lanes, line-buffer element and tile accumulator
+====================================================
+
+The flow builds at the 1.000 ns core period of the 1.0 GHz grade. Three path
+classes of ``scripts/path_classes.tcl`` missed at placement with LVT cells
+only (SLVT barred by a local setting in ``flow/blois_mre/config.tcl``, which
+is not committed), the flow's own repair, placement estimates and ideal
+clocks, at the SS corner with the 5% derate and 30 ps of setup uncertainty.
+Each was restructured in the RTL and placed again with ``make place
+THREADS=3``. The aim was +30 ps or better for each class, since routing and
+the clock tree take part of it.
+
+Before, on commit ``24304af``, the classes stood as follows.
+
+==================== ========= ======== ====== ======= =======
+class                endpoints worst ps levels cell ps wire ps
+==================== ========= ======== ====== ======= =======
+lanes                28        -28.9    28     893.9   15.0
+linebuf_wdata        4         -26.7    28     826.2   73.1
+other_top            4         -26.7    28     826.2   73.1
+tile_accumulator     4         -5.1     26     869.0   5.4
+==================== ========= ======== ====== ======= =======
+
+The causes were the following. The lane limit resolved a 31-bit carry-save
+product and a 31-bit difference, and the correction a 22-bit sum, each as a
+ripple chain of MAJ cells, which Yosys and ABC chose because their own delay
+model, with no wires and no register overhead, saw slack. Parallel-prefix
+adders written in the RTL were mapped back to ripple chains in a trial, so
+only a register in the chain helps. The line-buffer write data and the flags
+(``stage4_odd`` to ``wdata`` and to ``incoming_flag``) started at one control
+register, fanned out through buffers to the 192 half selects of the element,
+then ran through the window and the detector compare. The tile accumulator
+selected one of four 23-bit accumulators by a two-bit column and added a
+13-bit gain with a 23-bit carry chain inside its loop.
+
+The fixes were the following.
+
+* Lanes: a split stage resolves the low 18 bits of both limit sums, and a
+  weight stage registers the correction rows in carry-save form with their
+  low carry. No stage after the product holds a carry chain longer than 17
+  bits. The lane latency grows by two advances.
+* Line buffers: the element of the current beat is a register, loaded with
+  the half that the old select would give after each edge. The control unit
+  hands over the stage 3 parity instead of the stage 4 parity.
+* Tile accumulator: the column is decoded one stage ahead, and each
+  accumulator holds low 13 bits, high 10 bits and the carry of its last low
+  sum.
+
+After, on the RTL of commit ``d601968``, every one of these classes passes.
+The worst endpoint of each is given in the following table.
+
+==================== ================================== ========
+class                worst endpoint                     slack ps
+==================== ================================== ========
+lanes                ``u_lane0.gain[15]``               +60.6
+linebuf_wdata        ``u_linebuf.u_lb0.wdata[62]``      +49.1
+other_top            ``incoming_flag[2]``               +49.3
+tile_accumulator     ``u_tile_acc.g_tile[2].sum_carry`` +209.1
+==================== ================================== ========
+
+The worst lane endpoint is now in the interpolation stage, which did not
+change. The limit reaches +102.5 ps and the correction +124.4 ps. The whole
+placement is given in the following table.
+
+==================================== ========== ==========
+figure                               before     after
+==================================== ========== ==========
+cell area um2                        7,571.1    7,595.8
+placed cells without taps and SRAMs  50,391     49,652
+flip-flops                           7,154      7,453
+buffers                              4,561      3,311
+failing setup endpoints              223        87
+==================================== ========== ==========
+
+The failing endpoints left are in the regression and the divider classes.
+Placement moves by tens of picoseconds between RTL versions. The same
+line-buffer RTL gave +72.3 ps and +49.1 ps in two placements that differed
+only in the lanes, so every margin above is an estimate until a routed run
+with the clock tree. No routed run, clock tree or sign-off timing was run on
+this RTL.
+
+The changed RTL was checked as follows. ``make bench`` passed its 22 runs,
+and ``signoff run signoff/blois_mre.toml --only lock,design,bench`` passed
+design and bench (16 runs), with lock not applicable because this checkout
+has no lock folder beside it. The bench figures moved by the two lane
+advances, ``bench_drain_cycles`` from 807 to 809 and ``bench_cycles`` from
+30,135 to 30,143. The mutants check passed with the default draw and with
+``--seed 7``. No mutant survived in the changed RTL. ``make prove`` proved
+all four tasks of ``formal/retime.sby`` by k-induction in 693 s, each lane
+task taking about 11 minutes, and ``make prove_selftest`` found a
+counterexample for each of the five broken copies. ``make lane_bench``
+passed, and its three broken copies failed it.
+
+The lane proofs lengthen the prove step of CI by about 11 minutes, which
+takes the CI job past its 20-minute aim. That has not been measured on a
+CI run.

@@ -54,6 +54,17 @@ bench_log=build/ci_bench.log
 ) > "$bench_log" 2>&1 &
 bench_pid=$!
 
+# Proofs and their broken copies beside the flow: the lane proofs take about
+# 12 minutes and the broken regression copies about as long
+proof_log=build/ci_proof.log
+(
+  failed=0
+  step prove make prove BUILD="$BUILD"
+  step prove_fails make prove_selftest BUILD="$BUILD"
+  exit "$failed"
+) > "$proof_log" 2>&1 &
+proof_pid=$!
+
 # flow through placement
 step synth_place make place THREADS="$THREADS" BUILD="$BUILD"
 step check_floorplan make check THREADS="$THREADS" BUILD="$BUILD"
@@ -62,8 +73,6 @@ step x_check make x_check BUILD="$BUILD"
 step x_check_fails make x_check_selftest BUILD="$BUILD"
 step scan_check make scan_check BUILD="$BUILD"
 step scan_check_fails make scan_check_selftest BUILD="$BUILD"
-step prove make prove BUILD="$BUILD"
-step prove_fails make prove_selftest BUILD="$BUILD"
 for config in blois_mre_1ghz blois_mre; do
   step "early_$config" bash -c "signoff run signoff/$config.toml --early $BUILD/3_place.odb --out build/signoff/ci_early_$config > build/ci_early_$config.log 2>&1; status=\$?; tail -25 build/ci_early_$config.log; test \$status -eq 0"
 done
@@ -74,6 +83,13 @@ bench_failed=$?
 grep -E "^(PASS|FAIL) (bench|bench_selftest|bench_assert_fails|divider_bench|divider_bench_fails|lane_bench|lane_bench_fails) " "$bench_log"
 passed=$((passed + 6 - bench_failed))
 failed=$((failed + bench_failed))
+
+# proofs
+wait "$proof_pid"
+proof_failed=$?
+grep -E "^(PASS|FAIL) (prove|prove_fails) " "$proof_log"
+passed=$((passed + 2 - proof_failed))
+failed=$((failed + proof_failed))
 
 # function checks
 wait "$function_pid"
