@@ -348,3 +348,72 @@ passed, and its three broken copies failed it.
 The lane proofs lengthen the prove step of CI by about 11 minutes, which
 takes the CI job past its 20-minute aim. That has not been measured on a
 CI run.
+
+15.6 Regression stages 1 to 3
+=============================
+
+The regression classes started at the phase decode. Stage 1 formed the
+column select of each sample from ``frame_phase`` and the row parity by
+XORs, fanned them through buffer trees to the adders of d and h, and the
+adders themselves were mapped as ripple chains. The changes keep the
+latency of every stage. The control unit registers the column decode
+(``win_blue`` and 25 ``win_pick`` flops, kept apart in synthesis) from the
+next row parity and the next frame phase, the d and h sums and Sh R(12) and
+Sd R(12) are carry-save trees, stage 1 registers the ones' complement
+magnitude of hq, and the window keeps one last-beat flop for each row and
+stage 1 a second copy of hq for the product rows (92 flops kept apart in
+synthesis, which serve timing only). Carry-select adders at the end of
+stage 1 were tried and taken out again: they measured 17 ps worse on the
+operands class for 42 um2 more. The classes at LVT-only placement on the
+regression branch alone are given in the following table.
+
+=================== ========= ========
+class               before ps after ps
+=================== ========= ========
+regression stage 1  -84.5     +9.3
+regression operands -49.6     -8.4
+window sums         +21.0     +19.6
+=================== ========= ========
+
+None of the three reached the +30 ps aimed at, and unchanged paths moved by
+20 to 60 ps between placements, so gains within 30 ps rest on one run each.
+The retimed regression is proved equal to the regression before the
+retiming, with the SRT divider's operand stage, by Yosys's induction
+(``equiv_induct``, 19,037 signal pairs, 156 s), the window with its copies
+equal to release 1.2's (2,977 pairs), and the control unit's decode flops
+equal to the XORs that they replace by sby k-induction at depth 4
+(``formal/regress.sh``, in ``make prove``). An sby k-induction of the whole
+regression did not finish (4 minutes for the stage 1 adders alone), so the
+Yosys passes stand for it. Seven broken copies must fail (``make
+prove_selftest``). The bench passed its 22 runs, the sign-off bench its 16,
+and no mutant survived in the changed RTL.
+
+15.7 The merged RTL at placement
+================================
+
+The three changes merged into commit 7a45bd6. ``make bench`` passed its 22
+runs, ``make divider_bench`` and ``make lane_bench`` passed, and ``make
+prove`` passed on the regression after its reference was moved to the
+regression before the retiming (the request's reference, release 1.2, no
+longer has the divider's operand ports). The LVT-only placement at 1.000 ns
+is given in the following table against that of the release 1.2 RTL.
+
+============================== ============ ============
+figure                         24304af      7a45bd6
+============================== ============ ============
+setup WNS ps                   -120.1       -0.3
+setup TNS ps                   -10,026.6    -0.3
+cell area um2                  7,571.1      7,754.9
+cells with taps and SRAMs      53,362       53,311
+SLVT cells                     0            0
+============================== ============ ============
+
+Every class closes with LVT sizing at placement, within 0.3 ps
+(``u_regress.g_group_b_rows[1].u_square.magnitude[4]``), so the SLVT plan
+of the flow lets no cell swap at placement and leaves SLVT to the repair
+round, in the fan-in of the stage 1, operand, lane and line-buffer
+endpoints. The margin is thin, and the cell area has 68 um2 left under
+7,822.87 um2 before the clock tree and hold repair, which added 280 to 320
+um2 in attempt A and in the tree stage of the divider alone. The area of the
+added pipeline registers (about 800 flops over the three changes) is the
+main cost.
