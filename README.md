@@ -41,6 +41,26 @@ of the release commit rebuilt every database, the LEF and both models with
 the same bytes as the release run and gave SIGNOFF PASS with 29 checks,
 `rebuilt` and `record` among them, in 1 h 29 min (run 14, section 14.14).
 
+**Release 1.3, a 1.0 GHz speed grade of the same macro, is in progress and
+not signed off.** One layout is to be signed off at 1.0 GHz by
+`signoff/blois_mre_1ghz.toml` and at 850 MHz by `signoff/blois_mre.toml`,
+which both include `signoff/blois_mre_common.toml` and take the core period
+of their grade into both SDCs (`CORE_PERIOD_PS`). The flow builds at
+1.000 ns. The routed release 1.2 database missed 1.000 ns at 585 endpoints,
+all by logic depth (runs/15_release_1_3.rst, section 15.1). The divider
+became a radix-4 SRT divider on a carry-save remainder with the divisor
+normalized in a new regression stage, the lanes took two more stages, and
+the regression, window, line-buffer element and tile accumulator were
+retimed at their latency (sections 15.4 to 15.6). With that RTL every class
+closes at placement with LVT cells alone (-0.3 ps, section 15.7), and SLVT
+is allowed only by the plan in `flow/blois_mre/config.tcl`. Attempt A, the
+release 1.2 RTL through the flow at 1.000 ns, passed setup and hold at both
+grades but missed the cell area by 2.0 um2, the clock skew and the
+port-register arrival (section 15.3). Until the release run, the misses
+stand in signoff/pending. Release 1.2 is rebuilt from tag v1.2, where its
+`lock` item fails beside the locked folder, which now holds the grade's
+limits too.
+
 **Release 1.1 is tag v1.1.** It adds `STATUS.CORE_RESET_SEEN` and its
 interrupt enable (interface, sections 2 to 4) to the release 1.0 layout as a
 metal-only change built from 20 of the block's spare gates. Its figures come
@@ -172,6 +192,19 @@ so release 1.2 is not a timing drop-in for 1.1.
 
 The following were not met or not checked, and stay open.
 
+- Release 1.3 is not built or signed off: no routed run of the merged RTL
+  has reached sign-off yet. Its cell area (7,754.9 um2 at placement, 68 um2
+  under the budget before the clock tree and hold repair), the clock skew
+  with the SRAM pins (35.4 ps at SS in attempt A) and the mean clk arrival
+  at the port registers (12.6 ps later than release 1.2's at SS in attempt
+  A, against 10 ps) are the open risks (run 15, sections 15.3 and 15.7).
+- CI now runs proofs of the retimed lanes (about 12 minutes) and broken
+  copies of the regression proof (about 13 minutes) beside the flow, which
+  may take the job past its 20-minute aim.
+- The sign-off mutants leave one survivor in the new RTL, in the divisor
+  normalization (`mre_normalize`); the divider unit bench catches it (run
+  15, section 15.4.4).
+
 - The timing model arcs of release 1.2 differ from release 1.1's by up to
   232 ps (APB inputs), 172 ps (scan) and 38.8 ps (pixel ports) at SS,
   against 10 ps (`models_compare`, signoff/pending); integration notes,
@@ -261,7 +294,7 @@ SymbiYosys with Yices, Verilator, Icarus Verilog, KLayout, gcc and make. The kit
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: model checks, cases, bench, coverage and mutants, the own bench with its rules and failing copies, the divider unit bench with its failing copy, flow through placement, floorplan, scan shift and four-state checks with their failing copies, the SRAM gate proofs with theirs, and `signoff run --early` |
+| `make ci` | the test command: model checks, cases, bench, coverage and mutants, the own bench with its rules and failing copies, the divider and lane unit benches with their failing copies, flow through placement, floorplan, scan shift and four-state checks with their failing copies, the SRAM gate, regression, window, lane, line-buffer and tile accumulator proofs with theirs, and `signoff run --early` of both grades |
 | `make bench` | the bench with the divider and register-file rules bound in, on the runs of `design.json`, the nine runs of `STATUS.CORE_RESET_SEEN` and the `tall_stripes` stream |
 | `make bench_netlist` | the nine runs of `STATUS.CORE_RESET_SEEN` on a netlist with the cell models (`NETLIST`, default the final netlist) |
 | `make bench_assert_selftest` | the rules and the stripe checksums on broken copies, each of which must stop a run |
@@ -279,7 +312,7 @@ SymbiYosys with Yices, Verilator, Icarus Verilog, KLayout, gcc and make. The kit
 | `make unit_power` | power by unit and supply current at TT and SS on the activity of a sign-off run (`SIGNOFF_RUN`, default `build/signoff/blois_mre`), and the routed wire by the unit of each net's driver |
 | `make ir_map` | the static drop map of both rails from a sign-off run, `doc/images/blois_mre_ir.png` |
 | `make signoff` | every stage and the views, then the sign-off beside the own checks: scan shift on the final netlist, four-state check on the RTL and on the final netlist with its failing copy, the nine STATUS runs on the final netlist, cell and SLVT figures, clock skew and insertion at SS, TT and FF, the views and the proofs with their failing copies (scripts/signoff.sh) |
-| `signoff run signoff/blois_mre.toml` | the whole sign-off on the databases as they stand |
+| `signoff run signoff/blois_mre_1ghz.toml`, `signoff run signoff/blois_mre.toml` | the whole sign-off of the 1.0 GHz and the 850 MHz grade on the databases as they stand |
 
 Every stage saves its database in `build/blois_mre/` and is redone when the
 content of its inputs changes. `THREADS` (8) is fixed so that runs repeat.
