@@ -523,12 +523,16 @@ regression, the register file and the tile map run as usual.
 
 The clocks are given in the following table.
 
-========= ======================== ===================================
-clock     period                   domain
-========= ======================== ===================================
-``clk``   1.176 ns, 10 ns in shift pixel streams, datapath, SRAMs
-``pclk``  10 ns                    APB slave, registers, ``irq``
-========= ======================== ===================================
+========= =================================== ===================================
+clock     period                              domain
+========= =================================== ===================================
+``clk``   1.000 ns (1.0 GHz grade), 1.176 ns  pixel streams, datapath, SRAMs
+          (850 MHz grade), 10 ns in shift
+``pclk``  10 ns                               APB slave, registers, ``irq``
+========= =================================== ===================================
+
+One layout serves both speed grades. It is built and closed at 1.000 ns and
+signed off at both periods.
 
 6.2 Resets
 ----------
@@ -641,41 +645,55 @@ map SRAMs in 0.2% (section 11.1). The two registers of ``STATUS.CORE_RESET_SEEN`
 enable are ordinary scan flip-flops of chain 0.
 
 The scan ports are timed in both modes. In functional mode ``scan_in`` and
-``scan_out`` have half the period of their chain's clock, 588 ps for chains 1
-to 15 on ``clk`` and 5 ns for chain 0 on ``pclk``. In shift mode they have 5 ns,
+``scan_out`` have half the period of their chain's clock, 500 ps at 1.0 GHz
+and 588 ps at 850 MHz for chains 1 to 15 on ``clk``, and 5 ns for chain 0 on
+``pclk``. In shift mode they have 5 ns,
 half the shift period, and the pixel and APB ports keep their functional
 budgets.
 
 9 Timing budget
 ===============
 
-A stage of the core clock has 1,176 ps at the slow corner (SS, 0.63 V,
-100 C). The items taken from it are given in the following table.
+A stage of the core clock has 1,000 ps at the slow corner (SS, 0.63 V,
+100 C) in the 1.0 GHz grade, at which the layout is closed, and 1,176 ps in
+the 850 MHz grade. The items taken from it are given in the following table.
 
-=============================================== ========
-item                                            ps
-=============================================== ========
-scan flip-flop clock to output at a real load   90
-setup                                           25
-setup uncertainty                               30
-5% derate on data and clock paths               65
-clock skew                                      30
-logic and wires                                 936
-=============================================== ========
+=============================================== ======== ========
+item                                            1.0 GHz  850 MHz
+                                                ps       ps
+=============================================== ======== ========
+scan flip-flop clock to output at a real load   90       90
+setup                                           25       25
+setup uncertainty                               30       30
+5% derate on data and clock paths               55       65
+clock skew                                      30       30
+logic and wires                                 770      936
+=============================================== ======== ========
 
-With wires an LVT gate level costs 30 to 35 ps, so a stage holds about 26
-levels, a full adder counting two or three. Paths into clock gate enables pay
-about 50 ps more. The window sums, N and D, the lane arithmetic and the
-divider step are pipelined to that depth. The SRAM read takes about 240 ps
-with the 10% derate of its typical-only view, so its output is registered
-before any logic.
+With wires an LVT gate level costs 30 to 35 ps, so a stage of the 1.0 GHz
+grade holds about 22 levels, a full adder counting two or three. Synthesis
+maps a wide adder as a ripple chain wherever its own delay model, without
+wires or register overhead, sees slack, so a stage holds no carry chain
+wider than about 17 bits: the divider step works on a carry-save remainder,
+the window sums and the lane arithmetic are carry-save trees resolved in
+pieces with a register between them. Paths into clock gate enables pay about
+50 ps more. The SRAM read takes about 240 ps with the 10% derate of its
+typical-only view, so its output is registered before any logic.
 
-The pixel input budget of 470 ps leaves 706 ps inside the block, and the
-output budget of 530 ps leaves 646 ps. Both ports are registered at the
-block's edge. The APB budgets of 5 ns are half the ``pclk`` period.
+The pixel input budget of 470 ps leaves 530 ps inside the block at 1.0 GHz
+and 706 ps at 850 MHz, and the output budget of 530 ps leaves 470 ps and
+646 ps. The budgets are absolute, the same in both grades. Both ports are
+registered at the block's edge. The APB budgets of 5 ns are half the
+``pclk`` period.
 
 Hold is met at the fast corner with 8 ps of uncertainty. SLVT cells are at
-most 28% of the cells. LVT is unrestricted.
+most 28% of the cells. LVT is unrestricted. Every stage of the flow sizes in
+LVT. SLVT is allowed only by a plan: after the LVT repair, the cells in the
+fan-in of the listed endpoints may swap to SLVT, and every other cell is
+held, at placement and in the repair round (``flow/blois_mre/config.tcl``).
+The merged RTL of release 1.3 closes at placement with LVT alone, so the
+plan lists endpoints only for the repair round: those of regression stage
+1, the regression operands, the lanes and the line-buffer element.
 
 10 Floorplan
 ============
