@@ -735,8 +735,10 @@ die width within one site of 1.4 times its height.
 
 Run 8 placed the cells at 53.02% of the 449-row core and ended at 55.92%
 after the clock tree, hold repair and routing repair, a growth of 2.9
-points. The floorplan check adds that growth to the placed utilization when
-no repaired database is at hand.
+points. The tree and hold plan of release 1.2 grew the layout by 1.6
+points, from 53.26% placed to 54.84% repaired in its release run (run 14),
+and the floorplan check adds that growth to the placed utilization when no
+repaired database is at hand.
 
 10.2 Placement of units
 -----------------------

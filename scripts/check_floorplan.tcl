@@ -55,8 +55,10 @@ set db [ord::get_db]
 
 # Utilization as sized, after the clock tree and hold repair. On a placed
 # database that is the placed utilization plus the growth from placement to
-# the repaired layout that run 8 measured (specification, section 10.1).
-set repair_growth 2.9
+# the repaired layout of the release 1.2 flow, 53.26% to 54.84% in its
+# release run (run 14). Run 8 measured 2.9 points with the 3,400 hold
+# buffers of the release 1.0 tree.
+set repair_growth 1.6
 proc core_utilization {block} {
     set core [$block getCoreArea]
     set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
