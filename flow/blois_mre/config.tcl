@@ -136,6 +136,11 @@ set place_spare_cells    {INVx2_ASAP7_75t_L BUFx4_ASAP7_75t_L NAND2x1_ASAP7_75t_
 # ---------------------------------------------------------------- clock tree ---
 
 set cts_buffers          {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+# Sinks a leaf. With the builder's 20 the merged RTL of release 1.3 put the
+# row delay's gated branch five levels below its gate and the balancing
+# target at 405.3 ps at SS, 56 ps after release 1.2's; with 30 the target
+# came 36 ps earlier and the tree stage 152 um2 smaller (run 15).
+set cts_sink_cluster_size 30
 set cts_root_buffer      BUFx12_ASAP7_75t_L
 
 # The builder's dummy loads even out the leaf loads before the balancing

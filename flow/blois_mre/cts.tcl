@@ -54,6 +54,7 @@ clock_tree_synthesis \
     -root_buf                $cts_root_buffer \
     -buf_list                $cts_buffers \
     -sink_clustering_enable \
+    -sink_clustering_size    $cts_sink_cluster_size \
     -balance_levels \
     -repair_clock_nets \
     {*}$cts_options
