@@ -417,3 +417,37 @@ endpoints. The margin is thin, and the cell area has 68 um2 left under
 um2 in attempt A and in the tree stage of the divider alone. The area of the
 added pipeline registers (about 800 flops over the three changes) is the
 main cost.
+
+15.8 Attempts C and D: the tree of the new RTL
+==============================================
+
+Attempt C ran ``make all`` on the SRT divider alone (commit 9f92d9b, LVT
+only) and attempt D on the merged RTL (commit 7a45bd6). Both were stopped in
+routing, because the tree stage had already decided them. The tree builder
+hung a gated branch of the row delay five levels below its gate, one more
+than in release 1.2, and balanced every other branch to it with chains of
+five and six of its own delay buffers above the register tree and the
+register-file gates. The balancing target at the tree stage is given in the
+following table.
+
+============================ =========== =========== ===========
+figure at the tree stage, SS release 1.2 attempt C   attempt D
+============================ =========== =========== ===========
+register pins                6,970       7,303       7,686
+builder's arrivals, ps       286.0-350.6 314.4-383.1 308.5-408.9
+balancing target, ps         349.1       382.8       405.3
+cell area, um2               7,647.0     7,961.5     8,084.9
+setup WNS, ps                +0.5        -49.3       +1.1
+============================ =========== =========== ===========
+
+The port registers sit on that target, so D would have missed the mean
+arrival of release 1.2 (294.7 ps at SS after routing) by about 50 ps, and
+its cell area was 262 um2 over the budget before routing. Against the tree
+stage of release 1.2, D holds 260 um2 more flip-flops (the 716 pipeline
+registers of the new RTL) and 129 um2 more logic.
+
+A tree stage alone on D's placement with 30 sinks a leaf instead of the
+builder's 20 (run X1) gave a target of 369.4 ps, 36 ps earlier, 111 um2
+fewer tree buffers and 20 um2 fewer hold buffers (732 against 912), 7,933.3
+um2 in all. The flow takes 30 sinks a leaf from commit 0995bfd, and attempt
+E runs the merged RTL with it.
