@@ -429,16 +429,15 @@ than in release 1.2, and balanced every other branch to it with chains of
 five and six of its own delay buffers above the register tree and the
 register-file gates. The balancing target at the tree stage is given in the
 following table.
-
-============================ =========== =========== ===========
-figure at the tree stage, SS release 1.2 attempt C   attempt D
-============================ =========== =========== ===========
-register pins                6,970       7,303       7,686
-builder's arrivals, ps       286.0-350.6 314.4-383.1 308.5-408.9
-balancing target, ps         349.1       382.8       405.3
-cell area, um2               7,647.0     7,961.5     8,084.9
-setup WNS, ps                +0.5        -49.3       +1.1
-============================ =========== =========== ===========
+============================ ================ =========== ===========
+figure at the tree stage, SS release 1.2      attempt C   attempt D
+============================ ================ =========== ===========
+register pins                6,970            7,303       7,686
+builder's arrivals, ps       286.0-350.6      314.4-383.1 308.5-408.9
+balancing target, ps         349.1            382.8       405.3
+cell area, um2               7,647.0          7,961.5     8,084.9
+setup WNS, ps                +0.5 at 1.176 ns -49.3       +1.1
+============================ ================ =========== ===========
 
 The port registers sit on that target, so D would have missed the mean
 arrival of release 1.2 (294.7 ps at SS after routing) by about 50 ps, and
