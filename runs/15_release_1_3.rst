@@ -429,6 +429,7 @@ than in release 1.2, and balanced every other branch to it with chains of
 five and six of its own delay buffers above the register tree and the
 register-file gates. The balancing target at the tree stage is given in the
 following table.
+
 ============================ ================ =========== ===========
 figure at the tree stage, SS release 1.2      attempt C   attempt D
 ============================ ================ =========== ===========
