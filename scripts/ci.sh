@@ -54,16 +54,22 @@ bench_log=build/ci_bench.log
 ) > "$bench_log" 2>&1 &
 bench_pid=$!
 
-# Proofs and their broken copies beside the flow: the lane proofs take about
-# 12 minutes and the broken regression copies about as long
+# Proofs and their broken copies beside the flow and beside each other: the
+# lane proofs take about 14 minutes and the broken copies about 13
 proof_log=build/ci_proof.log
+proof_fails_log=build/ci_proof_fails.log
 (
   failed=0
   step prove make prove BUILD="$BUILD"
-  step prove_fails make prove_selftest BUILD="$BUILD"
   exit "$failed"
 ) > "$proof_log" 2>&1 &
 proof_pid=$!
+(
+  failed=0
+  step prove_fails make prove_selftest BUILD="$BUILD"
+  exit "$failed"
+) > "$proof_fails_log" 2>&1 &
+proof_fails_pid=$!
 
 # flow through placement
 step synth_place make place THREADS="$THREADS" BUILD="$BUILD"
@@ -87,7 +93,9 @@ failed=$((failed + bench_failed))
 # proofs
 wait "$proof_pid"
 proof_failed=$?
-grep -E "^(PASS|FAIL) (prove|prove_fails) " "$proof_log"
+wait "$proof_fails_pid"
+proof_failed=$((proof_failed + $?))
+grep -hE "^(PASS|FAIL) (prove|prove_fails) " "$proof_log" "$proof_fails_log"
 passed=$((passed + 2 - proof_failed))
 failed=$((failed + proof_failed))
 
