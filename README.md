@@ -282,7 +282,7 @@ The following were not met or not checked, and stay open.
 | `scripts/` | the floorplan, scan, four-state, figure and clock checks, CI and sign-off steps |
 | `signoff/` | sign-off configuration and the locked limits |
 | `doc/` | specification, interface, integration notes (the macro's datasheet), design review |
-| `views/` | committed LEF abstract and SS and FF timing models of release 1.2, and those of release 1.0 (`views/1.0/`) and release 1.1 (`views/1.1/`) |
+| `views/` | committed LEF abstract and SS and FF timing models of release 1.2, and those of release 1.0 (`views/1.0/`), release 1.1 (`views/1.1/`) and release 1.2 (`views/1.2/`, the reference of the view compares) |
 | `runs/` | table of runs and a record of each run that decided something |
 
 ## Building
