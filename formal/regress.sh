@@ -6,7 +6,9 @@ set -uo pipefail
 cd "$(dirname "$0")/.."
 
 BUILD=${BUILD:-build/blois_mre}
-FORMAL_TIMEOUT=${FORMAL_TIMEOUT:-300}
+# The broken copy pick_shared takes 270 s on a quiet machine and passed 300
+# s beside a routing run
+FORMAL_TIMEOUT=${FORMAL_TIMEOUT:-900}
 start=$SECONDS
 
 case "${1:-}" in
