@@ -67,4 +67,5 @@ run commit  DEPTH  stage reached WNS ps TNS ps hold ps overflow DRC   cells   ut
 15  3b6d4e0 12     placement     -3.3   -4.6   -9.0    n/a      n/a   52,519  54.92    SRT divider: recurrence +47.4 ps
 15  cbdbcd7 12     placement     0.1    0.0    -9.3    n/a      n/a   53,084  54.71    finish in carry word: 7,641.9 um2
 15  d601968 12     placement     -76.2  -2088  -9.5    n/a      n/a   52,623  54.48    LVT only, lanes +2 advances: pass
+15  c9e5595 12     CI job        n/a    n/a    n/a     n/a      n/a   n/a     n/a      14 min, 20 steps, 4 threads, empty HOME
 === ======= ====== ============= ====== ====== ======= ======== ===== ======= ======== ==================================

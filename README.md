@@ -198,9 +198,10 @@ The following were not met or not checked, and stay open.
   with the SRAM pins (35.4 ps at SS in attempt A) and the mean clk arrival
   at the port registers (12.6 ps later than release 1.2's at SS in attempt
   A, against 10 ps) are the open risks (run 15, sections 15.3 and 15.7).
-- CI now runs proofs of the retimed lanes (about 12 minutes) and broken
-  copies of the regression proof (about 13 minutes) beside the flow, which
-  may take the job past its 20-minute aim.
+- CI runs the proofs of the retimed units (about 14 minutes) and their
+  broken copies beside the flow and beside each other. It passed on c9e5595
+  with 20 steps in 14 min at 4 threads on a clean clone with an empty HOME,
+  beside a routing run; it was not timed at 8 threads (run 15).
 - The sign-off mutants leave one survivor in the new RTL, in the divisor
   normalization (`mre_normalize`); the divider unit bench catches it (run
   15, section 15.4.4).
