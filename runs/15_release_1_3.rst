@@ -131,7 +131,7 @@ setup shift SS at 1.0 GHz, ps                              +275.6
 hold SS/TT/FF, ps                      +17.4/+14.9/+8.1    +13.5/+12.4/+7.8
 SLVT cells (own count)                 0.33%               2.48%
 cell area, um2                         7,581.83            7,824.85
-placed cells (sign-off)                56,595              56,231
+placed cells without taps and SRAMs    53,624              **56,231**
 routed wire, um                        262,222             266,206
 power at TT, 1.0 GHz / 850 MHz, mW     44.85 (850 MHz)     51.27 / 46.00
 static drop VDD/VSS at 1.0 GHz, %      1.23/1.13 (850 MHz) 1.53/1.26
@@ -140,9 +140,10 @@ clk port-register arrival SS/TT/FF, ps 294.7/215.6/170.8   307.3/225.9/179.8
 ====================================== =================== ====================
 
 Setup, hold, DRC, LVS, routing and the crossings pass at both periods, so
-the 1.0 GHz grade can be closed on this outline. Three targets are missed.
-The cell area is 2.0 um2 over 7,822.87 um2, since placement repair at
-1.000 ns added 2,400 buffers to the mapped netlist. The skew of ``clk``
+the 1.0 GHz grade can be closed on this outline. Four targets are missed.
+The cell area is 2.0 um2 over 7,822.87 um2 and the placed cells 354 over
+55,877, since placement repair at 1.000 ns added 2,400 buffers to the
+mapped netlist. The skew of ``clk``
 with the SRAM pins is over 30 ps at every corner: the tree builder hung the
 clk-domain readback registers by the APB block (y = 7 um) below a branch
 buffer at y = 43 um, and that leaf came 22 ps after the balancing target at
@@ -228,8 +229,7 @@ figure                          24304af     3b6d4e0     cbdbcd7
 setup WNS ps                    -120.1      -3.3        0.1
 setup TNS ps                    -10,026.6   -4.6        0.0
 cell area um2                   7,571.1     7,685.3     7,641.9
-cells                           53,362      52,519      53,084
-cells without taps and SRAMs    50,391      49,548      50,113
+placed cells without taps       53,362      52,519      53,084
 flip-flops                      7,154       7,687       7,487
 buffers                         4,561       2,613       2,882
 =============================== =========== =========== ===========
@@ -320,7 +320,7 @@ placement is given in the following table.
 figure                               before     after
 ==================================== ========== ==========
 cell area um2                        7,571.1    7,595.8
-placed cells without taps and SRAMs  50,391     49,652
+placed cells without taps and SRAMs  53,362     52,623
 flip-flops                           7,154      7,453
 buffers                              4,561      3,311
 failing setup endpoints              223        87
@@ -404,7 +404,7 @@ figure                         24304af      7a45bd6
 setup WNS ps                   -120.1       -0.3
 setup TNS ps                   -10,026.6    -0.3
 cell area um2                  7,571.1      7,754.9
-cells with taps and SRAMs      53,362       53,311
+cells without taps and SRAMs   53,362       53,311
 SLVT cells                     0            0
 ============================== ============ ============
 
@@ -451,3 +451,56 @@ builder's 20 (run X1) gave a target of 369.4 ps, 36 ps earlier, 111 um2
 fewer tree buffers and 20 um2 fewer hold buffers (732 against 912), 7,933.3
 um2 in all. The flow takes 30 sinks a leaf from commit 0995bfd, and attempt
 E runs the merged RTL with it.
+
+15.9 Attempt E: the merged RTL routed
+=====================================
+
+Attempt E ran ``make all views`` on commit 0995bfd (merged RTL, 30 sinks a
+leaf, SLVT only by the plan) at 8 threads from D's placement, then both
+sign-off configurations. Its layout is drawn in
+``doc/images/blois_mre_1_3_attempt_e.png`` by ``flow/lib/layout_image.py``
+from its ``7_eco.def``. The figures are given in the following table.
+
+====================================== ===================== =====================
+figure                                 release 1.2           attempt E
+====================================== ===================== =====================
+setup func SS/TT/FF at 1.0 GHz, ps                           +13.8/+139.0/+202.5
+setup shift SS/TT/FF at 1.0 GHz, ps                          +214.8/+452.9/+586.9
+setup func SS/TT/FF at 850 MHz, ps     +18.9/+287.0/+361.7   +189.8/+315.0/+378.5
+hold SS/TT/FF, both modes, ps          +17.4/+14.9/+8.1      +11.5/+4.1/**-4.6**
+SLVT cells (own count)                 0.33%                 0.00%
+cell area, um2                         7,581.83              **7,871.07**
+placed cells without taps and SRAMs    53,624                54,926
+hold buffers (census)                  1,105                 926
+routed wire, um                        262,222               277,503
+power at TT, 1.0 GHz / 850 MHz, mW     44.85 (850 MHz)       50.29 / 45.16
+leakage at TT, mW                      1.10                  1.10
+static drop VDD/VSS at 1.0 GHz, %      1.23/1.13 (850 MHz)   **2.28**/1.27
+static drop VDD/VSS at 850 MHz, %      1.23/1.13             **1.97**/1.14
+clk skew SS/TT/FF (own report), ps     27.7/25.3/25.3        **59.2/47.7/41.4**
+clk port-register arrival SS/TT/FF, ps 294.7/215.6/170.8     **322.2/235.6/186.8**
+clock pin slew at TT, ps               within 60             **85.9** (8 pins)
+====================================== ===================== =====================
+
+Setup is met at both grades in both modes with LVT cells alone, and the
+SLVT pass of the repair round found nothing to swap. Both sign-off runs fail
+``slack`` and ``clocks`` and hold ``goals``, ``rebuilt`` and ``record``
+open. The misses have three causes.
+
+* The tree. With 30 sinks a leaf, one leaf of ``u_lane0`` (the offset and
+  read registers) reaches 85.9 ps of slew at TT and lies 43 ps after the
+  earliest registers at SS, and the repair round's clock sizing widened the
+  spread from 291.5-360.8 to 326.1-373.5 ps at SS instead of closing it. The
+  tree target, 369 ps at SS at the tree stage, puts the port registers 27.5
+  ps after release 1.2's. Three hold endpoints at FF (``dly_beat[0]`` to
+  ``u_lane0.phase_read[0]``, -4.6 ps) sit on that late leaf.
+* The drop. The worst VDD node lies on the builder's chain of delay buffers
+  at the root (``delaybuf_10_clk``, 57.7, 99.6 um), whose BUFx12 cells
+  switch on every edge side by side.
+* The area. The 716 added pipeline registers cost 260 um2, and the layout
+  ends 48 um2 over 7,822.87 um2 although the tree stage shed 152 um2.
+
+The next attempt must build the gated branches shallower instead of
+delaying the free ones to them (a gate split by place or larger gates on
+the row-delay and lane branches), keep the leaf slew within 60 ps at TT,
+remove the root delay chain, and recover about 50 um2.

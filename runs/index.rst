@@ -63,9 +63,13 @@ run commit  DEPTH  stage reached WNS ps TNS ps hold ps overflow DRC   cells   ut
 14  d041638 12     sign-off      18.9   0.0    8.1     0        0     56,595  54.84    release 1.2: PASS, 44.85 mW, 27.7 ps
 14  d041638 12     sign-off      18.9   0.0    8.1     0        0     56,595  54.84    fresh clone of v1.2: same bytes, PASS
 14  c01806d 12     CI job        n/a    n/a    n/a     n/a      n/a   n/a     n/a      7 min 18 s, 15 steps, empty HOME
-15  24304af 12     placement     -120.1 -10027  -9.3    n/a      n/a   53,362  54.36    LVT only at 1.0 ns: divider -120.1 ps
-15  3b6d4e0 12     placement     -3.3   -4.6   -9.0    n/a      n/a   52,519  54.92    SRT divider: recurrence +47.4 ps
-15  cbdbcd7 12     placement     0.1    0.0    -9.3    n/a      n/a   53,084  54.71    finish in carry word: 7,641.9 um2
-15  d601968 12     placement     -76.2  -2088  -9.5    n/a      n/a   52,623  54.48    LVT only, lanes +2 advances: pass
+15  24304af 12     placement     -120.1 -10027  -9.3    n/a      n/a   56,333  54.36    LVT only at 1.0 ns: divider -120.1 ps
+15  3b6d4e0 12     placement     -3.3   -4.6   -9.0    n/a      n/a   55,490  54.92    SRT divider: recurrence +47.4 ps
+15  cbdbcd7 12     placement     0.1    0.0    -9.3    n/a      n/a   56,055  54.71    finish in carry word: 7,641.9 um2
+15  d601968 12     placement     -76.2  -2088  -9.5    n/a      n/a   55,594  54.48    LVT only, lanes +2 advances: pass
 15  c9e5595 12     CI job        n/a    n/a    n/a     n/a      n/a   n/a     n/a      14 min, 20 steps, 4 threads, empty HOME
+15  9260fa6 12     sign-off      14.9   0.0    7.8     0        0     59,202  55.60    attempt A: 1.2 RTL at 1.0 GHz, 35.4 ps
+15  9f92d9b 12     clock tree    -49.3  n/a    7.8     n/a      n/a   58,659  n/a      attempt C: target 382.8 ps, stopped
+15  7a45bd6 12     clock tree    1.1    n/a    7.8     n/a      n/a   n/a     56.87    attempt D: target 405.3 ps, stopped
+15  0995bfd 12     sign-off      13.8   0.0    -4.6    0        0     57,897  55.83    attempt E: LVT only, skew 59.2 ps
 === ======= ====== ============= ====== ====== ======= ======== ===== ======= ======== ==================================

@@ -53,13 +53,16 @@ normalized in a new regression stage, the lanes took two more stages, and
 the regression, window, line-buffer element and tile accumulator were
 retimed at their latency (sections 15.4 to 15.6). With that RTL every class
 closes at placement with LVT cells alone (-0.3 ps, section 15.7), and SLVT
-is allowed only by the plan in `flow/blois_mre/config.tcl`. Attempt A, the
-release 1.2 RTL through the flow at 1.000 ns, passed setup and hold at both
-grades but missed the cell area by 2.0 um2, the clock skew and the
-port-register arrival (section 15.3). Until the release run, the misses
-stand in signoff/pending. Release 1.2 is rebuilt from tag v1.2, where its
-`lock` item fails beside the locked folder, which now holds the grade's
-limits too.
+is allowed only by the plan in `flow/blois_mre/config.tcl`. Attempt E
+routed it (section 15.9): setup is met at 1.0 GHz at SS, TT and FF in both
+modes (+13.8 ps at SS) with no SLVT cell, at 50.29 mW at TT, but hold at FF
+(-4.6 ps), the clock skew (59.2 ps at SS), the clock pin slew (85.9 ps at
+TT), the port-register arrival (27.5 ps after release 1.2's), the cell area
+(7,871.07 um2) and the VDD drop at 1.0 GHz (2.28% against 1.67%) are
+missed, and stand in signoff/pending. Its layout is drawn in
+doc/images/blois_mre_1_3_attempt_e.png. Release 1.2 is rebuilt from tag
+v1.2, where its `lock` item fails beside the locked folder, which now holds
+the grade's limits too.
 
 **Release 1.1 is tag v1.1.** It adds `STATUS.CORE_RESET_SEEN` and its
 interrupt enable (interface, sections 2 to 4) to the release 1.0 layout as a
@@ -192,12 +195,17 @@ so release 1.2 is not a timing drop-in for 1.1.
 
 The following were not met or not checked, and stay open.
 
-- Release 1.3 is not built or signed off: no routed run of the merged RTL
-  has reached sign-off yet. Its cell area (7,754.9 um2 at placement, 68 um2
-  under the budget before the clock tree and hold repair), the clock skew
-  with the SRAM pins (35.4 ps at SS in attempt A) and the mean clk arrival
-  at the port registers (12.6 ps later than release 1.2's at SS in attempt
-  A, against 10 ps) are the open risks (run 15, sections 15.3 and 15.7).
+- Release 1.3 is not built or signed off. Its best routed layout, attempt E
+  (run 15, section 15.9), misses hold at FF by 4.6 ps at 3 endpoints, the
+  clock skew with the SRAM pins (59.2/47.7/41.4 ps at SS/TT/FF), the clock
+  pin slew at TT (85.9 ps on one lane leaf of 30 sinks), the mean clk
+  arrival at the port registers (322.2 ps at SS against 294.7 +- 10), the
+  cell area (7,871.07 against 7,822.87 um2) and the block's share of the
+  drop on VDD (2.28% at 1.0 GHz against 1.67%, at the tree builder's root
+  delay chain). All stand in signoff/pending. The tree builder balances
+  every branch to the deepest gated one, the row delay's, with chains of
+  delay buffers. The next attempts are a shallower gated tree, leaf slew
+  within 60 ps at TT, no root delay chain, and about 50 um2 of area.
 - CI runs the proofs of the retimed units (about 14 minutes) and their
   broken copies beside the flow and beside each other. It passed on c9e5595
   with 20 steps in 14 min at 4 threads on a clean clone with an empty HOME,
