@@ -210,6 +210,10 @@ The following were not met or not checked, and stay open.
   broken copies beside the flow and beside each other. It passed on c9e5595
   with 20 steps in 14 min at 4 threads on a clean clone with an empty HOME,
   beside a routing run; it was not timed at 8 threads (run 15).
+- The three proof scripts (`formal/run.sh`, `formal/retime.sh`,
+  `formal/regress.sh`) repeat their set-up, tool checks and result parsing
+  (`duplicates` lists them); they were not folded into one, since each fold
+  must run the proofs and their broken copies again.
 - The sign-off mutants leave one survivor in the new RTL, in the divisor
   normalization (`mre_normalize`); the divider unit bench catches it (run
   15, section 15.4.4).
