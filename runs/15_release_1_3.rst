@@ -500,6 +500,18 @@ open. The misses have three causes.
 * The area. The 716 added pipeline registers cost 260 um2, and the layout
   ends 48 um2 over 7,822.87 um2 although the tree stage shed 152 um2.
 
+``make unit_power`` on attempt E, with each grade's workload activity,
+gave the totals in the following table, in mW. The standard cells, all LVT,
+leak 0.065 mW at TT and 0.631 mW at SS. No cell took SLVT, so no hold path
+gained one.
+
+======= ================ ================
+corner  1.0 GHz          850 MHz
+======= ================ ================
+TT      50.18            45.07
+SS      45.61            41.23
+======= ================ ================
+
 The next attempt must build the gated branches shallower instead of
 delaying the free ones to them (a gate split by place or larger gates on
 the row-delay and lane branches), keep the leaf slew within 60 ps at TT,
