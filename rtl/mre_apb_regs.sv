@@ -391,8 +391,10 @@ module mre_apb_regs
   end
 
   assign apb_prdata  = read_data;
-  assign apb_pready  = response_ready;
-  assign apb_pslverr = response_error;
+  // The response register clears one edge after the reset rises, so the
+  // reset itself holds the response low in that first cycle
+  assign apb_pready  = response_ready & ~prst;
+  assign apb_pslverr = response_error & ~prst;
 
   // ==========================================================================
   // Core side

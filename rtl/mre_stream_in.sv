@@ -26,6 +26,7 @@ module mre_stream_in (
   // marker bit positions
   localparam int MARK_EOS = 2;
 
+  logic        ready_q;
   logic        push;
   logic [31:0] incoming;
   logic        tail_valid;
@@ -40,6 +41,10 @@ module mre_stream_in (
   logic unused_data;
 
   assign unused_data = ^{pix_in_data[31:30], pix_in_data[15:14]};
+
+  // The ready register clears one edge after the reset rises, so the port
+  // is held closed by the reset itself in that first cycle
+  assign pix_in_ready = ready_q & !rst;
 
   assign push     = pix_in_valid & pix_in_ready;
   assign incoming = {pix_in_eof, pix_in_eos, pix_in_eol, pix_in_sof, pix_in_data[29:16], pix_in_data[13:0]};
@@ -56,12 +61,12 @@ module mre_stream_in (
       head_valid   <= 1'b0;
       tail_valid   <= 1'b0;
       eos_held     <= 1'b0;
-      pix_in_ready <= 1'b0;
+      ready_q      <= 1'b0;
     end else begin
       head_valid   <= head_valid_next;
       tail_valid   <= tail_valid_next;
       eos_held     <= eos_held_next;
-      pix_in_ready <= accept_open & !tail_valid_next & !eos_held_next;
+      ready_q      <= accept_open & !tail_valid_next & !eos_held_next;
     end
   end
 

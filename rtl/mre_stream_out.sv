@@ -29,6 +29,7 @@ module mre_stream_out (
   output logic        pix_out_eof
 );
 
+  logic        valid_q;
   logic        push;
   logic        pop;
   logic [35:0] incoming;
@@ -37,6 +38,10 @@ module mre_stream_out (
   logic [35:0] skid_beat;
   logic        skid_valid;
 
+  // The valid register clears one edge after the reset rises, so the port
+  // is held closed by the reset itself in that first cycle
+  assign pix_out_valid = valid_q & !rst;
+
   assign push     = adv & lane_valid;
   assign pop      = pix_out_valid & pix_out_ready;
   assign incoming = {lane_eof, lane_eos, lane_eol, lane_sof, lane_data};
@@ -44,12 +49,12 @@ module mre_stream_out (
   // valid flags
   always_ff @(posedge clk) begin
     if (rst) begin
-      pix_out_valid <= 1'b0;
+      valid_q       <= 1'b0;
       skid_valid    <= 1'b0;
       eos_left      <= 1'b0;
     end else begin
-      pix_out_valid <= skid_valid | push | (pix_out_valid & !pop);
-      skid_valid    <= (skid_valid & !pop) | (push & pix_out_valid & !pop);
+      valid_q       <= skid_valid | push | (valid_q & !pop);
+      skid_valid    <= (skid_valid & !pop) | (push & valid_q & !pop);
       eos_left      <= pop & pix_out_eos;
     end
   end
@@ -61,7 +66,7 @@ module mre_stream_out (
   always_ff @(posedge clk) begin
     if (skid_valid & pop) begin
       out_beat <= skid_beat[31:0];
-    end else if (push & (!pix_out_valid | pop)) begin
+    end else if (push & (!valid_q | pop)) begin
       out_beat <= incoming[31:0];
     end
   end
@@ -72,13 +77,13 @@ module mre_stream_out (
       out_marks <= 4'd0;
     end else if (skid_valid & pop) begin
       out_marks <= skid_beat[35:32];
-    end else if (push & (!pix_out_valid | pop)) begin
+    end else if (push & (!valid_q | pop)) begin
       out_marks <= incoming[35:32];
     end
   end
 
   always_ff @(posedge clk) begin
-    if (push & pix_out_valid & !pop) begin
+    if (push & valid_q & !pop) begin
       skid_beat <= incoming;
     end
   end

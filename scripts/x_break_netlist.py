@@ -39,23 +39,6 @@ def fail(message):
     sys.exit(1)
 
 
-# Flop behind the output port
-net = "pix_out_valid"
-flop = None
-for _ in range(16):
-    name = drivers.get(net)
-    if name is None:
-        break
-    master, pins, _match = cells[name]
-    if is_register(master):
-        flop = name
-        break
-    if not is_buffer(master):
-        break
-    net = pins["A"]
-if flop is None:
-    fail("no flip-flop found behind pix_out_valid")
-
 # Reset nets
 # test_mode selects each reset synchronizer's bypass, so the reset nets are
 # what the selecting gates drive, through buffers and inverters.
@@ -81,6 +64,28 @@ while queue:
             queue.append(pins["Y"])
 if not reset_nets:
     fail("no gate selects a reset with test_mode")
+
+# Flop behind the output port
+# The port's gate also takes the reset, so the search leaves the reset nets
+# out and follows the other inputs back to the first register.
+flop = None
+queue = ["pix_out_valid"]
+seen = set()
+while queue and flop is None:
+    net = queue.pop(0)
+    if net in seen or net in reset_nets:
+        continue
+    seen.add(net)
+    name = drivers.get(net)
+    if name is None:
+        continue
+    master, pins, _match = cells[name]
+    if is_register(master):
+        flop = name
+    else:
+        queue.extend(source for pin, source in pins.items() if pin not in outputs)
+if flop is None:
+    fail("no flip-flop found behind pix_out_valid")
 
 # Reset inputs in the flop's next-state cone
 cuts = []

@@ -69,7 +69,7 @@ else
   # A copy of the output stage whose valid flop has no reset takes the place
   # of the original, and the check must then name pix_out_valid.
   if [ -n "$X_BREAK" ]; then
-    sed '/if (rst) begin/,/end else begin/{/pix_out_valid *<= 1.b0;/d}' rtl/mre_stream_out.sv > "$work/mre_stream_out.sv"
+    sed '/if (rst) begin/,/end else begin/{/valid_q *<= 1.b0;/d}' rtl/mre_stream_out.sv > "$work/mre_stream_out.sv"
     cmp -s rtl/mre_stream_out.sv "$work/mre_stream_out.sv" && fail "the valid flop's reset was not found"
     rtl=${rtl/rtl\/mre_stream_out.sv/$work/mre_stream_out.sv}
     echo "x_check: pix_out_valid loses its reset in $work/mre_stream_out.sv"
