@@ -173,12 +173,12 @@ scan chain 0    south     pclk    5 ns                   BUFx4, 10 fF
 scan chains 1+  south     clk     588 ps, 5 ns in shift  BUFx4, 10 fF
 =============== ========= ======= ====================== =================
 
-The sensor front end must therefore deliver an input beat to the pins within 470 ps
-of the clock edge at the block, which leaves 706 ps inside, and the demosaic
-block must capture an output beat within 646 ps after the output leaves the
-block. ``rst_n`` and ``presetn`` are bounded to one core period (1,176 ps) to
-their synchronizers, with no hold check. ``test_mode`` and ``scan_en`` are
-static in each mode.
+The sensor front end must therefore deliver an input beat to the pins within
+470 ps of the clock edge at the block. At 850 MHz this leaves 706 ps inside,
+and the block drives an output beat to its pins within 646 ps of the edge,
+which leaves the demosaic block 530 ps. ``rst_n`` and ``presetn`` are bounded
+to one core period (1,176 ps) to their synchronizers, with no hold check.
+``test_mode`` and ``scan_en`` are static in each mode.
 
 7 Resets
 ========

@@ -55,8 +55,9 @@ port                  dir   width clock   edge    function
 
 The APB3 slave decodes a 12-bit byte address, word aligned. Register accesses
 complete with no wait state. Readback accesses hold ``apb_pready`` low until
-the data is held. Unmapped addresses read zero and ignore writes, with no
-error. The registers are given in the following table.
+the data is held. Unmapped addresses, and the bits that the table does not
+name, read zero and ignore writes, with no error. The registers are given in
+the following table.
 
 =============== ========= ====== =====================================================
 address         name      access fields
@@ -78,6 +79,11 @@ address         name      access fields
 
 CTRL, THR_GREEN and THR_CARR are shadow registers. The core uses them only
 after ``UPDATE.GO`` (specification, section 5).
+
+``STATUS.MARKER_ERR`` is set after the erroneous beat (specification, section
+2.3) is taken and before the last output beat of the ended frame leaves.
+``STATUS.FRAME_DONE`` is set within two ``clk`` and four ``pclk`` cycles after
+the output beat with ``eof`` has left.
 
 ``STATUS.CORE_RESET`` is the core reset level as the APB side sees it. It
 rises at the second ``pclk`` edge after the core's synchronized reset rises,
@@ -102,19 +108,24 @@ on the release 1.0 layout, and are part of the RTL from release 1.2.
 
 COEF half 0 reads {8'b0, red offset, red gain} and half 1 {8'b0, blue offset,
 blue gain}, gain in bits 11:0 and offset in bits 23:12. For e at or above
-DEPTH it reads zero with no wait. MAP half 0 reads bits 31:0 and half 1 bits
-63:32 of the 64-bit word.
+DEPTH it reads zero with no wait. Window j (specification, section 3.4) of
+output row n uses entry (64 n + j) mod DEPTH, where n counts every output row
+of every stripe and frame, zero lines included, from 0 at the last core reset.
+
+MAP half 0 reads bits 31:0 and half 1 bits 63:32 of the 64-bit word. After a
+core reset, MAP reads return undefined words until the first frame end.
 
 The conditions that end an access with ``apb_pslverr`` are given in the
 following table. Such an access changes nothing.
 
-=============================== ===============================================
-access                          condition
-=============================== ===============================================
-write of UPDATE.GO = 1          PENDING set, or the core in reset
-COEF or MAP read                core in reset at the start, or a core reset
-                                arrives before the data is held
-=============================== ===============================================
+============================================== ==================================
+access                                         condition
+============================================== ==================================
+write of UPDATE.GO = 1                         PENDING set, or the core in reset
+COEF read of an entry below DEPTH, or MAP read core in reset at the start, or a
+                                               core reset arrives before the
+                                               data is held
+============================================== ==================================
 
 3 Requests that meet
 ====================

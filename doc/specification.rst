@@ -105,6 +105,11 @@ On a frame error (rules 6 and 7) the beat's data is kept, the beat is output
 with ``eos`` and ``eof`` set, and the block discards input until the next
 ``sof``.
 
+After a marker error of rules 2 to 4, 6 or 7, the block takes at most one more
+input beat, and then holds ``pix_in_ready`` low until the last output beat of
+the ended frame has left. That extra beat is discarded unless it carries
+``sof``, in which case it starts the next frame.
+
 Outside a frame, beats without ``sof`` are discarded with no error. An
 ``eos`` at beat 255 of line 3 or later is legal and ends the stripe, so a
 stray ``eos`` splits a stripe in two. A rule 1 error at the first beat of a
@@ -113,7 +118,7 @@ beats and lines pass through the whole algorithm like input, so their red and
 blue outputs may differ from zero. ``sof`` is always on output beat (0, 0, 0).
 
 Every marker error sets the sticky status bit ``MARKER_ERR`` and marks the
-current tile map as invalid (section 4.7). A frame ended by an error still
+current tile map as invalid (section 3.9). A frame ended by an error still
 counts as a frame end for ``FRAME_DONE``.
 
 2.4 Edges
@@ -446,10 +451,10 @@ one advance remains.
 
 The file has DEPTH entries of 48 bits, built from flip-flops and library
 multiplexers, with one clock gate per entry. DEPTH is a package parameter set
-to bring the placed block nearest 51,000 cells. Window numbers come from a
-running counter that wraps at DEPTH and does not restart at a line end, and
-window j uses entry j mod DEPTH. The entry number travels with the row data to
-the lanes and the tile accumulator.
+to bring the placed block nearest 51,000 cells. A running window counter that
+wraps at DEPTH gives each window its entry, by the rule of the interface,
+section 2. The entry number travels with the row data to the lanes and the
+tile accumulator.
 
 Write ports 0 and 1 write the red half, ports 2 and 3 the blue half. Read ports
 0 to 3 serve the lanes, port 4 the tile accumulator and port 5 APB readback.
