@@ -3,8 +3,8 @@
 # =============================================================================
 
 # Turns one line-buffer SRAM upside down, moves the clock pin to the north
-# edge, cuts one scan chain and widens the die by 2 um, so that
-# check_floorplan.tcl must fail.
+# edge, cuts one scan chain, moves a synchronizer first stage to the end of
+# chain 0 and widens the die by 2 um, so that check_floorplan.tcl must fail.
 
 read_db $::env(PLACED_DB)
 set block [ord::get_db_block]
@@ -21,11 +21,63 @@ set die [$block getDieArea]
 place_pin -pin_name clk -layer M5 -pin_size {0.024 0.4} -force_to_die_boundary \
     -location [list [ord::dbu_to_microns [expr {[$die xMax] / 2}]] [ord::dbu_to_microns [$die yMax]]]
 
+# The cut is made in a core chain, away from chain 0
 foreach inst [$block getInsts] {
-    if {[string match SDF* [[$inst getMaster] getName]]} {
+    if {[string match SDF* [[$inst getMaster] getName]] &&
+        ![string match u_apb_regs.* [$inst getName]] && ![string match u_rst_sync_apb.* [$inst getName]]} {
         [$inst findITerm SI] disconnect
         break
     }
+}
+
+# SI pins on a net, directly or behind one buffer
+proc scan_input_pins {net} {
+    set pins {}
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[$iterm isOutputSignal]} {
+            continue
+        } elseif {[[$iterm getMTerm] getName] eq "SI"} {
+            lappend pins $iterm
+        } elseif {[string match BUF* [[$inst getMaster] getName]]} {
+            foreach load [[[$inst findITerm Y] getNet] getITerms] {
+                if {[[$load getMTerm] getName] eq "SI"} {
+                    lappend pins $load
+                }
+            }
+        }
+    }
+    return $pins
+}
+
+# A first stage of a synchronizer with a clear, moved from its place to the
+# end of its chain
+set stage [$block findInst {u_apb_regs.u_sync_core_toggles.first_stage\[0\]$_SDFF_PP0_}]
+if {$stage eq "NULL"} {
+    error "break_floorplan: no first stage u_apb_regs.u_sync_core_toggles.first_stage\[0\]"
+}
+set stage_in  [[$stage findITerm SI] getNet]
+set stage_out [[$stage findITerm QN] getNet]
+foreach pin [scan_input_pins $stage_out] {
+    $pin disconnect
+    $pin connect $stage_in
+}
+set out_net [[$block findBTerm {scan_out[0]}] getNet]
+set tail_pin ""
+foreach iterm [$out_net getITerms] {
+    if {[string match BUF* [[[$iterm getInst] getMaster] getName]] && [$iterm isOutputSignal]} {
+        set tail_pin [[$iterm getInst] findITerm A]
+    }
+}
+[$stage findITerm SI] disconnect
+if {$tail_pin eq ""} {
+    [$block findBTerm {scan_out[0]}] disconnect
+    [$stage findITerm SI] connect $out_net
+    [$block findBTerm {scan_out[0]}] connect $stage_out
+} else {
+    [$stage findITerm SI] connect [$tail_pin getNet]
+    $tail_pin disconnect
+    $tail_pin connect $stage_out
 }
 
 set wider [ord::microns_to_dbu 2.0]

@@ -531,8 +531,18 @@ dict for {inst mux} $muxes {
 }
 
 # Synchronizer first stages
+# A first stage of the reset synchronizers takes a reset pin through
+# buffers and inverters, and one that takes another domain's flop so is a
+# first stage too. The synchronizers with a clear have a gate ahead of D,
+# so their first stages are found by the register name of the wrappers.
 set first_stage {}
+set named_stages 0
 dict for {inst domain} $scan_flops {
+    if {[regexp {(^|\.)first_stage(\\?\[[0-9]+\\?\])?(\$|$)} [$inst getName]]} {
+        dict set first_stage $inst 1
+        incr named_stages
+        continue
+    }
     if {[dict exists $muxes $inst]} {
         set data [dict get $muxes $inst data]
         if {$data eq ""} {
@@ -548,6 +558,47 @@ dict for {inst domain} $scan_flops {
         dict set first_stage $inst 1
     }
 }
+if {$named_stages == 0} {
+    lappend chain_problems "no synchronizer first stage found by name"
+}
+
+# Data pins that a flop's output reaches through at most two gates
+proc fed_pins {inst} {
+    global muxes
+    set output [$inst findITerm QN]
+    if {$output eq "NULL"} {
+        set output [$inst findITerm Q]
+    }
+    set pins  {}
+    set nets  [list [$output getNet]]
+    for {set level 0} {$level < 3} {incr level} {
+        set next_nets {}
+        foreach net $nets {
+            foreach load [net_loads $net] {
+                lassign $load kind iterm
+                if {$kind ne "pin"} {
+                    continue
+                }
+                set load_inst [$iterm getInst]
+                if {[[$iterm getMTerm] getName] eq "D"} {
+                    dict set pins $load_inst 1
+                }
+                dict for {flop mux} $muxes {
+                    if {[dict get $mux data] eq $iterm} {
+                        dict set pins $flop 1
+                    }
+                }
+                foreach pin [$load_inst getITerms] {
+                    if {[$pin isOutputSignal] && [$pin getNet] ne "NULL"} {
+                        lappend next_nets [$pin getNet]
+                    }
+                }
+            }
+        }
+        set nets $next_nets
+    }
+    return $pins
+}
 
 set lengths   {}
 set visited   {}
@@ -560,6 +611,7 @@ for {set chain 0} {$chain < $target_chains} {incr chain} {
     set net     [$in_term getNet]
     set domains {}
     set length  0
+    set order   {}
     set last    ""
     set ended   0
     while {$length <= [dict size $scan_flops]} {
@@ -588,6 +640,7 @@ for {set chain 0} {$chain < $target_chains} {incr chain} {
         lappend domains [dict get $scan_flops $next]
         incr length
         set last $next
+        lappend order $next
         set output [$next findITerm QN]
         if {$output eq "NULL"} {
             set output [$next findITerm Q]
@@ -611,6 +664,11 @@ for {set chain 0} {$chain < $target_chains} {incr chain} {
     if {$last ne "" && [dict exists $first_stage $last]} {
         lappend chain_problems "chain $chain ends on synchronizer stage [$last getName]"
     }
+    foreach flop [lrange $order 0 end-1] next [lrange $order 1 end] {
+        if {[dict exists $first_stage $flop] && ![dict exists [fed_pins $flop] $next]} {
+            lappend chain_problems "chain $chain puts [$next getName] after synchronizer stage [$flop getName]"
+        }
+    }
     dict lappend lengths $want $length
     puts "INFO chain $chain $want $length flops"
 }
@@ -631,6 +689,10 @@ set plain ""
 if {[dict size $muxes]} {
     set plain ", [dict size $muxes] of them plain flip-flops behind a gate multiplexer"
 }
+foreach problem $chain_problems {
+    puts "INFO scan problem: $problem"
+}
+puts "INFO [dict size $first_stage] synchronizer first stages, $named_stages of them by name"
 result scan_chains [expr {[llength $chain_problems] == 0}] \
     "$target_chains chains over [dict size $scan_flops] scan flops$plain [join [lrange $chain_problems 0 5] {, }]"
 

@@ -563,7 +563,7 @@ dict for {leaf values} $leaf_sums {
     dict set leaf_arrival $leaf [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
 }
 scan_restitch_chains $block [dict create pclk $scan_apb_chains clk $scan_core_chains] \
-    {rst_n presetn} $leaf_arrival $cts_scan_leaf_change_um $cts_scan_late_um_per_ps
+    {rst_n presetn} test_mode $leaf_arrival $cts_scan_leaf_change_um $cts_scan_late_um_per_ps
 
 # ---------------------------------------------------------------- repair ---
 

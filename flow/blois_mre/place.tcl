@@ -58,7 +58,7 @@ global_placement -timing_driven -density $place_density
 
 scan_stitch_chains $block \
     [dict create pclk $scan_apb_chains clk $scan_core_chains] \
-    {rst_n presetn}
+    {rst_n presetn} test_mode
 
 # ------------------------------------------------------------ spare gates ---
 

@@ -114,28 +114,121 @@ proc scan_position {inst} {
     return [list $x $y]
 }
 
+# Flops and ports behind a data pin, through buffers, inverters and at most
+# four other gates, or "logic" where the cone is larger
+proc scan_cone_sources {iterm} {
+    set sources {}
+    set seen    {}
+    set gates   0
+    set queue   [list $iterm]
+    while {[llength $queue]} {
+        set queue [lassign $queue iterm]
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [dict exists $seen $net]} {
+            continue
+        }
+        dict set seen $net 1
+        lassign [scan_driver $net] kind object
+        if {$kind eq "port"} {
+            lappend sources [list port $object]
+            continue
+        } elseif {$kind ne "inst"} {
+            continue
+        }
+        switch -glob -- [[$object getMaster] getName] {
+            SDF* - DFF* {
+                lappend sources [list flop $object]
+                continue
+            }
+            TIE* {
+                continue
+            }
+            BUF* - INV* - HB* {}
+            default {
+                if {[incr gates] > 4} {
+                    return logic
+                }
+            }
+        }
+        foreach input [$object getITerms] {
+            if {[$input isInputSignal]} {
+                lappend queue $input
+            }
+        }
+    }
+    return $sources
+}
+
 # ---------------------------------------------------- synchronizer pairs ---
 
 # Synchronizer first stages take data from another domain or an asynchronous
 # port. Each is kept ahead of the flop it feeds, and never ends a chain.
-proc scan_sync_pairs {domain_of async_ports} {
+# The reset synchronizers are found first, each stage straight from a reset
+# pin or its first stage. A synchronizer with a synchronous clear has a gate
+# ahead of D, so the others are found by their small cones: flops of another
+# domain, with nothing else but the local reset (reset pins, the test bypass
+# port and the reset synchronizer stages).
+proc scan_sync_pairs {domain_of async_ports bypass_ports} {
     set first_stage {}
     set follower    {}
+    set reset_stage {}
     dict for {inst port} $domain_of {
         lassign [scan_data_source [$inst findITerm D]] kind source
-        if {($kind eq "port" && $source in $async_ports) ||
-            ($kind eq "flop" && [dict exists $domain_of $source] &&
-             [dict get $domain_of $source] ne $port)} {
+        if {$kind eq "port" && $source in $async_ports} {
+            dict set first_stage $inst 1
+            dict set reset_stage $inst 1
+        }
+    }
+    dict for {inst port} $domain_of {
+        lassign [scan_data_source [$inst findITerm D]] kind source
+        if {$kind eq "flop" && [dict exists $first_stage $source] && [dict get $domain_of $source] eq $port} {
+            dict set follower $source $inst
+            dict set reset_stage $inst 1
+        }
+    }
+
+    set cone {}
+    dict for {inst port} $domain_of {
+        if {[dict exists $reset_stage $inst]} {
+            continue
+        }
+        set other {}
+        set own   {}
+        set sources [scan_cone_sources [$inst findITerm D]]
+        if {$sources eq "logic"} {
+            continue
+        }
+        foreach source $sources {
+            lassign $source kind object
+            if {$kind eq "port" && $object in [concat $async_ports $bypass_ports]} {
+                continue
+            } elseif {$kind eq "flop" && [dict exists $reset_stage $object] &&
+                      [dict get $domain_of $object] eq $port} {
+                continue
+            } elseif {$kind eq "flop" && [dict exists $domain_of $object] &&
+                      [dict get $domain_of $object] ne $port} {
+                lappend other $object
+            } else {
+                lappend own $object
+            }
+        }
+        if {[llength $other] && ![llength $own]} {
             dict set first_stage $inst 1
         }
+        dict set cone $inst [lsort -unique $own]
     }
-    dict for {inst port} $domain_of {
-        lassign [scan_data_source [$inst findITerm D]] kind source
-        if {$kind eq "flop" && [dict exists $first_stage $source] &&
-            ![dict exists $follower $source] && [dict get $domain_of $source] eq $port} {
-            dict set follower $source $inst
+
+    # The follower's cone holds its first stage alone
+    dict for {inst own} $cone {
+        if {[llength $own] == 1} {
+            set source [lindex $own 0]
+            if {[dict exists $first_stage $source] && ![dict exists $follower $source] &&
+                [dict get $domain_of $source] eq [dict get $domain_of $inst]} {
+                dict set follower $source $inst
+            }
         }
     }
+    puts "Scan: [dict size $first_stage] synchronizer first stages, [dict size $follower] with their follower"
     return [list $first_stage $follower]
 }
 
@@ -159,14 +252,14 @@ proc scan_domains {block domain_chains} {
 
 # Chains per clock domain, balanced by flop count, each cut from the domain's
 # flops in order of x and then ordered by nearest neighbour from its scan input
-proc scan_stitch_chains {block domain_chains async_ports} {
+proc scan_stitch_chains {block domain_chains async_ports bypass_ports} {
     set domain_of [scan_domains $block $domain_chains]
     set flops_of  {}
     dict for {inst port} $domain_of {
         dict lappend flops_of $port $inst
     }
 
-    lassign [scan_sync_pairs $domain_of $async_ports] first_stage follower
+    lassign [scan_sync_pairs $domain_of $async_ports $bypass_ports] first_stage follower
     set followers [dict values $follower]
 
     dict for {port chains} $domain_chains {
@@ -375,9 +468,9 @@ proc scan_remove_dead_buffers {block candidates} {
 # flops of one clock leaf follow each other, and a move to another leaf
 # costs distance, more so towards a later leaf, since there the shift path
 # needs hold delay. leaf_arrival holds the mean arrival of each leaf net.
-proc scan_restitch_chains {block domain_chains async_ports leaf_arrival switch_um late_um_per_ps} {
+proc scan_restitch_chains {block domain_chains async_ports bypass_ports leaf_arrival switch_um late_um_per_ps} {
     set domain_of [scan_domains $block $domain_chains]
-    lassign [scan_sync_pairs $domain_of $async_ports] first_stage follower
+    lassign [scan_sync_pairs $domain_of $async_ports $bypass_ports] first_stage follower
     set followers [dict values $follower]
     set switch_cost [ord::microns_to_dbu $switch_um]
     set late_cost   [ord::microns_to_dbu $late_um_per_ps]
