@@ -12,7 +12,9 @@ Blois-MRE ports and registers
 The ports of ``blois_mre`` are given in the following table. The pixel streams
 are valid/ready streams on ``clk``. A beat is transferred in a cycle in which
 valid and ready are both high. Valid, data and markers of a source must hold
-until the beat is transferred.
+until the beat is transferred. A core reset is the one exception on the
+output, where ``pix_out_valid`` falls in the first cycle of the synchronized
+reset and the beat is lost (section 3).
 
 ===================== ===== ===== ======= ======= ===============================
 port                  dir   width clock   edge    function
@@ -133,70 +135,85 @@ COEF read of an entry below DEPTH, or MAP read core in reset at the start, or a
 The outcome wherever two requests can meet on one address or resource is
 given in the following table.
 
-=================================== ==============================================
-requests                            outcome
-=================================== ==============================================
-COEF readback and a lane or tile    Read port 5 is the readback's own, so nothing
-accumulator read of the same entry  waits. The data is the entry as it stood in one
-                                    cycle between the request reaching the core and
-                                    its acknowledge. Which cycle is free.
-COEF readback and a divider write   A write is seen by reads from the next cycle, so
-of the same entry                   the readback returns the old or the new entry.
-                                    Which one is free.
-Divider write and a lane read of    The read in the write's cycle returns the old
-the same entry                      entry. The running window number keeps an entry
-                                    unwritten for 4 DEPTH beats after its window,
-                                    so a lane never reads an entry in its write
-                                    cycle.
-MAP readback and the lanes' read of The lanes' row read has priority. The readback
-the previous map                    takes the next free cycle and returns the
-                                    previous frame's word, which is stable for the
-                                    whole frame.
-MAP readback and a map swap         The readback returns the word of the map that is
-                                    the previous one when the core serves it.
-UPDATE.GO and a frame start         The core takes the configuration at the first
-                                    frame start after the request reaches it. A
-                                    frame whose ``sof`` beat waits at that moment
-                                    uses the new set. Every frame uses one complete
-                                    set.
-Register write and a readback in    Cannot meet: ``apb_pready`` stays low until the
-flight                              readback ends, so APB issues nothing else.
-``rst_n`` and a readback in flight  The access ends with ``apb_pslverr``, or with
-                                    the data when it was held before the reset was
-                                    seen. Which one depends on the clock phases.
-``rst_n`` and an update in flight   The request is dropped, and the hold register is
-                                    sent again after the reset as an ordinary
-                                    update.
-``presetn`` and an access           ``apb_pready`` stays low during the reset, and a
-                                    transfer still selected after release is decoded
-                                    again from its setup cycle.
-``presetn`` and an update or        The core keeps its configuration, drops the
-readback in flight                  readback, and takes the reset values at its next
-                                    frame start.
-``rst_n`` and a pixel transfer      ``pix_in_ready`` and ``pix_out_valid`` are low
-                                    from the first cycle of the synchronized reset,
-                                    so no beat is transferred. Beats in the
-                                    pipeline are lost, and CORE_RESET_SEEN records
-                                    the reset.
-W1C of CORE_RESET_SEEN in the level The bit stays set. A write of 1 clears it only
-                                    in a cycle in which CORE_RESET is clear.
-``rst_n`` and STATUS or IRQ_EN      The access ends with no wait state and no
-                                    error, because neither register needs the
-                                    core. A read returns both bits as they stand
-                                    in its setup cycle, so CORE_RESET is set with
-                                    CORE_RESET_SEEN clear only in the first cycle
-                                    of the level. A write to IRQ_EN takes effect.
-                                    A W1C of CORE_RESET_SEEN made while the level
-                                    is seen is lost, so the bit reads 1 after the
-                                    reset.
-Core reset longer than the minimum  One interrupt, when IRQ_EN.CORE_RESET_SEEN is
-                                    set. ``irq`` stays low while the level is
-                                    seen, rises after the reset as section 2
-                                    gives, and stays high until the W1C of
-                                    CORE_RESET_SEEN.
-Release of the two resets           CORE_RESET_SEEN after power-up depends on the
-                                    order, as section 4 gives.
-=================================== ==============================================
++--------------------------------------+------------------------------------------------+
+| requests                             | outcome                                        |
++======================================+================================================+
+| COEF readback and a lane or tile     | Read port 5 is the readback's own, so nothing  |
+| accumulator read of the same entry   | waits. The data is the entry as it stood in    |
+|                                      | one cycle between the request reaching the     |
+|                                      | core and its acknowledge. Which cycle is free. |
++--------------------------------------+------------------------------------------------+
+| COEF readback and a divider write of | A write is seen by reads from the next cycle,  |
+| the same entry                       | so the readback returns the old or the new     |
+|                                      | entry. Which one is free.                      |
++--------------------------------------+------------------------------------------------+
+| Divider write and a lane read of the | The read in the write's cycle returns the old  |
+| same entry                           | entry. The running window number keeps an      |
+|                                      | entry unwritten for 4 DEPTH beats after its    |
+|                                      | window, so a lane never reads an entry in its  |
+|                                      | write cycle.                                   |
++--------------------------------------+------------------------------------------------+
+| MAP readback and the lanes' read of  | The lanes' row read has priority. The readback |
+| the previous map                     | takes the next free cycle and returns the      |
+|                                      | previous frame's word, which is stable for the |
+|                                      | whole frame.                                   |
++--------------------------------------+------------------------------------------------+
+| MAP readback and a map swap          | The readback returns the word of the map that  |
+|                                      | is the previous one when the core serves it.   |
++--------------------------------------+------------------------------------------------+
+| UPDATE.GO and a frame start          | The core takes the configuration at the first  |
+|                                      | frame start after the request reaches it. A    |
+|                                      | frame whose ``sof`` beat waits at that moment  |
+|                                      | uses the new set. Every frame uses one         |
+|                                      | complete set.                                  |
++--------------------------------------+------------------------------------------------+
+| Register write and a readback in     | Cannot meet: ``apb_pready`` stays low until    |
+| flight                               | the readback ends, so APB issues nothing else. |
++--------------------------------------+------------------------------------------------+
+| ``rst_n`` and a readback in flight   | The access ends with ``apb_pslverr``, or with  |
+|                                      | the data when it was held before the reset was |
+|                                      | seen. Which one depends on the clock phases.   |
++--------------------------------------+------------------------------------------------+
+| ``rst_n`` and an update in flight    | The request is dropped, and the hold register  |
+|                                      | is sent again after the reset as an ordinary   |
+|                                      | update.                                        |
++--------------------------------------+------------------------------------------------+
+| ``presetn`` and an access            | ``apb_pready`` stays low during the reset, and |
+|                                      | a transfer still selected after release is     |
+|                                      | decoded again from its setup cycle.            |
++--------------------------------------+------------------------------------------------+
+| ``presetn`` and an update or         | The core keeps its configuration, drops the    |
+| readback in flight                   | readback, and takes the reset values at its    |
+|                                      | next frame start.                              |
++--------------------------------------+------------------------------------------------+
+| ``rst_n`` and a pixel transfer       | ``pix_in_ready`` and ``pix_out_valid`` are low |
+|                                      | from the first cycle of the synchronized       |
+|                                      | reset, so no beat is transferred. Beats in the |
+|                                      | pipeline are lost, and CORE_RESET_SEEN records |
+|                                      | the reset.                                     |
++--------------------------------------+------------------------------------------------+
+| W1C of CORE_RESET_SEEN in the level  | The bit stays set. A write of 1 clears it only |
+|                                      | in a cycle in which CORE_RESET is clear.       |
++--------------------------------------+------------------------------------------------+
+| ``rst_n`` and STATUS or IRQ_EN       | The access ends with no wait state and no      |
+|                                      | error, because neither register needs the      |
+|                                      | core. A read returns both bits as they stand   |
+|                                      | in its setup cycle, so CORE_RESET is set with  |
+|                                      | CORE_RESET_SEEN clear only in the first cycle  |
+|                                      | of the level. A write to IRQ_EN takes effect.  |
+|                                      | A W1C of CORE_RESET_SEEN made while the level  |
+|                                      | is seen is lost, so the bit reads 1 after the  |
+|                                      | reset.                                         |
++--------------------------------------+------------------------------------------------+
+| Core reset longer than the minimum   | One interrupt, when IRQ_EN.CORE_RESET_SEEN is  |
+|                                      | set. ``irq`` stays low while the level is      |
+|                                      | seen, rises after the reset as section 2       |
+|                                      | gives, and stays high until the W1C of         |
+|                                      | CORE_RESET_SEEN.                               |
++--------------------------------------+------------------------------------------------+
+| Release of the two resets            | CORE_RESET_SEEN after power-up depends on the  |
+|                                      | order, as section 4 gives.                     |
++--------------------------------------+------------------------------------------------+
 
 4 Resets
 ========
