@@ -56,20 +56,24 @@ module blois_mre
   // ---------------------------------------------------------------- resets
 
   logic rst;
+  logic rst_sync;
   logic prst;
+  logic prst_sync;
 
   mre_reset_sync u_rst_sync_core (
     .clk         (clk),
     .rst_n_async (rst_n),
     .test_mode   (test_mode),
-    .rst         (rst)
+    .rst         (rst),
+    .rst_sync    (rst_sync)
   );
 
   mre_reset_sync u_rst_sync_apb (
     .clk         (pclk),
     .rst_n_async (presetn),
     .test_mode   (test_mode),
-    .rst         (prst)
+    .rst         (prst),
+    .rst_sync    (prst_sync)
   );
 
   // ----------------------------------------------------------- input stage
@@ -83,6 +87,7 @@ module blois_mre
   mre_stream_in u_stream_in (
     .clk          (clk),
     .rst          (rst),
+    .rst_sync     (rst_sync),
     .pix_in_valid (pix_in_valid),
     .pix_in_ready (pix_in_ready),
     .pix_in_data  (pix_in_data),
@@ -590,6 +595,7 @@ module blois_mre
   mre_stream_out u_stream_out (
     .clk           (clk),
     .rst           (rst),
+    .rst_sync      (rst_sync),
     .adv           (adv),
     .lane_valid    (lane_valid),
     .lane_data     ({lane_sample[1], lane_sample[0]}),
@@ -613,6 +619,7 @@ module blois_mre
   mre_apb_regs u_apb_regs (
     .pclk            (pclk),
     .prst            (prst),
+    .prst_sync       (prst_sync),
     .apb_psel        (apb_psel),
     .apb_penable     (apb_penable),
     .apb_pwrite      (apb_pwrite),

@@ -7,6 +7,7 @@ module mre_apb_regs
 (
   input  logic                   pclk,
   input  logic                   prst,
+  input  logic                   prst_sync,
   input  logic                   apb_psel,
   input  logic                   apb_penable,
   input  logic                   apb_pwrite,
@@ -392,9 +393,11 @@ module mre_apb_regs
 
   assign apb_prdata  = read_data;
   // The response register clears one edge after the reset rises, so the
-  // reset itself holds the response low in that first cycle
-  assign apb_pready  = response_ready & ~prst;
-  assign apb_pslverr = response_error & ~prst;
+  // synchronizer's register also holds the response low in that first
+  // cycle. It is taken without the test bypass, so that presetn reaches
+  // no APB output through logic alone.
+  assign apb_pready  = response_ready & ~prst_sync;
+  assign apb_pslverr = response_error & ~prst_sync;
 
   // ==========================================================================
   // Core side

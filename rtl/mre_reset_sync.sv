@@ -6,7 +6,8 @@ module mre_reset_sync (
   input  logic clk,
   input  logic rst_n_async,
   input  logic test_mode,
-  output logic rst
+  output logic rst,
+  output logic rst_sync
 );
 
   logic first_stage;
@@ -19,6 +20,7 @@ module mre_reset_sync (
   end
 
   // test bypass
-  assign rst = test_mode ? ~rst_n_async : second_stage;
+  assign rst      = test_mode ? ~rst_n_async : second_stage;
+  assign rst_sync = second_stage;
 
 endmodule

@@ -5,6 +5,7 @@
 module mre_stream_in (
   input  logic        clk,
   input  logic        rst,
+  input  logic        rst_sync,
 
   // pixel input port
   input  logic        pix_in_valid,
@@ -42,9 +43,11 @@ module mre_stream_in (
 
   assign unused_data = ^{pix_in_data[31:30], pix_in_data[15:14]};
 
-  // The ready register clears one edge after the reset rises, so the port
-  // is held closed by the reset itself in that first cycle
-  assign pix_in_ready = ready_q & !rst;
+  // The ready register clears one edge after the reset rises, so the
+  // synchronizer's register also closes the port in that first cycle. It is
+  // taken without the test bypass, so that no reset pin reaches the port
+  // through logic alone.
+  assign pix_in_ready = ready_q & !rst_sync;
 
   assign push     = pix_in_valid & pix_in_ready;
   assign incoming = {pix_in_eof, pix_in_eos, pix_in_eol, pix_in_sof, pix_in_data[29:16], pix_in_data[13:0]};

@@ -5,6 +5,7 @@
 module mre_stream_out (
   input  logic        clk,
   input  logic        rst,
+  input  logic        rst_sync,
   input  logic        adv,
 
   // lane output beat
@@ -38,9 +39,11 @@ module mre_stream_out (
   logic [35:0] skid_beat;
   logic        skid_valid;
 
-  // The valid register clears one edge after the reset rises, so the port
-  // is held closed by the reset itself in that first cycle
-  assign pix_out_valid = valid_q & !rst;
+  // The valid register clears one edge after the reset rises, so the
+  // synchronizer's register also closes the port in that first cycle. It is
+  // taken without the test bypass, so that no reset pin reaches the port
+  // through logic alone.
+  assign pix_out_valid = valid_q & !rst_sync;
 
   assign push     = adv & lane_valid;
   assign pop      = pix_out_valid & pix_out_ready;

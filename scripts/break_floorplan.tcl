@@ -3,8 +3,9 @@
 # =============================================================================
 
 # Turns one line-buffer SRAM upside down, moves the clock pin to the north
-# edge, cuts one scan chain, moves a synchronizer first stage to the end of
-# chain 0 and widens the die by 2 um, so that check_floorplan.tcl must fail.
+# edge, cuts one scan chain, moves two synchronizer first stages to the head
+# and the end of chain 0 and widens the die by 2 um, so that
+# check_floorplan.tcl must fail.
 
 read_db $::env(PLACED_DB)
 set block [ord::get_db_block]
@@ -50,18 +51,38 @@ proc scan_input_pins {net} {
     return $pins
 }
 
-# A first stage of a synchronizer with a clear, moved from its place to the
-# end of its chain
-set stage [$block findInst {u_apb_regs.u_sync_core_toggles.first_stage\[0\]$_SDFF_PP0_}]
-if {$stage eq "NULL"} {
-    error "break_floorplan: no first stage u_apb_regs.u_sync_core_toggles.first_stage\[0\]"
+# Takes a flop out of its chain, joining its neighbours
+proc unlink_flop {inst} {
+    set before [[$inst findITerm SI] getNet]
+    foreach pin [scan_input_pins [[$inst findITerm QN] getNet]] {
+        $pin disconnect
+        $pin connect $before
+    }
+    [$inst findITerm SI] disconnect
 }
-set stage_in  [[$stage findITerm SI] getNet]
-set stage_out [[$stage findITerm QN] getNet]
-foreach pin [scan_input_pins $stage_out] {
+
+proc first_stage {block name} {
+    set inst [$block findInst "u_apb_regs.u_sync_core_toggles.first_stage\\\[$name\\\]\$_SDFF_PP0_"]
+    if {$inst eq "NULL"} {
+        error "break_floorplan: no first stage u_apb_regs.u_sync_core_toggles.first_stage\[$name\]"
+    }
+    return $inst
+}
+
+# Two first stages of a synchronizer with a clear: one moved to the head
+# of chain 0, ahead of a flop it does not feed, and one to its end
+set head  [first_stage $block 1]
+unlink_flop $head
+set in_net [[$block findBTerm {scan_in[0]}] getNet]
+foreach pin [scan_input_pins $in_net] {
     $pin disconnect
-    $pin connect $stage_in
+    $pin connect [[$head findITerm QN] getNet]
 }
+[$head findITerm SI] connect $in_net
+
+set stage [first_stage $block 0]
+unlink_flop $stage
+set stage_out [[$stage findITerm QN] getNet]
 set out_net [[$block findBTerm {scan_out[0]}] getNet]
 set tail_pin ""
 foreach iterm [$out_net getITerms] {
@@ -69,7 +90,6 @@ foreach iterm [$out_net getITerms] {
         set tail_pin [[$iterm getInst] findITerm A]
     }
 }
-[$stage findITerm SI] disconnect
 if {$tail_pin eq ""} {
     [$block findBTerm {scan_out[0]}] disconnect
     [$stage findITerm SI] connect $out_net

@@ -66,12 +66,39 @@ if not reset_nets:
     fail("no gate selects a reset with test_mode")
 
 # Flop behind the output port
-# The port's gate also takes the reset, so the search leaves the reset nets
-# out and follows the other inputs back to the first register.
+# The port's gate also takes the reset synchronizer's register, so every
+# register within reach is a candidate, and the first whose next-state cone
+# holds a reset net is the one broken.
+def reset_cuts(flop):
+    cuts = []
+    seen = set()
+    queue = [cells[flop][1]["D"]]
+    while queue:
+        net = queue.pop()
+        if net in seen or net in reset_nets:
+            continue
+        seen.add(net)
+        name = drivers.get(net)
+        if name is None:
+            continue
+        master, pins, _match = cells[name]
+        if is_register(master):
+            continue
+        for pin, source in pins.items():
+            if pin in outputs:
+                continue
+            if source in reset_nets:
+                cuts.append((name, pin, source))
+            else:
+                queue.append(source)
+    return cuts
+
+
 flop = None
+cuts = []
 queue = ["pix_out_valid"]
 seen = set()
-while queue and flop is None:
+while queue and not cuts:
     net = queue.pop(0)
     if net in seen or net in reset_nets:
         continue
@@ -81,36 +108,13 @@ while queue and flop is None:
         continue
     master, pins, _match = cells[name]
     if is_register(master):
-        flop = name
+        if "D" in pins:
+            flop = name
+            cuts = reset_cuts(name)
     else:
         queue.extend(source for pin, source in pins.items() if pin not in outputs)
-if flop is None:
-    fail("no flip-flop found behind pix_out_valid")
-
-# Reset inputs in the flop's next-state cone
-cuts = []
-seen = set()
-queue = [cells[flop][1]["D"]]
-while queue:
-    net = queue.pop()
-    if net in seen or net in reset_nets:
-        continue
-    seen.add(net)
-    name = drivers.get(net)
-    if name is None:
-        continue
-    master, pins, _match = cells[name]
-    if is_register(master):
-        continue
-    for pin, source in pins.items():
-        if pin in outputs:
-            continue
-        if source in reset_nets:
-            cuts.append((name, pin, source))
-        else:
-            queue.append(source)
 if not cuts:
-    fail(f"no reset net in the next-state cone of {flop}")
+    fail("no flip-flop behind pix_out_valid has a reset net in its next-state cone")
 
 # Broken copy
 edits = {}

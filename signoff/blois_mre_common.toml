@@ -156,7 +156,7 @@ reason = "APB reset, asynchronous pin, taken by a two-stage synchronizer on pclk
 
 [[crossing]]
 scheme = "reset"
-from   = ["u_rst_sync_apb.second_stage", "u_rst_sync_core.second_stage"]
+from   = ["prst_sync", "rst_sync"]
 modes  = ["func"]
 reason = "each domain's synchronized reset passes a two-stage synchronizer without clear into the other domain, where it clears the toggles and their edge copies (specification, section 6.2)"
 
