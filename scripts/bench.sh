@@ -54,17 +54,21 @@ done
 scripts/cell_models.sh "$work/cells" > "$work/cells.log" 2>&1 || fail "cell models not built, see $work/cells.log"
 
 # Build
-# The divider and register-file rules are bound into the design here and not
-# in design.json, because the sign-off bench may not reach inside the design.
+# The divider, register-file and port reset rules are bound into the design
+# here and not in design.json, because the sign-off bench may not reach inside
+# the design.
 start=$SECONDS
 verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
   -Wno-TIMESCALEMOD --x-initial unique --x-assign unique -O3 -j "$JOBS" \
   --top-module blois_mre_tb --Mdir "$work/obj" -o bench \
   "$work/cells/clock_gates.v" rtl/macros/fakeram7_128x64.sv rtl/macros/fakeram_256x64.sv \
-  $sources $bench tb/mre_tb_rules.sv > "$work/build.log" 2>&1 || fail "verilator failed, see $work/build.log"
+  $sources $bench tb/mre_tb_rules.sv tb/mre_tb_port_rules.sv > "$work/build.log" 2>&1 \
+  || fail "verilator failed, see $work/build.log"
 echo "bench: built in $((SECONDS - start)) s"
 
 # Runs, each from the root like the sign-off bench
+# The port reset rules print their counts after BENCH PASS, at the end of the
+# simulation, so their lines are left out of the last-line test.
 failed=0
 for arguments in "${runs[@]}"; do
   name=$(echo "$arguments" | tr -d '+' | tr ' ' ',')
@@ -72,7 +76,7 @@ for arguments in "${runs[@]}"; do
   start=$SECONDS
   "$work/obj/bench" $arguments +period_ns="$BENCH_PERIOD_NS" > "$log" 2>&1
   status=$?
-  if [ "$status" -eq 0 ] && [ "$(grep -v '^- ' "$log" | grep -v '^$' | tail -n 1)" = "BENCH PASS" ] \
+  if [ "$status" -eq 0 ] && [ "$(grep -v '^- \|^port_reset: ' "$log" | grep -v '^$' | tail -n 1)" = "BENCH PASS" ] \
      && ! grep -q "BENCH FAIL" "$log"; then
     echo "PASS bench $name $((SECONDS - start)) s"
   else
@@ -80,5 +84,9 @@ for arguments in "${runs[@]}"; do
     echo "FAIL bench $name $((SECONDS - start)) s, see $log"
     failed=$((failed + 1))
   fi
+
+  # edges in reset with a transfer requested, and with the port register high
+  counts=$(awk '/^port_reset: / { printf "%s%s %s (%s)", separator, $3, $4, $11; separator = ", " }' "$log")
+  test -n "$counts" && echo "  port_reset edges in reset with a request (register high): $counts"
 done
 test "$failed" -eq 0

@@ -308,7 +308,7 @@ SymbiYosys with Yices, Verilator, Icarus Verilog, KLayout, gcc and make. The kit
 | command | what it does |
 |---|---|
 | `make ci` | the test command: model checks, cases, bench, coverage and mutants, the own bench with its rules and failing copies, the divider and lane unit benches with their failing copies, flow through placement, floorplan, scan shift and four-state checks with their failing copies, the SRAM gate, regression, window, lane, line-buffer and tile accumulator proofs with theirs, and `signoff run --early` of both grades |
-| `make bench` | the bench with the divider and register-file rules bound in, on the runs of `design.json`, the nine runs of `STATUS.CORE_RESET_SEEN` and the `tall_stripes` stream |
+| `make bench` | the bench with the divider, register-file and port reset rules bound in, on the runs of `design.json`, the nine runs of `STATUS.CORE_RESET_SEEN` and the `tall_stripes` stream |
 | `make bench_netlist` | the nine runs of `STATUS.CORE_RESET_SEEN` on a netlist with the cell models (`NETLIST`, default the final netlist) |
 | `make bench_assert_selftest` | the rules and the stripe checksums on broken copies, each of which must stop a run |
 | `make divider_bench`, `make divider_bench_selftest` | the divider and its normalization alone against the gain and offset of the C model, with divisions eight cycles apart, every leading-one position of D, the saturation and quotient edges and random operands, and a copy with a wrong digit-selection bound, which must fail |
