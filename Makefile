@@ -256,6 +256,17 @@ lane_bench:
 lane_bench_selftest:
 	BUILD=$(BUILD) scripts/lane_bench.sh --selftest
 
+# Handshake ports in the first cycle of each synchronized reset: core resets
+# in a full-rate stream and APB resets around a COEF read and in the setup
+# cycle of register accesses, and copies without the reset gates, which must
+# stop on the port rules
+.PHONY: reset_port_bench reset_port_bench_selftest
+reset_port_bench:
+	BUILD=$(BUILD) PYTHON=$(PYTHON) scripts/reset_port_bench.sh
+
+reset_port_bench_selftest:
+	BUILD=$(BUILD) PYTHON=$(PYTHON) scripts/reset_port_bench.sh --selftest
+
 # Each rule and each stripe checksum must stop a run on a broken copy
 bench_assert_selftest:
 	BUILD=$(BUILD) PYTHON=$(PYTHON) scripts/bench_selftest.sh

@@ -38,10 +38,12 @@ signoff run signoff/blois_mre.toml --only lock,design,bench,coverage,mutants \
   --out build/signoff/ci_function -j 6 > "$function_log" 2>&1 &
 function_pid=$!
 
-# Own bench with the divider and register-file rules, the tall_stripes stream,
-# the lane bench and the failing copies, beside the flow. Its stream run is
-# too long for the sign-off bench list, whose runs gatesim and mutants repeat.
+# Own bench with the divider, register-file and port reset rules, the
+# tall_stripes stream, the lane and reset port benches and the failing copies,
+# beside the flow. Its stream run is too long for the sign-off bench list,
+# whose runs gatesim and mutants repeat.
 bench_log=build/ci_bench.log
+bench_steps=8
 (
   failed=0
   step bench make bench BUILD="$BUILD"
@@ -50,6 +52,8 @@ bench_log=build/ci_bench.log
   step divider_bench_fails make divider_bench_selftest BUILD="$BUILD"
   step lane_bench make lane_bench BUILD="$BUILD"
   step lane_bench_fails make lane_bench_selftest BUILD="$BUILD"
+  step reset_port_bench make reset_port_bench BUILD="$BUILD"
+  step reset_port_bench_fails make reset_port_bench_selftest BUILD="$BUILD"
   exit "$failed"
 ) > "$bench_log" 2>&1 &
 bench_pid=$!
@@ -86,8 +90,8 @@ done
 # own bench
 wait "$bench_pid"
 bench_failed=$?
-grep -E "^(PASS|FAIL) (bench|bench_selftest|bench_assert_fails|divider_bench|divider_bench_fails|lane_bench|lane_bench_fails) " "$bench_log"
-passed=$((passed + 6 - bench_failed))
+grep -E "^(PASS|FAIL) (bench|bench_selftest|bench_assert_fails|divider_bench|divider_bench_fails|lane_bench|lane_bench_fails|reset_port_bench|reset_port_bench_fails) " "$bench_log"
+passed=$((passed + bench_steps - bench_failed))
 failed=$((failed + bench_failed))
 
 # proofs

@@ -288,7 +288,7 @@ The following were not met or not checked, and stay open.
 | `model/` | bit-exact C model and the case generator |
 | `tests/cases/` | scenarios and the cases generated from them by `make -C model cases` |
 | `tests/model/` | checks of the model on hand-worked values |
-| `tb/` | self-checking testbench, twelve sign-off runs, the stream cases, the divider and register-file rules, the divider unit bench and the lane bench against release 1.2 |
+| `tb/` | self-checking testbench, twelve sign-off runs, the stream cases, the divider, register-file and port reset rules, the divider unit bench, the lane bench against release 1.2 and the reset port bench |
 | `constraints/` | SDC of the functional and scan shift modes |
 | `formal/` | the equivalence proofs of the clock-gated SRAM wrappers against release 1.1's, and of the retimed regression, window, lanes, line buffers and tile accumulator against release 1.2's |
 | `flow/` | the Tcl flow on OpenROAD and Yosys, one file per stage |
@@ -307,10 +307,11 @@ SymbiYosys with Yices, Verilator, Icarus Verilog, KLayout, gcc and make. The kit
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: model checks, cases, bench, coverage and mutants, the own bench with its rules and failing copies, the divider and lane unit benches with their failing copies, flow through placement, floorplan, scan shift and four-state checks with their failing copies, the SRAM gate, regression, window, lane, line-buffer and tile accumulator proofs with theirs, and `signoff run --early` of both grades |
+| `make ci` | the test command: model checks, cases, bench, coverage and mutants, the own bench with its rules and failing copies, the divider, lane and reset port benches with their failing copies, flow through placement, floorplan, scan shift and four-state checks with their failing copies, the SRAM gate, regression, window, lane, line-buffer and tile accumulator proofs with theirs, and `signoff run --early` of both grades |
 | `make bench` | the bench with the divider, register-file and port reset rules bound in, on the runs of `design.json`, the nine runs of `STATUS.CORE_RESET_SEEN` and the `tall_stripes` stream |
 | `make bench_netlist` | the nine runs of `STATUS.CORE_RESET_SEEN` on a netlist with the cell models (`NETLIST`, default the final netlist) |
 | `make bench_assert_selftest` | the rules and the stripe checksums on broken copies, each of which must stop a run |
+| `make reset_port_bench`, `make reset_port_bench_selftest` | `pix_in_ready`, `pix_out_valid`, `apb_pready` and `apb_pslverr` held low in every cycle of their synchronized reset, under core resets of the minimum length swept over a full-rate stream and APB resets swept around the data edge of a COEF read and over the setup cycle of register accesses held through the reset, in both grades, and copies without the reset gates, which must stop on the port rules |
 | `make divider_bench`, `make divider_bench_selftest` | the divider and its normalization alone against the gain and offset of the C model, with divisions eight cycles apart, every leading-one position of D, the saturation and quotient edges and random operands, and a copy with a wrong digit-selection bound, which must fail |
 | `make prove`, `make prove_selftest` | the clock-gated SRAM wrappers against release 1.1's by k-induction (sby), the retimed regression and window against release 1.2's by induction (Yosys equivalence passes) with the control unit's decode flops by k-induction (sby), the retimed lanes, line buffers and tile accumulator against release 1.2's by k-induction (sby), and broken copies of each, which must fail the proof |
 | `make longtest` | two frames of 16 stripes of 7,680 lines (`full_frame`), outside CI |
