@@ -118,9 +118,13 @@ of section 14.13 is the build whose figures stand.
 id   severity failing case                         fix                                      covered by
 ==== ======== ==================================== ======================================== ==================================
 D1   high     Ordering a chain again after the     Each chain keeps its flops, its ends and scan flush of the release run (16
-              tree can end it on a synchronizer's  its domain, and a first stage stays      chains, 7,106 flops),
-              first stage or join two domains.     ahead of its follower.                   ``check_floorplan`` on B, sign-off
-                                                                                            ``crossings`` of the release run
+              tree can end it on a synchronizer's  its domain, and a first stage stays      chains, 7,106 flops), sign-off
+              first stage or join two domains.     ahead of its follower. Stitching finds   ``crossings`` of the release run;
+                                                   the first stages behind a clear gate by  ``check_floorplan`` (first stages
+                                                   their small cones of another domain's    by name, chain ends and
+                                                   flops and the local reset.               followers) and ``check_selftest``
+                                                                                            (first stages at the head and the
+                                                                                            end of chain 0), run 16
 D2   high     Hold margins of 8 ps before routing  The margins come from the routed figures sign-off ``slack`` of the release
               can leave endpoints below zero after of release 1.1 (3.2 ps would have        run (FF +8.1 ps, SS +17.4 ps)
               routing.                             sufficed), and the repair round keeps 10

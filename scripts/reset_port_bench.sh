@@ -67,12 +67,12 @@ break_copy() {
 if [ "$selftest" -eq 1 ]; then
   mkdir -p "$work/broken"
   break_copy rtl/mre_stream_in.sv 1 \
-    -e 's/^  assign pix_in_ready = ready_q & !rst;$/  assign pix_in_ready = ready_q;/'
+    -e 's/^  assign pix_in_ready = ready_q & !rst_sync;$/  assign pix_in_ready = ready_q;/'
   break_copy rtl/mre_stream_out.sv 1 \
-    -e 's/^  assign pix_out_valid = valid_q & !rst;$/  assign pix_out_valid = valid_q;/'
+    -e 's/^  assign pix_out_valid = valid_q & !rst_sync;$/  assign pix_out_valid = valid_q;/'
   break_copy rtl/mre_apb_regs.sv 2 \
-    -e 's/^  assign apb_pready  = response_ready & ~prst;$/  assign apb_pready  = response_ready;/' \
-    -e 's/^  assign apb_pslverr = response_error & ~prst;$/  assign apb_pslverr = response_error;/'
+    -e 's/^  assign apb_pready  = response_ready & ~prst_sync;$/  assign apb_pready  = response_ready;/' \
+    -e 's/^  assign apb_pslverr = response_error & ~prst_sync;$/  assign apb_pslverr = response_error;/'
 fi
 
 # Build
