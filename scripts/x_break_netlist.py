@@ -69,12 +69,11 @@ if not reset_nets:
 # The port's gate also takes the reset synchronizer's register, so every
 # register within reach is a candidate, and the first whose next-state cone
 # holds a reset net is the one broken.
-def reset_cuts(flop):
-    cuts = []
+def cells_behind(net):
     seen = set()
-    queue = [cells[flop][1]["D"]]
+    queue = [net]
     while queue:
-        net = queue.pop()
+        net = queue.pop(0)
         if net in seen or net in reset_nets:
             continue
         seen.add(net)
@@ -82,37 +81,30 @@ def reset_cuts(flop):
         if name is None:
             continue
         master, pins, _match = cells[name]
+        yield name, master, pins
+        if not is_register(master):
+            queue.extend(source for pin, source in pins.items() if pin not in outputs)
+
+
+def reset_cuts(flop):
+    cuts = []
+    for name, master, pins in cells_behind(cells[flop][1]["D"]):
         if is_register(master):
             continue
         for pin, source in pins.items():
-            if pin in outputs:
-                continue
-            if source in reset_nets:
+            if pin not in outputs and source in reset_nets:
                 cuts.append((name, pin, source))
-            else:
-                queue.append(source)
     return cuts
 
 
 flop = None
 cuts = []
-queue = ["pix_out_valid"]
-seen = set()
-while queue and not cuts:
-    net = queue.pop(0)
-    if net in seen or net in reset_nets:
-        continue
-    seen.add(net)
-    name = drivers.get(net)
-    if name is None:
-        continue
-    master, pins, _match = cells[name]
-    if is_register(master):
-        if "D" in pins:
+for name, master, pins in cells_behind("pix_out_valid"):
+    if is_register(master) and "D" in pins:
+        cuts = reset_cuts(name)
+        if cuts:
             flop = name
-            cuts = reset_cuts(name)
-    else:
-        queue.extend(source for pin, source in pins.items() if pin not in outputs)
+            break
 if not cuts:
     fail("no flip-flop behind pix_out_valid has a reset net in its next-state cone")
 
