@@ -537,11 +537,17 @@ proc scan_restitch_chains {block domain_chains async_ports bypass_ports leaf_arr
         }
 
         # The scan output's load, a port buffer or the port itself
+        # The walk back from the port stops at a buffer that also drives
+        # other loads, since a repair buffer on the last flop's output can
+        # serve the logic as well as the port, and must keep its input.
         set out_term [$block findBTerm "scan_out\[$chain\]"]
         lassign [scan_driver [$out_term getNet]] kind driver
-        set tail_buffers {}
         set tail $out_term
         while {$kind eq "inst" && [string match BUF* [[$driver getMaster] getName]]} {
+            set tail_net [$tail getNet]
+            if {[llength [$tail_net getITerms]] + [llength [$tail_net getBTerms]] > 2} {
+                break
+            }
             set tail [$driver findITerm A]
             lassign [scan_driver [$tail getNet]] kind driver
         }
