@@ -72,4 +72,7 @@ run commit  DEPTH  stage reached WNS ps TNS ps hold ps overflow DRC   cells   ut
 15  9f92d9b 12     clock tree    -49.3  n/a    7.8     n/a      n/a   58,659  n/a      attempt C: target 382.8 ps, stopped
 15  7a45bd6 12     clock tree    1.1    n/a    7.8     n/a      n/a   n/a     56.87    attempt D: target 405.3 ps, stopped
 15  0995bfd 12     sign-off      13.8   0.0    -4.6    0        0     57,897  55.83    attempt E: LVT only, skew 59.2 ps
+16  e7902de 12     CI job        n/a    n/a    n/a     n/a      n/a   n/a     n/a      28 min 31 s beside a build, 22 steps
+16  77844e1 12     sign-off      22.9   0.0    1.0     0        0     57,910  n/a      equiv fails: restitch rewired u_div2
+16  e0979ea 12     sign-off      18.8   0.0    1.8     0        0     57,906  56.27    reset gates, first stages: 29.9 ps skew
 === ======= ====== ============= ====== ====== ======= ======== ===== ======= ======== ==================================

@@ -53,14 +53,20 @@ normalized in a new regression stage, the lanes took two more stages, and
 the regression, window, line-buffer element and tile accumulator were
 retimed at their latency (sections 15.4 to 15.6). With that RTL every class
 closes at placement with LVT cells alone (-0.3 ps, section 15.7), and SLVT
-is allowed only by the plan in `flow/blois_mre/config.tcl`. Attempt E
-routed it (section 15.9): setup is met at 1.0 GHz at SS, TT and FF in both
-modes (+13.8 ps at SS) with no SLVT cell, at 50.29 mW at TT, but hold at FF
-(-4.6 ps), the clock skew (59.2 ps at SS), the clock pin slew (85.9 ps at
-TT), the port-register arrival (27.5 ps after release 1.2's), the cell area
-(7,871.07 um2) and the VDD drop at 1.0 GHz (2.28% against 1.67%) are
-missed, and stand in signoff/pending. Its layout is drawn in
-doc/images/blois_mre_1_3_attempt_e.png. Release 1.2 is rebuilt from tag
+is allowed only by the plan in `flow/blois_mre/config.tcl`. Run 16
+(runs/16_reset_handshake.rst) is the current build: `make signoff` on a
+fresh clone of e0979ea at 8 threads, with the handshake ports closed in
+every cycle of their synchronized reset and every synchronizer first stage
+kept ahead of its second stage in the scan chains. Setup is met at 1.0 GHz
+in both modes with LVT cells alone (+18.8 ps at SS), hold is met at SS, TT
+and FF (+1.8 ps at FF), and the own clock report gives 29.9/26.4/28.4 ps of
+skew at SS/TT/FF with the SRAM pins. Power is 50.20 mW at 1.0 GHz and
+45.09 mW at 850 MHz at TT. The clock pin slew at TT (69.1 ps at 29 pins),
+the cell area (7,876.13 against 7,822.87 um2) and the VDD drop at 1.0 GHz
+(2.93% against 1.67%) are missed, and stand in signoff/pending with the
+views, `rebuilt` and `record` of the release run, so both sign-offs end
+open, not signed off. Its layout is drawn in
+doc/images/blois_mre_1_3_run16.png. Release 1.2 is rebuilt from tag
 v1.2, where its `lock` item fails beside the locked folder, which now holds
 the grade's limits too.
 
@@ -195,17 +201,15 @@ so release 1.2 is not a timing drop-in for 1.1.
 
 The following were not met or not checked, and stay open.
 
-- Release 1.3 is not built or signed off. Its best routed layout, attempt E
-  (run 15, section 15.9), misses hold at FF by 4.6 ps at 3 endpoints, the
-  clock skew with the SRAM pins (59.2/47.7/41.4 ps at SS/TT/FF), the clock
-  pin slew at TT (85.9 ps on one lane leaf of 30 sinks), the mean clk
-  arrival at the port registers (322.2 ps at SS against 294.7 +- 10), the
-  cell area (7,871.07 against 7,822.87 um2) and the block's share of the
-  drop on VDD (2.28% at 1.0 GHz against 1.67%, at the tree builder's root
-  delay chain). All stand in signoff/pending. The tree builder balances
-  every branch to the deepest gated one, the row delay's, with chains of
-  delay buffers. The next attempts are a shallower gated tree, leaf slew
-  within 60 ps at TT, no root delay chain, and about 50 um2 of area.
+- Release 1.3 is not built or signed off. Its latest routed layout, run
+  16, misses the clock pin slew at TT (69.1 ps at 29 pins of 30-sink
+  leaves), the cell area (7,876.13 against 7,822.87 um2) and the block's
+  share of the drop on VDD (2.93% at 1.0 GHz and 2.54% at 850 MHz against
+  1.67%). All stand in signoff/pending. The mean clk arrival at the port
+  registers was 322.2 ps at SS in attempt E against 294.7 +- 10 ps, and was
+  not measured on run 16. The next attempts are a shallower gated tree,
+  leaf slew within 60 ps at TT, no root delay chain, and about 55 um2 of
+  area.
 - CI runs the proofs of the retimed units (about 14 minutes) and their
   broken copies beside the flow and beside each other. It passed on c9e5595
   with 20 steps in 14 min at 4 threads on a clean clone with an empty HOME,
@@ -217,6 +221,12 @@ The following were not met or not checked, and stay open.
 - The sign-off mutants leave one survivor in the new RTL, in the divisor
   normalization (`mre_normalize`); the divider unit bench catches it (run
   15, section 15.4.4).
+- The sign-off bench does not reach the first cycle of an APB reset with an
+  access waiting, and its mutants can leave the reset gates of the
+  handshake ports as survivors (`!rst_sync` stuck at 1 in `mre_stream_in`
+  survived in the CI run of e7902de). `make reset_port_bench`, which runs in
+  CI, makes every such case happen and its broken copies without the gates
+  fail (run 16, section 16.2).
 
 - The timing model arcs of release 1.2 differ from release 1.1's by up to
   232 ps (APB inputs), 172 ps (scan) and 38.8 ps (pixel ports) at SS,
