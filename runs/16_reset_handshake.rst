@@ -190,6 +190,8 @@ static drop VDD/VSS at 850 MHz, %      1.97/1.14             2.54/1.13
 clk skew SS/TT/FF (own report), ps     59.2/47.7/41.4        29.9/26.4/28.4
 pclk skew SS/TT/FF (own report), ps    6.5/5.8/5.5           5.9/5.5/5.4
 clock pin slew at TT, ps               85.9 (8 pins)         69.1 (29 pins)
+clk port-register arrival SS/TT/FF, ps 322.2/235.6/186.8     315.8/230.3/182.2
+pclk port-register arrival SS/TT/FF    not extracted         74.0/54.7/44.0
 SLVT cells (own count)                 0.00%                 0.00%
 ====================================== ===================== =====================
 
@@ -201,8 +203,13 @@ listed the pending hold rows of attempt E as unused, so those rows and the
 own clock rows were removed. Every other item that failed in either run
 stands on a pending row (the clock slew, the cell area, ``rebuilt`` and
 ``record``); the sign-off was not run again with the renewed list. The VDD share misses by more than in
-attempt E. Its worst node was not located in this run, and the port-register
-arrival, the hold census and ``make unit_power`` were not run on it. The
+attempt E. Its worst node was not located in this run, and the hold census
+and ``make unit_power`` were not run on it. A second 1.0 GHz sign-off run
+with the renewed list and only ``slack``, ``clocks`` and ``goals`` passed
+``slack``, held ``clocks`` open and gave the port-register arrivals above;
+its ``goals`` could not judge the area, which that subset does not measure.
+The clk arrival lies 21.1, 14.7 and 11.4 ps after release 1.2's at SS, TT
+and FF. The
 proofs and the view compares of ``scripts/signoff.sh`` had not finished
 when this record was written; the proofs passed in CI on e7902de, whose RTL
 is that of this build.

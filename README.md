@@ -206,8 +206,9 @@ The following were not met or not checked, and stay open.
   leaves), the cell area (7,876.13 against 7,822.87 um2) and the block's
   share of the drop on VDD (2.93% at 1.0 GHz and 2.54% at 850 MHz against
   1.67%). All stand in signoff/pending. The mean clk arrival at the port
-  registers was 322.2 ps at SS in attempt E against 294.7 +- 10 ps, and was
-  not measured on run 16. The next attempts are a shallower gated tree,
+  registers is 315.8/230.3/182.2 ps at SS/TT/FF in run 16 (sign-off figures),
+  21.1, 14.7 and 11.4 ps after release 1.2's, against 10 ps; pclk's lies
+  within 1.2 ps of 1.2's. The next attempts are a shallower gated tree,
   leaf slew within 60 ps at TT, no root delay chain, and about 55 um2 of
   area.
 - CI runs the proofs of the retimed units (about 14 minutes) and their
