@@ -127,7 +127,7 @@ check: $(BUILD)/2_floorplan.odb $(BUILD)/3_place.odb
 
 # The check must fail on a copy with a turned SRAM, a moved clock pin, a cut
 # chain, a chain with a synchronizer first stage at its head and one at its
-# end, and a wider die, and name each fault
+# end, a supply rail without vias and a wider die, and name each fault
 check_selftest: $(BUILD)/2_floorplan.odb $(BUILD)/3_place.odb
 	@mkdir -p $(BUILD)/broken
 	$(CHECK_DBS) BROKEN_DB=$(BUILD)/broken/3_place.odb \
@@ -143,6 +143,7 @@ check_selftest: $(BUILD)/2_floorplan.odb $(BUILD)/3_place.odb
 	grep -q "^INFO scan problem: chain 0 puts .* after synchronizer stage u_apb_regs.u_sync_core_toggles.first_stage" \
 	    $(BUILD)/reports/check_broken.txt && \
 	grep -q "^FAIL outline_ratio" $(BUILD)/reports/check_broken.txt && \
+	grep -q "^FAIL rail_vias" $(BUILD)/reports/check_broken.txt && \
 	test $$status -eq 1 && echo "check_floorplan fails on the broken copy, as it must"
 
 # ------------------------------------------------------ scan and X checks ---

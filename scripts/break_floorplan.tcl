@@ -4,8 +4,8 @@
 
 # Turns one line-buffer SRAM upside down, moves the clock pin to the north
 # edge, cuts one scan chain, moves two synchronizer first stages to the head
-# and the end of chain 0 and widens the die by 2 um, so that
-# check_floorplan.tcl must fail.
+# and the end of chain 0, cuts the vias of one supply rail and widens the die
+# by 2 um, so that check_floorplan.tcl must fail.
 
 read_db $::env(PLACED_DB)
 set block [ord::get_db_block]
@@ -99,6 +99,33 @@ if {$tail_pin eq ""} {
     $tail_pin disconnect
     $tail_pin connect $stage_out
 }
+
+# The vias up from the VDD rail of the last row under one line-buffer SRAM
+# are taken out, as the grid of run 16 left them
+set memory [$block findInst u_linebuf.u_lb3.u_mem]
+set memory_box [$memory getBBox]
+set rail_y {}
+foreach swire [[$block findNet VDD] getSWires] {
+    foreach box [$swire getWires] {
+        if {![$box isVia] && [[$box getTechLayer] getName] eq "M2" && [$box yMax] < [$memory_box yMin]} {
+            set y [expr {([$box yMin] + [$box yMax]) / 2}]
+            if {$rail_y eq "" || $y > $rail_y} {
+                set rail_y $y
+            }
+        }
+    }
+}
+set cut 0
+foreach swire [[$block findNet VDD] getSWires] {
+    foreach box [$swire getWires] {
+        if {[$box isVia] && [$box yMin] < $rail_y && [$box yMax] > $rail_y &&
+            [$box xMax] > [$memory_box xMin] - 8000 && [$box xMin] < [$memory_box xMax] + 8000} {
+            odb::dbSBox_destroy $box
+            incr cut
+        }
+    }
+}
+puts "break_floorplan: $cut vias taken off the VDD rail at y [ord::dbu_to_microns $rail_y]"
 
 set wider [ord::microns_to_dbu 2.0]
 $block setDieArea [odb::new_Rect [$die xMin] [$die yMin] [expr {[$die xMax] + $wider}] [$die yMax]]

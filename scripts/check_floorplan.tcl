@@ -333,6 +333,62 @@ set supply_layers [lsort -unique $supply_layers]
 result supply_layers [expr {"M8" in $supply_layers && "M9" in $supply_layers}] \
     "supply straps on [join $supply_layers { }]"
 
+# Every point of each M2 rail lies within an M5 pitch, plus the halo at a
+# macro's pin edge, of a via up from M2. A rail fed only from its ends
+# carried the worst static drop of run 16.
+set reach_limit [expr {$pdn_m5_pitch + $floorplan_halo_pin_side}]
+set rail_count  0
+set far_rails   {}
+set worst_reach 0.0
+foreach net_name {VDD VSS} {
+    set rails {}
+    set vias  {}
+    foreach swire [[$block findNet $net_name] getSWires] {
+        foreach box [$swire getWires] {
+            if {[$box isVia]} {
+                set via [$box getBlockVia]
+                if {$via eq "NULL"} {
+                    set via [$box getTechVia]
+                }
+                if {[[$via getBottomLayer] getName] eq "M2"} {
+                    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+                    dict lappend vias $y [expr {([$box xMin] + [$box xMax]) / 2}]
+                }
+            } elseif {[[$box getTechLayer] getName] eq "M2"} {
+                lappend rails [list [expr {([$box yMin] + [$box yMax]) / 2}] [$box xMin] [$box xMax]]
+            }
+        }
+    }
+    foreach rail $rails {
+        lassign $rail y x0 x1
+        incr rail_count
+        set xs {}
+        if {[dict exists $vias $y]} {
+            foreach x [dict get $vias $y] {
+                if {$x >= $x0 && $x <= $x1} {
+                    lappend xs $x
+                }
+            }
+        }
+        if {[llength $xs] == 0} {
+            set reach [um [expr {$x1 - $x0}]]
+        } else {
+            set xs [lsort -integer $xs]
+            set reach [um [expr {max([lindex $xs 0] - $x0, $x1 - [lindex $xs end])}]]
+            foreach left [lrange $xs 0 end-1] right [lrange $xs 1 end] {
+                set reach [expr {max($reach, [um [expr {($right - $left) / 2}]])}]
+            }
+        }
+        set worst_reach [expr {max($worst_reach, $reach)}]
+        if {$reach > $reach_limit} {
+            lappend far_rails [format "%s at y %.3f (%.2f um)" $net_name [um $y] $reach]
+        }
+    }
+}
+result rail_vias [expr {$rail_count > 0 && [llength $far_rails] == 0}] \
+    [format "%d rails, farthest point %.2f um from a via to M5, limit %.2f %s" $rail_count \
+        $worst_reach $reach_limit [join [lrange $far_rails 0 4] {, }]]
+
 # -------------------------------------------------------------------- scan ---
 
 # Hold buffers lie on the chains once the layout is repaired

@@ -90,6 +90,13 @@ set pdn_macro_m5_pitch   2.16
 set pdn_m8_resistance    8.4e-3
 set pdn_m9_resistance    8.9e-3
 
+# The core grid keeps this far from an SRAM's north and south edges, less
+# than the row cut, so that its M5 straps reach the rail of the last row
+# with a full via stack. At the row cut of 0.54 um a strap ended 3 nm short
+# of the VDD rail under the line buffers, and that rail was fed only from
+# the channels between them (run 17).
+set pdn_macro_halo_y     0.27
+
 # ------------------------------------------------------------------- scan ---
 
 set scan_chains          16

@@ -41,8 +41,8 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # M5 straps over each SRAM join its M4 supply pins to the core M6 straps
 define_pdn_grid -name sram -voltage_domains CORE -macro -cells {fakeram7_128x64 fakeram_256x64} \
-    -orient {R0 MY} -halo [list $floorplan_halo_pin_side $floorplan_halo_other \
-                                $floorplan_halo_pin_side $floorplan_halo_other]
+    -orient {R0 MY} -halo [list $floorplan_halo_pin_side $pdn_macro_halo_y \
+                                $floorplan_halo_pin_side $pdn_macro_halo_y]
 add_pdn_stripe -grid sram -layer M5 -width $pdn_macro_m5_width -spacing 0.072 \
     -pitch $pdn_macro_m5_pitch -offset 0.5
 add_pdn_connect -grid sram -layers {M4 M5}
