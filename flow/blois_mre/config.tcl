@@ -104,6 +104,13 @@ set scan_chains          16
 set scan_apb_chains      {0}
 set scan_core_chains     {1 2 3 4 5 6 7 8 9 10 11 12 13 14 15}
 
+# Scan enable tree: a buffer for each group of nearby loads, then buffers
+# for groups of those, up to the port. scan_en is static in each mode.
+set scan_enable_leaf_master   BUFx4_ASAP7_75t_L
+set scan_enable_leaf_loads    24
+set scan_enable_branch_master BUFx6f_ASAP7_75t_L
+set scan_enable_branch_loads  12
+
 # ---------------------------------------------------------------- placement ---
 
 set place_density        0.62

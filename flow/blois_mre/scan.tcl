@@ -581,3 +581,109 @@ proc scan_restitch_chains {block domain_chains async_ports bypass_ports leaf_arr
         puts "Scan: chain $chain ordered again, [llength $order] flops, $changes changes of leaf, $late_changes to a later leaf, $removed buffers removed"
     }
 }
+
+# ------------------------------------------------------- scan enable tree ---
+
+# Loads with their places, cut across the longer side into groups of at
+# most limit, each group as full as the count allows
+proc scan_split {loads limit} {
+    set count [llength $loads]
+    if {$count <= $limit} {
+        return [list $loads]
+    }
+    set xs [lsort -integer [lmap load $loads {lindex $load 1}]]
+    set ys [lsort -integer [lmap load $loads {lindex $load 2}]]
+    set axis [expr {[lindex $xs end] - [lindex $xs 0] >= [lindex $ys end] - [lindex $ys 0] ? 1 : 2}]
+    set sorted [lsort -integer -index $axis $loads]
+    set groups [expr {($count + $limit - 1) / $limit}]
+    set cut [expr {$count * ($groups / 2) / $groups}]
+    return [concat [scan_split [lrange $sorted 0 $cut-1] $limit] \
+                   [scan_split [lrange $sorted $cut end] $limit]]
+}
+
+# The resizer strings BUFx16f and BUFx24 along scan_en, 34 levels deep and
+# 118 um2 in run 16, although scan_en is static in each mode. Its buffers
+# from global placement are removed, and a tree is built by place from
+# small buffers. Its nets are dont_touch, so that repair leaves them.
+proc scan_enable_tree {block port leaf_master leaf_limit branch_master branch_limit} {
+    set db   [ord::get_db]
+    set root [[$block findBTerm $port] getNet]
+
+    # Loads behind the repair buffers
+    set buffers {}
+    set sinks {}
+    set queue [list $root]
+    while {[llength $queue]} {
+        set next {}
+        foreach net $queue {
+            foreach iterm [$net getITerms] {
+                if {[$iterm isOutputSignal]} {
+                    continue
+                }
+                set inst [$iterm getInst]
+                if {[string match BUF* [[$inst getMaster] getName]]} {
+                    lappend buffers $inst
+                    lappend next [[$inst findITerm Y] getNet]
+                } else {
+                    lappend sinks $iterm
+                }
+            }
+        }
+        set queue $next
+    }
+
+    set loads {}
+    foreach iterm $sinks {
+        $iterm disconnect
+        set box [[$iterm getInst] getBBox]
+        lappend loads [list $iterm [expr {([$box xMin] + [$box xMax]) / 2}] \
+                                   [expr {([$box yMin] + [$box yMax]) / 2}]]
+    }
+    foreach inst $buffers {
+        set output [[$inst findITerm Y] getNet]
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $output
+    }
+
+    # Leaves, then branches, each at the centre of its loads
+    set master [$db findMaster $leaf_master]
+    set limit  $leaf_limit
+    set level  0
+    set added  0
+    while {$level == 0 || [llength $loads] > $limit} {
+        set next  {}
+        set index 0
+        foreach group [scan_split $loads $limit] {
+            set name "scan_enable_${level}_$index"
+            set inst [odb::dbInst_create $block $master $name]
+            set net  [odb::dbNet_create $block $name]
+            [$inst findITerm Y] connect $net
+            set x 0
+            set y 0
+            foreach load $group {
+                lassign $load iterm load_x load_y
+                $iterm connect $net
+                incr x $load_x
+                incr y $load_y
+            }
+            set x [expr {$x / [llength $group]}]
+            set y [expr {$y / [llength $group]}]
+            $inst setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
+            $inst setPlacementStatus PLACED
+            $net setDoNotTouch 1
+            lappend next [list [$inst findITerm A] $x $y]
+            incr index
+            incr added
+        }
+        set loads $next
+        set master [$db findMaster $branch_master]
+        set limit  $branch_limit
+        incr level
+    }
+    foreach load $loads {
+        [lindex $load 0] connect $root
+    }
+    $root setDoNotTouch 1
+    puts "Scan: enable tree of $added buffers in $level levels on [llength $sinks] loads,\
+          [llength $buffers] repair buffers removed"
+}
