@@ -342,7 +342,7 @@ signoff: all views
 # share and a cell limit of one on the final database, and the floorplan
 # database, which holds no spare group yet
 figures_selftest:
-	@FIGURES_DB=$(BUILD)/7_eco.odb FIGURES_SLVT_LIMIT_PCT=0 FIGURES_CELL_LIMIT=1 \
+	@FIGURES_DB=$(BUILD)/7_eco.odb FIGURES_SLVT_LIMIT_PCT=-1 FIGURES_CELL_LIMIT=1 \
 	    $(OPENROAD) -no_splash -exit scripts/layout_figures.tcl > $(LOGS)/figures_broken.log 2>&1; \
 	status=$$?; grep -E "^(PASS|FAIL) " $(LOGS)/figures_broken.log; \
 	FIGURES_DB=$(BUILD)/2_floorplan.odb \
