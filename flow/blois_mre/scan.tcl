@@ -655,7 +655,7 @@ proc scan_enable_tree {block port leaf_master leaf_limit branch_master branch_li
         set index 0
         foreach group [scan_split $loads $limit] {
             set name "scan_enable_${level}_$index"
-            set inst [odb::dbInst_create $block $master $name]
+            set inst [odb::dbInst_create $block $master "${name}_buffer"]
             set net  [odb::dbNet_create $block $name]
             [$inst findITerm Y] connect $net
             set x 0
