@@ -639,7 +639,10 @@ within it. The chains take their flops by place after global placement and
 are ordered again once the clock tree is built, so that each flop follows
 one of its own clock leaf wherever the leaf allows (section 12). ``scan_en``
 drives the test enable of every clock gate. In shift mode the SRAM chip
-enables are held off.
+enables are held off. ``scan_en`` is static in each mode and reaches its
+7,866 loads through a tree of its own, built by place once the chains are
+stitched: a BUFx4 for each group of up to 24 nearby loads and a BUFx6f for
+each group of up to 12 of those, 359 buffers in three levels.
 
 Each SRAM has a clock gate of its own in its wrapper, enabled by its chip
 enable, because the SRAM's Liberty view charges 1.345 pJ to its clock pin
@@ -846,13 +849,17 @@ M8     mesh           1.6       21.6
 M9     mesh           1.6       21.6      the block's supply pins
 ====== ============== ========= ========= ==================================
 
-Each SRAM's M4 supply pins are joined by the M5 straps over it. M6 and M8 both
-run horizontally, so sparse M7 straps join them. Vias between M6 and M7 and
-between M8 and M9 are placed at a cut pitch of 0.078 um and 0.114 um, to keep
-the via spacing rules. Static drop is at most 3% per rail, with
-1.5 mW for each 128 x 64 SRAM and 2.0 mW for each 256 x 64 SRAM. The drop
-inside the block and the drop in the chip grid above it add, so the chip must
-leave the block the share stated in the integration notes.
+Each SRAM's M4 supply pins are joined by the M5 straps over it. The core
+straps stop 0.27 um from an SRAM's north and south edges, inside the 0.54 um
+row cut, so that the rail of the row next to the SRAM gets a via stack at
+every M5 strap. Along a rail the stacks stand 5.4 um apart, and a rail end in
+a channel between SRAMs lies at most 5.4 um from the nearest one. M6 and M8
+both run horizontally, so sparse M7 straps join them. Vias between M6 and M7
+and between M8 and M9 are placed at a cut pitch of 0.078 um and 0.114 um, to
+keep the via spacing rules. Static drop is at most 3% per rail, with 1.5 mW
+for each 128 x 64 SRAM and 2.0 mW for each 256 x 64 SRAM. The drop inside the
+block and the drop in the chip grid above it add, so the chip must leave the
+block the share stated in the integration notes.
 
 11.1 Power and static drop
 --------------------------
@@ -952,6 +959,11 @@ is 3.4% above that at TT and its limit of 18.9 mV is 2.1 mV lower, so the
 VDD drop scaled with the current, about 12.1 mV or 1.9%, would leave about
 6.8 mV. The power, the current and the drop rest on the SRAMs' typical-only
 views and the specification's SRAM power, so they are estimates.
+
+The 1.3 build of run 17 drops 1.34% on ``VDD`` and 1.22% on ``VSS`` at its
+1.0 GHz power (50.31 mW at TT), and 1.24% and 1.13% at its 850 MHz power
+(45.18 mW), with the worst node of each rail again at the supply pin of
+``u_lb2``. Both lie within the block's share of 1.67% and 1.52%.
 
 12 Clocking
 ===========

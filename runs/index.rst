@@ -75,4 +75,7 @@ run commit  DEPTH  stage reached WNS ps TNS ps hold ps overflow DRC   cells   ut
 16  e7902de 12     CI job        n/a    n/a    n/a     n/a      n/a   n/a     n/a      28 min 31 s beside a build, 22 steps
 16  77844e1 12     sign-off      22.9   0.0    1.0     0        0     57,910  n/a      equiv fails: restitch rewired u_div2
 16  e0979ea 12     sign-off      18.8   0.0    1.8     0        0     57,906  56.27    reset gates, first stages: 29.9 ps skew
+17  e110200 12     clock tree    0.1    0.0    8.0     n/a      n/a   n/a     n/a      netlist names clash, stopped in route
+17  fddf7f4 12     CI job        n/a    n/a    n/a     n/a      n/a   n/a     n/a      28 min 29 s beside a build, 22 steps
+17  fddf7f4 12     sign-off      24.8   0.0    4.2     0        0     58,133  55.96    drop 1.34%, 7,813.2 um2; skew 36.0 ps
 === ======= ====== ============= ====== ====== ======= ======== ===== ======= ======== ==================================

@@ -53,20 +53,28 @@ normalized in a new regression stage, the lanes took two more stages, and
 the regression, window, line-buffer element and tile accumulator were
 retimed at their latency (sections 15.4 to 15.6). With that RTL every class
 closes at placement with LVT cells alone (-0.3 ps, section 15.7), and SLVT
-is allowed only by the plan in `flow/blois_mre/config.tcl`. Run 16
-(runs/16_reset_handshake.rst) is the current build: `make signoff` on a
-fresh clone of e0979ea at 8 threads, with the handshake ports closed in
-every cycle of their synchronized reset and every synchronizer first stage
-kept ahead of its second stage in the scan chains. Setup is met at 1.0 GHz
-in both modes with LVT cells alone (+18.8 ps at SS), hold is met at SS, TT
-and FF (+1.8 ps at FF), and the own clock report gives 29.9/26.4/28.4 ps of
-skew at SS/TT/FF with the SRAM pins. Power is 50.20 mW at 1.0 GHz and
-45.09 mW at 850 MHz at TT. The clock pin slew at TT (69.1 ps at 29 pins),
-the cell area (7,876.13 against 7,822.87 um2) and the VDD drop at 1.0 GHz
-(2.93% against 1.67%) are missed, and stand in signoff/pending with the
+is allowed only by the plan in `flow/blois_mre/config.tcl`. Run 17
+(runs/17_grid_scan_enable.rst) is the current build: `make signoff` on a
+fresh clone of fddf7f4 at 8 threads, with the core grid reaching the rail
+of the last row under each SRAM and `scan_en` driven by a tree of small
+buffers by place. Setup is met at 1.0 GHz in both modes with LVT cells
+alone (+24.8 ps at SS) and hold at SS, TT and FF (+4.2 ps at FF). The
+static drop is 1.34% on VDD and 1.22% on VSS at 1.0 GHz power (50.31 mW
+at TT) and 1.24% and 1.13% at 850 MHz power (45.18 mW), within the block's
+share of 1.67% and 1.52%, and the cell area is 7,813.2 um2, within the
+goal of 7,822.87 um2. The own clock report gives
+36.0/26.3/27.3 ps of clk skew at SS/TT/FF with the SRAM pins, which misses
+the 30 ps of the timing budget at SS, and the clock pin slew at TT is
+75.5 ps at 34 pins against 60. Both, and the mean clk arrival at the port
+registers (324.3/237.8/188.9 ps), are worse than run 16's (29.9 ps at SS,
+69.1 ps, 315.8/230.3/182.2 ps), and stand in signoff/pending with the
 views, `rebuilt` and `record` of the release run, so both sign-offs end
 open, not signed off. Its layout is drawn in
-doc/images/blois_mre_1_3_run16.png. Release 1.2 is rebuilt from tag
+doc/images/blois_mre_1_3_run17.png. `scripts/regrid_routed.tcl`, outside
+the build and CI, rebuilds the grid of a routed database for the drop
+analysis alone; at c000263 it was run on run 16's `7_eco.odb` (built from
+e0979ea), where it took the VDD drop from 2.93% to 1.34% (run 17, section
+17.2). Release 1.2 is rebuilt from tag
 v1.2, where its `lock` item fails beside the locked folder, which now holds
 the grade's limits too.
 
@@ -202,19 +210,25 @@ so release 1.2 is not a timing drop-in for 1.1.
 The following were not met or not checked, and stay open.
 
 - Release 1.3 is not built or signed off. Its latest routed layout, run
-  16, misses the clock pin slew at TT (69.1 ps at 29 pins of 30-sink
-  leaves), the cell area (7,876.13 against 7,822.87 um2) and the block's
-  share of the drop on VDD (2.93% at 1.0 GHz and 2.54% at 850 MHz against
-  1.67%). All stand in signoff/pending. The mean clk arrival at the port
-  registers is 315.8/230.3/182.2 ps at SS/TT/FF in run 16 (sign-off figures),
-  21.1, 14.7 and 11.4 ps after release 1.2's, against 10 ps; pclk's lies
-  within 1.2 ps of 1.2's. The next attempts are a shallower gated tree,
-  leaf slew within 60 ps at TT, no root delay chain, and about 55 um2 of
-  area.
-- CI runs the proofs of the retimed units (about 14 minutes) and their
-  broken copies beside the flow and beside each other. It passed on c9e5595
-  with 20 steps in 14 min at 4 threads on a clean clone with an empty HOME,
-  beside a routing run; it was not timed at 8 threads (run 15).
+  17, meets the block's drop share and the area goal, but misses the clk
+  skew of the timing budget at SS (36.0 ps against 30, own clock report)
+  and the clock pin slew at TT (75.5 ps at 34 pins of 30-sink leaves,
+  against 60); both stand in signoff/pending. Its mean clk arrival at the
+  port registers is 324.3/237.8/188.9 ps at SS/TT/FF (sign-off figures),
+  29.6, 22.2 and 18.1 ps after release 1.2's, against 10 ps, and its pclk
+  arrival 75.1/55.7/44.9 ps lies within 2.3 ps of 1.2's. The skew, the slew
+  and the clk arrival are all worse than in run 16, whose tree was built on
+  a placement with the old `scan_en` buffer chain, and its hold at SS and
+  TT (+11.1 and +6.6 ps) is lower than run 16's. A build with the
+  `scan_en` tree made after the clock tree gave run 16's tree plan at its
+  tree stage but was not routed (run 17, section 17.5). The next attempts
+  are that build, a shallower gated tree, leaf slew within 60 ps at TT and
+  no root delay chain.
+- CI runs the proofs of the retimed units and their broken copies beside
+  the flow and beside each other, and misses its aim of 20 minutes. It
+  passed on fddf7f4 with 22 steps in 28 min 29 s at 4 threads on a clean
+  clone with an empty HOME, beside a routing run at 8 threads, where the
+  proofs alone took 1,706 s (run 17); it was not timed on an idle machine.
 - The three proof scripts (`formal/run.sh`, `formal/retime.sh`,
   `formal/regress.sh`) repeat their set-up, tool checks and result parsing
   (`duplicates` lists them); they were not folded into one, since each fold
@@ -249,7 +263,9 @@ The following were not met or not checked, and stay open.
 - The repair round's tree walk (`flow/blois_mre/clock_trim.tcl`) repeats
   the one of the tree stage (`flow/blois_mre/cts.tcl`), and the scan code
   repeats a six-line rewire; both were left as they are, since folding them
-  would change the release flow.
+  would change the release flow. The walk of `scan_enable_tree` through
+  repair buffers has the shape of `scan_loads` (`duplicates`), and was
+  left apart for the same reason.
 - Release 1.0's clock skew is 43.9 ps at SS and 31.3 ps at TT with the SRAMs (own
   clock report, run 11), against the 30 ps of the timing budget. The window
   stage gate's registers lie above the balancing target and the line-buffer
