@@ -189,11 +189,26 @@ and its balance moved. The tree stage's own plan shows it:
 A further build of this flow with ``scan_enable_tree`` called in the tree
 stage after the chains are ordered again, instead of in the place stage,
 gave run 16's plan line exactly at its tree stage, with 7,864.0 um2 of
-cells there against run 16's 7,944.4. It had not finished routing when this
-record was written, so its routed figures are not known. The slew and the skew at SS
-stand in ``signoff/pending`` with these figures, and the ``ir_share`` rows
-were removed. The hold census and ``make unit_power`` were not run on this
-build.
+cells there against run 16's 7,944.4. Its figures at the final stage, before
+the repair round, are given in the following table against both builds, the
+clock figures from the own clock report at SS on ``6_final``. Its repair
+round and sign-off had not run when this record was written.
+
+====================================== ============= ============= =============
+final stage (before the repair round)  run 16        run 17        tree later
+====================================== ============= ============= =============
+clk arrival, earliest to latest, ps    302.9-356.1   326.1-367.3   303.0-358.6
+clk mean arrival, ps                   336.6         347.6         336.4
+clk skew, ps                           53.2          41.2          55.6
+pclk skew, ps                          5.6           7.3           6.0
+setup WNS at SS (flow report), ps      +20.7         +19.4         +9.0
+hold WNS at FF (flow report), ps       +3.3          -2.3          +4.3
+cell area at the route stage, um2      7,951.1       7,885.2       7,874.7
+====================================== ============= ============= =============
+
+The slew and the skew at SS stand in ``signoff/pending`` with these figures,
+and the ``ir_share`` rows were removed. The hold census and ``make
+unit_power`` were not run on this build.
 
 17.6 Own checks
 ===============
