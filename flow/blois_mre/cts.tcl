@@ -565,6 +565,11 @@ dict for {leaf values} $leaf_sums {
 scan_restitch_chains $block [dict create pclk $scan_apb_chains clk $scan_core_chains] \
     {rst_n presetn} test_mode $leaf_arrival $cts_scan_leaf_change_um $cts_scan_late_um_per_ps
 
+# The scan enable gets its tree once the clock tree is built, so that the
+# clock tree is built on the placement that the chain's buffers shaped
+scan_enable_tree $block scan_en $scan_enable_leaf_master $scan_enable_leaf_loads \
+    $scan_enable_branch_master $scan_enable_branch_loads
+
 # ---------------------------------------------------------------- repair ---
 
 estimate_parasitics -placement

@@ -64,11 +64,6 @@ scan_stitch_chains $block \
 
 spares_insert $block
 
-# -------------------------------------------------------- scan enable tree ---
-
-scan_enable_tree $block scan_en $scan_enable_leaf_master $scan_enable_leaf_loads \
-    $scan_enable_branch_master $scan_enable_branch_loads
-
 # ---------------------------------------------------------------- repair ---
 
 estimate_parasitics -placement
