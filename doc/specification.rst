@@ -640,9 +640,10 @@ are ordered again once the clock tree is built, so that each flop follows
 one of its own clock leaf wherever the leaf allows (section 12). ``scan_en``
 drives the test enable of every clock gate. In shift mode the SRAM chip
 enables are held off. ``scan_en`` is static in each mode and reaches its
-7,866 loads through a tree of its own, built by place once the chains are
-stitched: a BUFx4 for each group of up to 24 nearby loads and a BUFx6f for
-each group of up to 12 of those, 359 buffers in three levels.
+7,866 loads through a tree of its own, built by the tree stage once the
+clock tree is built and the chains are ordered again: a BUFx4 for each
+group of up to 24 nearby loads and a BUFx6f for each group of up to 12 of
+those, 359 buffers in three levels.
 
 Each SRAM has a clock gate of its own in its wrapper, enabled by its chip
 enable, because the SRAM's Liberty view charges 1.345 pJ to its clock pin

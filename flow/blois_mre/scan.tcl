@@ -602,9 +602,10 @@ proc scan_split {loads limit} {
 }
 
 # The resizer strings BUFx16f and BUFx24 along scan_en, 34 levels deep and
-# 118 um2 in run 16, although scan_en is static in each mode. Its buffers
-# from global placement are removed, and a tree is built by place from
-# small buffers. Its nets are dont_touch, so that repair leaves them.
+# 118 um2 in run 16, although scan_en is static in each mode. The tree
+# stage removes the buffers of global placement once the clock tree is
+# built, and builds a tree of small buffers. Its nets are dont_touch, so
+# that repair leaves them.
 proc scan_enable_tree {block port leaf_master leaf_limit branch_master branch_limit} {
     set db   [ord::get_db]
     set root [[$block findBTerm $port] getNet]
