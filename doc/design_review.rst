@@ -193,7 +193,7 @@ G3   medium   At 1.0 GHz the block's drop rises    The drop of each rail is held
               towards 1.4 to 1.55%, and a chip     1.0's 1.67% and 1.52% at each grade's    signoff`` (``scripts/ir_share.py``,
               grid built to 1.2's share passes the power.                                   its broken-limit run must fail);
               block and exceeds 3% in total.                                                attempt A 1.53% and 1.26% (run 15),
-                                                                                            run 17 1.34% and 1.22%; every rail
+                                                                                            run 18 1.34% and 1.22%; every rail
                                                                                             fed within 6.48 um (``rail_vias``
                                                                                             of ``make check``)
 G4   medium   A mutant that survives in the        The locked bench's mutants check stands, sign-off ``mutants`` on the

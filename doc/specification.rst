@@ -961,9 +961,9 @@ VDD drop scaled with the current, about 12.1 mV or 1.9%, would leave about
 6.8 mV. The power, the current and the drop rest on the SRAMs' typical-only
 views and the specification's SRAM power, so they are estimates.
 
-The 1.3 build of run 17 drops 1.34% on ``VDD`` and 1.22% on ``VSS`` at its
-1.0 GHz power (50.31 mW at TT), and 1.24% and 1.13% at its 850 MHz power
-(45.18 mW), with the worst node of each rail again at the supply pin of
+The 1.3 build of run 18 drops 1.34% on ``VDD`` and 1.22% on ``VSS`` at its
+1.0 GHz power (50.22 mW at TT), and 1.24% and 1.13% at its 850 MHz power
+(45.10 mW), with the worst node of each rail again at the supply pin of
 ``u_lb2``. Both lie within the block's share of 1.67% and 1.52%.
 
 12 Clocking

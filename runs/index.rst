@@ -78,4 +78,6 @@ run commit  DEPTH  stage reached WNS ps TNS ps hold ps overflow DRC   cells   ut
 17  e110200 12     clock tree    0.1    0.0    8.0     n/a      n/a   n/a     n/a      netlist names clash, stopped in route
 17  fddf7f4 12     CI job        n/a    n/a    n/a     n/a      n/a   n/a     n/a      28 min 29 s beside a build, 22 steps
 17  fddf7f4 12     sign-off      24.8   0.0    4.2     0        0     58,133  55.96    drop 1.34%, 7,813.2 um2; skew 36.0 ps
+18  0fd95e4 12     sign-off      11.1   0.0    8.4     0        0     58,008  55.90    scan_en tree after CTS: skew 33.0
+18  bc54102 12     final         9.0    0.0    4.3     0        n/a   n/a     n/a      fresh clone: same bytes to final
 === ======= ====== ============= ====== ====== ======= ======== ===== ======= ======== ==================================

@@ -1,0 +1,147 @@
+.. ===========================================================================
+.. 18_scan_enable_after_tree.rst  Scan enable tree built after the clock tree
+.. ===========================================================================
+
+====================================================
+Run 18: the scan enable tree after the clock tree
+====================================================
+
+Run 17 mended the static drop and the cell area, but its clock tree came
+out worse than run 16's: 36.0 ps of clk skew at SS, 75.5 ps of clock pin
+slew at TT and a mean clk arrival at the port registers 8.5 ps later. Its
+tree stage had planned on a placement without the 290 scan enable repair
+buffers that global placement leaves, to a target of 377.9 ps against
+365.8. This run builds the scan enable tree in the tree stage instead, once
+the clock tree is built and the chains are ordered again (0fd95e4), so that
+the clock tree is planned on the placement of run 16.
+
+18.1 Builds
+===========
+
+The change moves the call of ``scan_enable_tree`` from ``place.tcl`` to
+``cts.tcl``, right after ``scan_restitch_chains``. bc54102 changes only the
+procedure's comment and the specification.
+
+* A build of the same flow files from the branch commit 7aae8c2 ran the
+  stages from synthesis to the final stage in the session of run 17 (its
+  figures are in run 17, section 17.5); its repair round was stopped when
+  that session ended.
+* ``make signoff`` at 8 threads on a fresh clone of 0fd95e4, with that
+  build's stages copied in (their stamps hash the flow files, which are the
+  same), ran the repair round (4,442 s), the views and
+  ``scripts/signoff.sh``. The figures of this record come from it.
+* ``make signoff`` at 8 threads on a fresh clone of bc54102, from an empty
+  build folder, gave the same bytes at every stage it reached:
+  ``4_cts.def``, ``5_route.odb`` and ``6_final.def`` are equal to those of
+  the build above. Its repair round was stopped at 1,956 s by the kernel's
+  out-of-memory killer, while a trial session of 20 GB ran beside it
+  (section 18.4); that round is the one of the build above.
+
+The tree stage's plan is run 16's line exactly:
+
+::
+
+    clock plan: 7686 register pins, 309.9 to 372.6 ps, target 365.8 ps      (run 16, this run)
+    clock plan: 7686 register pins, 308.9 to 379.1 ps, target 377.9 ps      (run 17)
+    Scan: enable tree of 359 buffers in 3 levels on 7866 loads, 292 repair buffers removed
+
+18.2 Figures
+============
+
+The skew and insertion come from the own clock report, the port-register
+arrivals and the rest from the sign-off at 1.0 GHz unless the row names
+850 MHz.
+
+====================================== ===================== ===================== =====================
+figure                                 run 16                run 17                run 18
+====================================== ===================== ===================== =====================
+static drop VDD/VSS at 1.0 GHz, %      2.93/1.22             1.34/1.22             1.34/1.22
+static drop VDD/VSS at 850 MHz, %      2.54/1.13             1.24/1.13             1.24/1.13
+cell area (sign-off), um2              7,876.13              7,813.2               7,800.4
+setup func SS/TT/FF at 1.0 GHz, ps     +18.8/+167.3/+233.2   +24.8/+166.1/+230.9   +11.1/+168.4/+233.7
+setup shift SS/TT/FF at 1.0 GHz, ps    +270.5/+490.2/+613.6  +280.3/+497.9/+619.2  +279.0/+496.6/+618.9
+setup func SS/TT/FF at 850 MHz, ps     +194.8/+343.3/+409.2  +200.8/+342.1/+406.9  +149.6/+287.2/+358.4
+hold func SS/TT/FF, ps                 +19.7/+13.1/+1.8      +11.1/+6.6/+4.2       +16.8/+13.9/+8.4
+hold shift FF, ps                      +9.5                  +4.2                  +8.4
+placed cells without taps and SRAMs    54,943                55,170                55,045
+hold cells (HB4xp67)                   1,006                 1,107                 1,043
+routed wire, um                        278,598               277,575               276,424
+power at TT, 1.0 GHz / 850 MHz, mW     50.20 / 45.09         50.31 / 45.18         50.22 / 45.10
+clk skew SS/TT/FF, ps                  29.9/26.4/28.4        36.0/26.3/27.3        **33.0**/26.4/26.4
+clk insertion SS/TT/FF (latest), ps    352.1/259.4/209.1     363.5/267.8/217.6     356.1/260.1/208.9
+pclk skew SS/TT/FF, ps                 5.9/5.5/5.4           7.0/6.5/6.4           6.1/5.7/5.6
+clock pin slew at TT, ps               69.1 (29 pins)        75.5 (34 pins)        **78.5** (18 pins)
+clk port-register arrival SS/TT/FF, ps 315.8/230.3/182.2     324.3/237.8/188.9     **316.8/231.3/183.4**
+pclk port-register arrival SS/TT/FF    74.0/54.7/44.0        75.1/55.7/44.9        73.9/54.7/43.9
+SLVT cells (own count)                 0.00%                 0.00%                 0.00%
+====================================== ===================== ===================== =====================
+
+At 850 MHz the worst setup path in the functional mode is now the scan
+output port ``scan_out[14]`` from ``u_lane1.sample_coef[6]``, the last flop
+of its chain (+149.6 ps at SS); at 1.0 GHz the worst is
+``u_regress.dq1[33]`` (+11.1 ps). Both sign-offs end open on ``clocks``
+(the clock pin slew at TT), ``rebuilt`` and ``record`` alone, with 26
+checks passed each, the goals of power and cell area among them.
+``scripts/signoff.sh`` passed ``scan_check`` (16 chains, 7,822 flops),
+``x_check``, ``x_check_netlist``, ``bench_netlist``, ``prove``, the layout
+figures, the clock reports at TT and FF, the view compares and every
+broken copy, and ``ir_share`` at both grades; ``clock_SS`` and
+``models_compare`` are open on their pending rows.
+
+The drop, the area and hold at every corner keep or better run 16's
+figures. The clk skew at SS, the clock pin slew at TT and the mean clk
+arrival at the port registers do not.
+
+18.3 Where the tree still falls back
+====================================
+
+The per-leaf arrivals at SS on ``7_eco`` and on ``6_final``, and the
+masters that the repair round changed, were read in an own session
+(outside the repository).
+
+* **Skew at SS.** The earliest pins are the SRAM clock pins of ``u_lb4``,
+  ``u_lb1`` and ``u_lb0`` (323.0 to 325.5 ps), behind their ICGx4 gates,
+  whose slew at the SRAM pins (62 to 64 ps at SS) leaves no room for a
+  smaller gate under the trim's limit of 65 ps. The latest are the
+  ``u_row_delay.stage_clk`` leaves (up to 356.1 ps). On ``6_final`` that
+  branch lay early (320 to 330 ps), and the repair round's trim sized its
+  root ``clkbuf_0_u_row_delay.stage_clk`` from BUFx12 to BUFx2 and five
+  buffers below it to other sizes, which moved its 56 leaves by 24 to 26
+  ps. The
+  trim's own estimate after its second pass was 322.6 to 352.5 ps; the
+  reroute of every signal net then took the branch 3.6 ps further, and
+  moved other leaves by up to 4 ps either way. Run 16's repair round
+  made the same kind of moves (its pass 2: 322.4 to 351.0 ps) and ended at
+  29.9 ps.
+* **Clock pin slew at TT.** All 18 pins over 60 ps hang on two element
+  clock leaves of the line buffer. ``clkbuf_4_5__f_u_linebuf.element_clk``
+  stands at (57.8, 77.8) um, 60 um from the median of its 15
+  ``slot_element`` flops at (27, 107) um, with the builder's load cell
+  ``clkload88`` beside it. Its output slew is 10 ps and its flops see 73.9
+  to 78.5 ps at TT, about the same at SS (80.3 ps): the wire, not the
+  driver, sets it, and the round's slew fix, which sizes the driver up
+  once (BUFx12 to BUFx12f), cannot mend it. ``clkbuf_4_7__f`` gives 60.1
+  ps.
+* **Port-register arrival.** The mean clk arrival at the port registers is
+  1.0 ps later than run 16's at SS and 1.0 to 1.2 ps at TT and FF.
+
+18.4 A clock stage on the routed round (trial, not in the flow)
+===============================================================
+
+A stage after the repair round was tried on this build's ``7_eco``, in an
+own build folder: it sized the tree buffers, the leaf drivers and the SRAM
+gates again on the round's own extraction, moved a leaf driver that lies
+over 10 um from its flops when they see more than 65 ps at SS, and routed
+again only the nets on and near the changed cells.
+
+* On the extraction alone, sizing the tree and then the leaves brought
+  the clk pins to 322.5 to 353.7 ps (31.2 ps). The SRAM pins stayed the
+  earliest, since no gate size moves them within the slew limit.
+* Its first round moved ``clkbuf_4_5__f_u_linebuf.element_clk`` 60 um to
+  its flops and routed 1,303 nets again. The detailed router stopped with
+  DRT-1231 (``slot_element[115]$_DFF_P_/SE`` without an access point) in
+  its optimization iteration 2, as the repair round's router did before it
+  routed every net again (run 8).
+
+The stage was not kept. Its move of far leaves belongs in the repair
+round, ahead of the reroute of every signal net, which run 19 tries.

@@ -53,24 +53,26 @@ normalized in a new regression stage, the lanes took two more stages, and
 the regression, window, line-buffer element and tile accumulator were
 retimed at their latency (sections 15.4 to 15.6). With that RTL every class
 closes at placement with LVT cells alone (-0.3 ps, section 15.7), and SLVT
-is allowed only by the plan in `flow/blois_mre/config.tcl`. Run 17
-(runs/17_grid_scan_enable.rst) is the current build: `make signoff` on a
-fresh clone of fddf7f4 at 8 threads, with the core grid reaching the rail
-of the last row under each SRAM and `scan_en` driven by a tree of small
-buffers by place. Setup is met at 1.0 GHz in both modes with LVT cells
-alone (+24.8 ps at SS) and hold at SS, TT and FF (+4.2 ps at FF). The
-static drop is 1.34% on VDD and 1.22% on VSS at 1.0 GHz power (50.31 mW
-at TT) and 1.24% and 1.13% at 850 MHz power (45.18 mW), within the block's
-share of 1.67% and 1.52%, and the cell area is 7,813.2 um2, within the
-goal of 7,822.87 um2. The own clock report gives
-36.0/26.3/27.3 ps of clk skew at SS/TT/FF with the SRAM pins, which misses
-the 30 ps of the timing budget at SS, and the clock pin slew at TT is
-75.5 ps at 34 pins against 60. Both, and the mean clk arrival at the port
-registers (324.3/237.8/188.9 ps), are worse than run 16's (29.9 ps at SS,
-69.1 ps, 315.8/230.3/182.2 ps), and stand in signoff/pending with the
-views, `rebuilt` and `record` of the release run, so both sign-offs end
-open, not signed off. Its layout is drawn in
-doc/images/blois_mre_1_3_run17.png. `scripts/regrid_routed.tcl`, outside
+is allowed only by the plan in `flow/blois_mre/config.tcl`. Run 18
+(runs/18_scan_enable_after_tree.rst) is the current build: `make signoff`
+at 8 threads on a fresh clone of 0fd95e4, with the stages to the final
+database from a build of the same flow files, and a fresh clone of bc54102
+gave the same bytes to the final stage. The core grid reaches the rail of
+the last row under each SRAM, and `scan_en` is driven by a tree of small
+buffers that the tree stage builds once the clock tree is built. Setup is
+met at 1.0 GHz in both modes with LVT cells alone (+11.1 ps at SS) and
+hold at SS, TT and FF (+8.4 ps at FF). The static drop is 1.34% on VDD and
+1.22% on VSS at 1.0 GHz power (50.22 mW at TT) and 1.24% and 1.13% at 850
+MHz power (45.10 mW), within the block's share of 1.67% and 1.52%, and the
+cell area is 7,800.4 um2, within the goal of 7,822.87 um2. The own clock
+report gives 33.0/26.4/26.4 ps of clk skew at SS/TT/FF with the SRAM pins,
+which misses the 30 ps of the timing budget at SS, and the clock pin slew
+at TT is 78.5 ps at 18 pins against 60. Both are worse than run 16's (29.9
+ps at SS, 69.1 ps at 29 pins), as is the mean clk arrival at the port
+registers (316.8/231.3/183.4 ps against 315.8/230.3/182.2 ps). The skew
+and the slew stand in signoff/pending with the views, `rebuilt` and
+`record` of the release run, so both sign-offs end open, not signed off. Its layout is drawn in
+doc/images/blois_mre_1_3_run18.png. `scripts/regrid_routed.tcl`, outside
 the build and CI, rebuilds the grid of a routed database for the drop
 analysis alone; at c000263 it was run on run 16's `7_eco.odb` (built from
 e0979ea), where it took the VDD drop from 2.93% to 1.34% (run 17, section
@@ -210,20 +212,23 @@ so release 1.2 is not a timing drop-in for 1.1.
 The following were not met or not checked, and stay open.
 
 - Release 1.3 is not built or signed off. Its latest routed layout, run
-  17, meets the block's drop share and the area goal, but misses the clk
-  skew of the timing budget at SS (36.0 ps against 30, own clock report)
-  and the clock pin slew at TT (75.5 ps at 34 pins of 30-sink leaves,
-  against 60); both stand in signoff/pending. Its mean clk arrival at the
-  port registers is 324.3/237.8/188.9 ps at SS/TT/FF (sign-off figures),
-  29.6, 22.2 and 18.1 ps after release 1.2's, against 10 ps, and its pclk
-  arrival 75.1/55.7/44.9 ps lies within 2.3 ps of 1.2's. The skew, the slew
-  and the clk arrival are all worse than in run 16, whose tree was built on
-  a placement with the old `scan_en` buffer chain, and its hold at SS and
-  TT (+11.1 and +6.6 ps) is lower than run 16's. A build with the
-  `scan_en` tree made after the clock tree gave run 16's tree plan at its
-  tree stage but was not routed (run 17, section 17.5). The next attempts
-  are that build, a shallower gated tree, leaf slew within 60 ps at TT and
-  no root delay chain.
+  18, meets the block's drop share and the area goal, but misses the clk
+  skew of the timing budget at SS (33.0 ps against 30, own clock report)
+  and the clock pin slew at TT (78.5 ps at 18 pins of two line-buffer
+  element leaves, against 60); both stand in signoff/pending. Its mean clk
+  arrival at the port registers is 316.8/231.3/183.4 ps at SS/TT/FF
+  (sign-off figures), 22.1, 15.7 and 12.6 ps after release 1.2's, against
+  10 ps, and its pclk arrival 73.9/54.7/43.9 ps lies within 1.1 ps of
+  1.2's. The skew, the slew and the clk arrival are worse than run 16's,
+  by 3.1 ps, 9.4 ps and 1.0 ps at SS. The earliest clk pins are three SRAM
+  pins behind ICGx4 gates that the slew limit keeps from a smaller size;
+  the latest are the `u_row_delay` leaves, whose branch root the repair
+  round sized from BUFx12 to BUFx2 and which the reroute of every signal
+  net took 3.6 ps past the round's estimate; and the slew comes from a
+  leaf driver 60 um from its 15 flops (run 18, section 18.3). A clock
+  stage after the repair round was tried and stopped on DRT-1231 (section
+  18.4). The next attempts are moving far leaf drivers in the repair
+  round, a shallower gated tree and no root delay chain.
 - CI runs the proofs of the retimed units and their broken copies beside
   the flow and beside each other, and misses its aim of 20 minutes. It
   passed on fddf7f4 with 22 steps in 28 min 29 s at 4 threads on a clean
