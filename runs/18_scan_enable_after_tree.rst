@@ -88,6 +88,16 @@ figures, the clock reports at TT and FF, the view compares and every
 broken copy, and ``ir_share`` at both grades; ``clock_SS`` and
 ``models_compare`` are open on their pending rows.
 
+``make census`` on this build counts 1,043 hold buffers: 828 from the
+tree stage, 90 from the route stage and 125 from the repair round, 333 of
+them on scan inputs, 263 on SRAM inputs and 447 on register inputs. Its
+clock census gives 29.9 ps of clk skew at SS over the register pins alone
+and 33.0 ps with the SRAM pins; the ``u_row_delay`` stage gate's 1,495
+pins span 326.2 to 356.1 ps. ``make unit_power`` on the activity of the
+850 MHz sign-off gives 45.70 mW at TT, against the sign-off's 45.10 mW:
+21.37 mW in the SRAMs, 7.17 mW in the regression, 4.80 mW in the lanes
+and 3.82 mW in the clock tree.
+
 The drop, the area and hold at every corner keep or better run 16's
 figures. The clk skew at SS, the clock pin slew at TT and the mean clk
 arrival at the port registers do not.
