@@ -155,3 +155,10 @@ again only the nets on and near the changed cells.
 
 The stage was not kept. Its move of far leaves belongs in the repair
 round, ahead of the reroute of every signal net, which run 19 tries.
+
+18.5 CI
+=======
+
+CI passed on bce0992 with 22 steps in 34 min 57 s at 4 threads on a clean
+clone with an empty HOME, beside the repair round of run 19 at 8 threads;
+the proofs took 2,094 s of it.

@@ -231,9 +231,9 @@ The following were not met or not checked, and stay open.
   round, a shallower gated tree and no root delay chain.
 - CI runs the proofs of the retimed units and their broken copies beside
   the flow and beside each other, and misses its aim of 20 minutes. It
-  passed on fddf7f4 with 22 steps in 28 min 29 s at 4 threads on a clean
-  clone with an empty HOME, beside a routing run at 8 threads, where the
-  proofs alone took 1,706 s (run 17); it was not timed on an idle machine.
+  passed on bce0992 with 22 steps in 34 min 57 s at 4 threads on a clean
+  clone with an empty HOME, beside a repair round at 8 threads, where the
+  proofs alone took 2,094 s (run 18); it was not timed on an idle machine.
 - The three proof scripts (`formal/run.sh`, `formal/retime.sh`,
   `formal/regress.sh`) repeat their set-up, tool checks and result parsing
   (`duplicates` lists them); they were not folded into one, since each fold
