@@ -154,7 +154,7 @@ again only the nets on and near the changed cells.
   routed every net again (run 8).
 
 The stage was not kept. Its move of far leaves belongs in the repair
-round, ahead of the reroute of every signal net, which run 19 tries.
+round, ahead of the reroute of every signal net, which section 18.6 tries.
 
 18.5 CI
 =======
@@ -162,3 +162,35 @@ round, ahead of the reroute of every signal net, which run 19 tries.
 CI passed on bce0992 with 22 steps in 34 min 57 s at 4 threads on a clean
 clone with an empty HOME, beside the repair round of run 19 at 8 threads;
 the proofs took 2,094 s of it.
+
+18.6 Far leaf drivers moved in the repair round (trial, not in the flow)
+=======================================================================
+
+The repair round of commit 6f1dbe6 (a branch, not on main; its change is
+``runs/18_leaf_move.patch``) moves a clock leaf driver whose flops see more
+than 65 ps at SS, and that lies more than 10 um from the median of its
+flops, to that median with the builder's load cells on its net, before the
+trim. ``make signoff`` at 8 threads ran on a fresh clone of it with the
+stages to the final database of the bc54102 clone above. The round moved
+two drivers:
+
+::
+
+    ECO: clkbuf_leaf_30_u_row_delay.stage_clk moved 19.5 um to the median of its 30 flops, 65.4 ps of clock slew
+    ECO: clkbuf_4_5__f_u_linebuf.element_clk moved 60.0 um to the median of its 15 flops, 89.6 ps of clock slew
+
+* The element leaf's 15 flops now see 16.0 ps at TT (78.5 ps in run 18).
+* The row-delay leaf had its flops on both sides of it: at the median it
+  gives 70.7 ps at TT and spreads its flops' arrivals over 240.8 to 262.0
+  ps (233.7 to 246.5 ps in run 18). Its latest flops now capture late
+  enough that the round's own report ends at -2.9 ps of hold at FF
+  (``u_row_delay.h_pipe[55]``), since the round repaired hold on the
+  final stage's parasitics, before the move.
+* The own clock report gives 33.1 ps of clk skew at SS (322.4 to 355.4
+  ps) and 27.0 ps at TT.
+
+The move mends a driver that stands outside its flops' spread, as the
+element leaf does, and harms one that stands among them. The test should
+be the distance from the bounding box of the flops, not from their
+median, and the move belongs ahead of the round's hold repair on
+parasitics that see it. The trial did not land.

@@ -227,8 +227,12 @@ The following were not met or not checked, and stay open.
   net took 3.6 ps past the round's estimate; and the slew comes from a
   leaf driver 60 um from its 15 flops (run 18, section 18.3). A clock
   stage after the repair round was tried and stopped on DRT-1231 (section
-  18.4). The next attempts are moving far leaf drivers in the repair
-  round, a shallower gated tree and no root delay chain.
+  18.4). Moving far leaf drivers in the repair round mended the element
+  leaf (16.0 ps) but harmed a row-delay leaf and hold, and did not land
+  (section 18.6). The next attempts are that move for drivers outside
+  their flops' spread only, ahead of hold repair, a trim that does not
+  take a branch root to BUFx2, a shallower gated tree and no root delay
+  chain.
 - CI runs the proofs of the retimed units and their broken copies beside
   the flow and beside each other, and misses its aim of 20 minutes. It
   passed on bce0992 with 22 steps in 34 min 57 s at 4 threads on a clean
