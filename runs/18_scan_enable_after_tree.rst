@@ -190,7 +190,18 @@ two drivers:
   ps) and 27.0 ps at TT.
 
 The move mends a driver that stands outside its flops' spread, as the
-element leaf does, and harms one that stands among them. The test should
-be the distance from the bounding box of the flops, not from their
-median, and the move belongs ahead of the round's hold repair on
-parasitics that see it. The trial did not land.
+element leaf does, and harms one that stands among them: the row-delay
+leaf's 30 flops span x 91.5 to 160.9 um and y 72.4 to 91.0 um round its
+driver. The test should be the distance from the bounding box of the
+flops, not from their median. The trial did not land.
+
+A count on run 18's ``6_final`` (an own session, outside the repository)
+found 27 clock leaf drivers more than 3 um outside the bounding box of
+their flops, 13 of them more than 20 um: the line-buffer element leaves
+(``clkbuf_4_*__f_u_linebuf.element_clk``, up to 58.4 um), two word-gate
+leaves (46.7 and 49.9 um), the four tile-accumulator tile leaves (27.5 to
+30.3 um) and two row-delay row leaves (21.6 and 24.2 um). They come out of
+the tree stage so placed, and the balancing then measures them there, so
+the move belongs in the tree stage, before balancing, rather than in the
+repair round, where each moved net is trimmed and repaired for hold on
+parasitics that do not see the move.

@@ -229,10 +229,11 @@ The following were not met or not checked, and stay open.
   stage after the repair round was tried and stopped on DRT-1231 (section
   18.4). Moving far leaf drivers in the repair round mended the element
   leaf (16.0 ps) but harmed a row-delay leaf and hold, and did not land
-  (section 18.6). The next attempts are that move for drivers outside
-  their flops' spread only, ahead of hold repair, a trim that does not
-  take a branch root to BUFx2, a shallower gated tree and no root delay
-  chain.
+  (section 18.6). The tree stage leaves 27 leaf drivers more than 3 um
+  outside their flops' bounding box, 13 of them more than 20 um (element,
+  word-gate, tile and row leaves). The next attempts are moving those in
+  the tree stage before balancing, a trim that does not take a branch root
+  to BUFx2, a shallower gated tree and no root delay chain.
 - CI runs the proofs of the retimed units and their broken copies beside
   the flow and beside each other, and misses its aim of 20 minutes. It
   passed on bce0992 with 22 steps in 34 min 57 s at 4 threads on a clean
