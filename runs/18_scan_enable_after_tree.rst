@@ -205,3 +205,26 @@ the tree stage so placed, and the balancing then measures them there, so
 the move belongs in the tree stage, before balancing, rather than in the
 repair round, where each moved net is trimmed and repaired for hold on
 parasitics that do not see the move.
+
+18.7 Far leaf drivers moved in the tree stage (trial, not in the flow)
+=====================================================================
+
+A copy of the tree stage on bc54102 moved each leaf driver that the builder
+left more than 3 um outside the bounding box of its flops to their median,
+with its load cells, right after the builder and before the plan and the
+balancing, and legalized them. It ran on the place stage of the bc54102
+clone, in an own build folder, and was stopped in the route stage.
+
+::
+
+    clock plan: 27 leaf drivers moved
+    clock plan: 7686 register pins, 308.8 to 385.3 ps, target 376.2 ps      (run 18: 309.9 to 372.6, 365.8)
+    clock plan: balanced, 352.9 to 400.2 ps at 7694 pins, target 376.2 ps   (run 18: 338.2 to 384.2, 365.8)
+
+Each moved driver's input wire now runs the whole way from its parent, which
+stands where the driver stood, so its flops come later and set the plan's
+target, 10.4 ps above run 18's; every other branch is then delayed to it.
+That would raise the clk insertion and the port-register arrival, which
+the issue forbids, so the build was stopped. A move that keeps the input
+wire short, to the edge of the flops' box nearest the parent, or a move of
+the parent with its leaves, was not tried.

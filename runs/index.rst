@@ -82,4 +82,5 @@ run commit  DEPTH  stage reached WNS ps TNS ps hold ps overflow DRC   cells   ut
 18  bc54102 12     final         9.0    0.0    4.3     0        n/a   n/a     n/a      fresh clone: same bytes to final
 18  bce0992 12     CI job        n/a    n/a    n/a     n/a      n/a   n/a     n/a      34 min 57 s beside a build, 22 steps
 18  6f1dbe6 12     repair round  11.5   0.0    -2.9    n/a      n/a   n/a     n/a      trial, far leaves moved: hold missed
+18  bc54102 12     clock tree    2.4    0.0    7.6     n/a      n/a   n/a     n/a      trial, leaves moved in CTS: target +10.4
 === ======= ====== ============= ====== ====== ======= ======== ===== ======= ======== ==================================

@@ -231,9 +231,11 @@ The following were not met or not checked, and stay open.
   leaf (16.0 ps) but harmed a row-delay leaf and hold, and did not land
   (section 18.6). The tree stage leaves 27 leaf drivers more than 3 um
   outside their flops' bounding box, 13 of them more than 20 um (element,
-  word-gate, tile and row leaves). The next attempts are moving those in
-  the tree stage before balancing, a trim that does not take a branch root
-  to BUFx2, a shallower gated tree and no root delay chain.
+  word-gate, tile and row leaves). Moved to their flops' median in the
+  tree stage, they raised the balancing target by 10.4 ps (section 18.7).
+  The next attempts are a move that keeps each input wire short, a trim
+  that does not take a branch root to BUFx2, a shallower gated tree and no
+  root delay chain.
 - CI runs the proofs of the retimed units and their broken copies beside
   the flow and beside each other, and misses its aim of 20 minutes. It
   passed on bce0992 with 22 steps in 34 min 57 s at 4 threads on a clean
