@@ -225,6 +225,18 @@ Each moved driver's input wire now runs the whole way from its parent, which
 stands where the driver stood, so its flops come later and set the plan's
 target, 10.4 ps above run 18's; every other branch is then delayed to it.
 That would raise the clk insertion and the port-register arrival, which
-the issue forbids, so the build was stopped. A move that keeps the input
-wire short, to the edge of the flops' box nearest the parent, or a move of
-the parent with its leaves, was not tried.
+the issue forbids, so the build was stopped. A second copy moved each
+driver instead to the point of its flops' box nearest its parent, so that
+the input wire is no longer than it must be, and was run to the end of the
+tree stage:
+
+::
+
+    clock plan: 7686 register pins, 309.6 to 393.4 ps, target 377.4 ps
+    clock plan: balanced, 352.5 to 395.4 ps at 7694 pins, target 377.4 ps
+
+Either way the moved leaves come later than where the builder left them,
+beside their parents, where each drives its long wire itself; the plan's
+balancing only delays early branches and cannot bring them back. Their
+slew wants a stronger or a second driver at the flops, or the parent moved
+with them; neither was tried.

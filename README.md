@@ -231,9 +231,10 @@ The following were not met or not checked, and stay open.
   leaf (16.0 ps) but harmed a row-delay leaf and hold, and did not land
   (section 18.6). The tree stage leaves 27 leaf drivers more than 3 um
   outside their flops' bounding box, 13 of them more than 20 um (element,
-  word-gate, tile and row leaves). Moved to their flops' median in the
-  tree stage, they raised the balancing target by 10.4 ps (section 18.7).
-  The next attempts are a move that keeps each input wire short, a trim
+  word-gate, tile and row leaves). Moved to their flops in the tree stage,
+  to the median or to the nearest point, they raised the balancing target
+  by 10.4 and 11.6 ps (section 18.7). The next attempts are a second
+  driver at the far flops or the parent moved with its leaves, a trim
   that does not take a branch root to BUFx2, a shallower gated tree and no
   root delay chain.
 - CI runs the proofs of the retimed units and their broken copies beside
