@@ -35,7 +35,8 @@ procedure's comment and the specification.
   ``4_cts.def``, ``5_route.odb`` and ``6_final.def`` are equal to those of
   the build above. Its repair round was stopped at 1,956 s by the kernel's
   out-of-memory killer, while a trial session of 20 GB ran beside it
-  (section 18.4); that round is the one of the build above.
+  (section 18.4). Its round would have had the same inputs as the one of
+  the build above.
 
 The tree stage's plan is run 16's line exactly:
 
@@ -86,7 +87,8 @@ checks passed each, the goals of power and cell area among them.
 ``x_check``, ``x_check_netlist``, ``bench_netlist``, ``prove``, the layout
 figures, the clock reports at TT and FF, the view compares and every
 broken copy, and ``ir_share`` at both grades; ``clock_SS`` and
-``models_compare`` are open on their pending rows.
+``models_compare`` are open on their pending rows. It ended with 20
+passed, 2 open and 2 failed: the two sign-offs, which end open.
 
 ``make census`` on this build counts 1,043 hold buffers: 828 from the
 tree stage, 90 from the route stage and 125 from the repair round, 333 of
@@ -117,10 +119,9 @@ masters that the repair round changed, were read in an own session
   branch lay early (320 to 330 ps), and the repair round's trim sized its
   root ``clkbuf_0_u_row_delay.stage_clk`` from BUFx12 to BUFx2 and five
   buffers below it to other sizes, which moved its 56 leaves by 24 to 26
-  ps. The
-  trim's own estimate after its second pass was 322.6 to 352.5 ps; the
-  reroute of every signal net then took the branch 3.6 ps further, and
-  moved other leaves by up to 4 ps either way. Run 16's repair round
+  ps. The trim's own estimate after its second pass was 322.6 to 352.5
+  ps; the reroute of every signal net then took the branch 3.6 ps
+  further, and moved other leaves by up to 4 ps either way. Run 16's repair round
   made the same kind of moves (its pass 2: 322.4 to 351.0 ps) and ended at
   29.9 ps.
 * **Clock pin slew at TT.** All 18 pins over 60 ps hang on two element
@@ -160,8 +161,8 @@ round, ahead of the reroute of every signal net, which section 18.6 tries.
 =======
 
 CI passed on bce0992 with 22 steps in 34 min 57 s at 4 threads on a clean
-clone with an empty HOME, beside the repair round of run 19 at 8 threads;
-the proofs took 2,094 s of it.
+clone with an empty HOME, beside the repair round of the trial of section
+18.6 at 8 threads; the proofs took 2,094 s of it.
 
 18.6 Far leaf drivers moved in the repair round (trial, not in the flow)
 =======================================================================
@@ -224,8 +225,8 @@ clone, in an own build folder, and was stopped in the route stage.
 Each moved driver's input wire now runs the whole way from its parent, which
 stands where the driver stood, so its flops come later and set the plan's
 target, 10.4 ps above run 18's; every other branch is then delayed to it.
-That would raise the clk insertion and the port-register arrival, which
-the issue forbids, so the build was stopped. A second copy moved each
+That would raise the clk insertion and the port-register arrival past
+run 16's, so the build was stopped. A second copy moved each
 driver instead to the point of its flops' box nearest its parent, so that
 the input wire is no longer than it must be, and was run to the end of the
 tree stage:

@@ -173,8 +173,8 @@ a fresh clone.
 
 ## Release 1.2 against release 1.1
 
-The table gives the targets of the change (issue of release 1.2, items 4 to
-7) for both releases. Release 1.1 is run 13b and release 1.2 the release
+The table gives the targets of the change of release 1.2 for both
+releases. Release 1.1 is run 13b and release 1.2 the release
 run of run 14 (d041638). Skew and insertion come from the own clock report,
 the hold buffers by class from `make census`, and the rest from the
 sign-off.
