@@ -189,6 +189,10 @@ two drivers:
   final stage's parasitics, before the move.
 * The own clock report gives 33.1 ps of clk skew at SS (322.4 to 355.4
   ps) and 27.0 ps at TT.
+* The sign-off at 1.0 GHz ends SIGNOFF FAIL on ``slack``: hold at FF is
+  -2.9 ps in both modes at 2 endpoints (``u_row_delay.h_pipe[40]`` to
+  ``h_pipe[55]``), and the clock pin slew at TT is 70.7 ps at 15 pins
+  (``u_row_delay.h_pipe[58]``).
 
 The move mends a driver that stands outside its flops' spread, as the
 element leaf does, and harms one that stands among them: the row-delay
