@@ -162,7 +162,9 @@ round, ahead of the reroute of every signal net, which section 18.6 tries.
 
 CI passed on bce0992 with 22 steps in 34 min 57 s at 4 threads on a clean
 clone with an empty HOME, beside the repair round of the trial of section
-18.6 at 8 threads; the proofs took 2,094 s of it.
+18.6 at 8 threads; the proofs took 2,094 s of it. It passed again on
+1ab5259, whose flow files are those of bc54102, with 22 steps in 33 min
+25 s, beside that trial's sign-off at 7 threads.
 
 18.6 Far leaf drivers moved in the repair round (trial, not in the flow)
 =======================================================================

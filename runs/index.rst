@@ -83,4 +83,5 @@ run commit  DEPTH  stage reached WNS ps TNS ps hold ps overflow DRC   cells   ut
 18  bce0992 12     CI job        n/a    n/a    n/a     n/a      n/a   n/a     n/a      34 min 57 s beside a build, 22 steps
 18  6f1dbe6 12     repair round  11.5   0.0    -2.9    n/a      n/a   n/a     n/a      trial, far leaves moved: hold missed
 18  bc54102 12     clock tree    2.4    0.0    7.6     n/a      n/a   n/a     n/a      trial, leaves moved in CTS: target +10.4
+18  1ab5259 12     CI job        n/a    n/a    n/a     n/a      n/a   n/a     n/a      33 min 25 s beside a sign-off, 22 steps
 === ======= ====== ============= ====== ====== ======= ======== ===== ======= ======== ==================================

@@ -239,9 +239,10 @@ The following were not met or not checked, and stay open.
   root delay chain.
 - CI runs the proofs of the retimed units and their broken copies beside
   the flow and beside each other, and misses its aim of 20 minutes. It
-  passed on bce0992 with 22 steps in 34 min 57 s at 4 threads on a clean
-  clone with an empty HOME, beside a repair round at 8 threads, where the
-  proofs alone took 2,094 s (run 18); it was not timed on an idle machine.
+  passed on 1ab5259 with 22 steps in 33 min 25 s at 4 threads on a clean
+  clone with an empty HOME, beside a sign-off at 7 threads, and on bce0992
+  in 34 min 57 s beside a repair round, where the proofs alone took 2,094
+  s (run 18); it was not timed on an idle machine.
 - The three proof scripts (`formal/run.sh`, `formal/retime.sh`,
   `formal/regress.sh`) repeat their set-up, tool checks and result parsing
   (`duplicates` lists them); they were not folded into one, since each fold
